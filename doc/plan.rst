@@ -1,0 +1,339 @@
+.. =============================================================================
+.. plan.rst          Livingstonite-CHAN specification
+.. =============================================================================
+
+=============================================
+Livingstonite-CHAN channelizer slice: the plan
+=============================================
+
+1 Design
+========
+
+Livingstonite-CHAN is one channelizer slice of a radio-astronomy correlator
+F-engine. It is built in ASAP7 as a single hardened block, ``chan``, and the
+chip places 32 copies, one per antenna pair. The block runs at 1.0625 GHz
+(941 ps) at the slow corner (SS, 0.63 V, 100 C).
+
+Four complex streams (two antennas, two polarizations) enter interleaved at one
+10-bit I and Q sample per cycle. A four-level tree of two-channel complex
+half-band splits divides each stream into 16 subbands. The subbands are
+requantized to 8-bit I and Q, gathered into 64-sample frames by a ping-pong
+corner turn, and transformed by a streaming 64-point FFT. One 12-bit bin leaves
+per cycle with its 12-bit channel index, so each stream gives 1,024 channels of
+259 kHz.
+
+The tree follows the cascaded polyphase split stages of the satellite
+demultiplexer (DEMUX) described in "Analysis of Design Alternatives on Using
+Dynamic and Partial Reconfiguration in a Space Application", section 2
+(Reconfigurable Digital Video Broadcast On-Board Processor), applied here to
+complex samples.
+
+The following table lists the units in data-flow order.
+
+============================  =====================================================  ============================
+Unit                          Function                                               Macros (15 taps)
+============================  =====================================================  ============================
+chan_input                    port registers, stream rotation, tick
+chan_split_sched              slot tables, level-1 pair registers, edge FIFOs
+chan_split_engine (A, B)      split datapath, state read and write-back              5 x 32x46 (A), 4 x 64x64 (B)
+chan_requant                  gain, round and saturate to 8-bit I and Q
+chan_corner                   word gather, ping-pong banks, read sequencer           8 x 256x64
+chan_fft64                    radix-2\ :sup:`2` single-delay-feedback FFT            1 x 32x46
+chan_output                   output registers
+chan_ring_slave               ring protocol, ring side of the register handshake
+chan_regs                     register map, core side of the handshake
+chan_mbist                    March C- controller, clean-start sequencer
+============================  =====================================================  ============================
+
+Every RAM is reached through a wrapper that holds its BIST collar
+(``chan_ram_1r1w_32x46``, ``chan_ram_1r1w_64x64``, ``chan_ram_sp_256x64``).
+Clock gates, synchronizers and reset synchronizers are wrappers too
+(``chan_clock_gate``, ``chan_sync``, ``chan_reset_sync``). The ports, the ring
+protocol and the register map are specified in the interface document.
+
+2 Arithmetic conventions
+========================
+
+Samples are two's complement. Rounding is round half up, written
+rnd(v, s) = (v + 2\ :sup:`s-1`) >> s with an arithmetic shift (rnd(v, 0) = v).
+sat\ :sub:`n`\ (v) clamps v to the n-bit range. Every saturation sets a sticky
+status bit. The reference model in ``model/`` implements every rule of
+sections 3 to 7 bit for bit, and the testbench compares the block with it.
+
+3 Split tree
+============
+
+3.1 Input and rotation
+----------------------
+
+The sample ports are registered. A sample is accepted, and counts as a tick,
+when it is valid, the core is running (the clean start of section 8 has ended
+and no BIST runs), and its tag equals the expected stream. After every clean
+start the rotation is idle and samples are discarded until the first valid
+sample with tag 0, which is tick 0. The expected stream then cycles 0, 1, 2, 3.
+
+While the rotation runs, a valid sample with another tag sets the tag-error bit
+and is discarded, and the expected stream does not advance. A sample lost
+upstream therefore costs each stream exactly one sample, and the four streams
+stay aligned. Tick t carries sample t div 4 of stream t mod 4.
+
+3.2 Complex half-band split
+---------------------------
+
+The half-band prototype h has N taps (N = 15; 11 and 19 are accepted), with
+centre c = (N-1)/2, h[c] = 1/2, h[c+d] = h[c-d], and h[c+d] = 0 for even d other
+than 0. The split filter is g[k] = h[k] j\ :sup:`k-c`, which passes the band
+above zero frequency. Its centre tap stays real and the other taps become
+imaginary and antisymmetric.
+
+A branch's input u[n] is complex with 10-bit I and Q. Visit m consumes u[2m] and
+u[2m+1] and produces one low and one high sample. With n0 = 2m+1-c:
+
+* B = u[n0] 2\ :sup:`F-1`
+* D = sum over odd d from 1 to c of H\ :sub:`d` (u[n0-d] - u[n0+d]), where
+  H\ :sub:`d` is the signed integer coefficient of ``model/chan_model.py``
+  (h[c+d] 2\ :sup:`F` with the sign of j\ :sup:`d-1` folded in)
+* A = jD, so A.re = -D.im and A.im = D.re
+* high = B + A, low = B - A, each part sat\ :sub:`10`\ (rnd(v, F))
+
+The coefficient scale is F = 12. The high output holds the band from 0 to fs/2
+of the branch's rate fs and the low output the band from -fs/2 to 0. The state
+of a branch holds the odd-phase samples u[2m+1-2i] for i = 1 to (N-1)/2 and the
+even-phase samples u[2m-2i] for i = 1 to (N-3)/4. At 15 taps that is 10 samples
+of 20 bits, 200 bits, packed at the branch's address across the engine's
+macros.
+
+3.3 Subbands and channels
+-------------------------
+
+A subband is named by its path, the four split choices from level 1 (path[3])
+to level 4 (path[0]), 0 for low and 1 for high. The channel index is
+{path[3:0], bin[5:0]} and bin_chan is {stream, path, bin}. No frequency shift is
+applied between levels, so each level's output band keeps its centre at the
+edge of the decimated band. Each subband is still one contiguous band of
+16.6 MHz, but the channel index is a permutation of frequency order. The
+reference model gives the centre frequency of every channel and checks with
+tones that a tone lands in the channel it names.
+
+3.4 Schedule
+------------
+
+Engine A runs level 1 in the slots with slot mod 8 from 4 to 7 (stream = slot
+mod 8 - 4) and level 3 in the others. Engine B runs levels 2 and 4 in four slots
+each of every eight. Slot = tick mod 64. Each engine issues one visit per tick,
+and the four levels have 4, 8, 16 and 32 branches. The slot tables are generated
+by ``model/sched_table.py`` into ``rtl/chan_sched_pkg.sv``.
+
+The engines run free: every stage advances every cycle. A visit issued in cycle
+c reads the branch state in cycle c, registers the read data in cycle c+1 as it
+arrives, and writes the shifted state back in cycle c+2. Read to write-back is
+therefore 2 cycles, inside the 7-cycle limit. The low and high results enter the
+children's FIFOs at the end of cycle c+7, so a visit issued in cycle c+L, with
+L = 8, can use them.
+
+Each parent-to-child edge has a FIFO of three 20-bit samples (56 edges, 3,360
+flops). A landing result is written at the FIFO's tail, and a child visit takes
+the two oldest entries. A visit is valid from the first period (64 ticks) that
+the table gives for its slot, so that every branch starts with its first pair.
+The schedule model proves two rules in ticks, for every latency in the range
+that it reports:
+
+* a child never uses a sample whose parent visit was issued fewer than L ticks
+  earlier;
+* counting a sample from its parent's issue, no edge ever holds more than three
+  samples that its child has not read.
+
+Ticks are never denser than cycles, so both rules also hold with input gaps of
+any length. The model also simulates the schedule cycle by cycle with random
+gaps and checks every FIFO for use before landing and overwrite before use.
+
+The table visits the two level-4 children of one level-3 parent in consecutive
+level-4 slots, and all 32 level-4 visits that produce sample m lie in one window
+of 64 ticks. Every subband of every stream therefore has one time alignment.
+
+4 Requantizer
+=============
+
+A level-4 sample x (10-bit I and Q) is scaled by the gain g of its stream and
+subband (8-bit unsigned, reset value 64) to sat\ :sub:`8`\ ((x g + 128) >> 8).
+The requantizer loads its active gains from the registers when the first
+level-4 result of a corner-turn frame arrives, and that result already uses the
+new values. A gain write therefore never changes a frame in flight.
+
+5 Corner turn
+=============
+
+Frame f holds the level-4 samples 64f to 64f+63 of all 64 subbands. A 64-bit
+word holds the four subbands of one stream s and one level-3 parent q
+(path[3:2]) at one time index m, with lane path[1:0] in bits 16 lane + 15 to
+16 lane and each lane {I[7:0], Q[7:0]}. Frame f is written into half f mod 2.
+The following table gives the mapping.
+
+=================  ==============================
+Item               Value
+=================  ==============================
+Bank               half x 4 + s
+Word address       {q[1:0], m[5:0]}
+Writes             one word every four ticks
+Reads              one word a cycle, lane path[1:0]
+Read order         stream, then path, then m
+=================  ==============================
+
+A half is full when all its 1,024 words are written. The reader starts a full
+half whenever it is idle, reads 4,096 words in 4,096 cycles, and then marks the
+half empty. The FFT receives each subband's 64 samples in consecutive cycles,
+with a start marker on m = 0. With continuous input the reader finishes a half
+before the writer returns to it, and the margin is given in section 11. Gaps
+only slow the writer. A read and a write never meet in one bank.
+
+6 FFT
+=====
+
+The FFT is a 64-point radix-2\ :sup:`2` single-delay-feedback pipeline with
+W = 14-bit I and Q inside. Input samples are sign-extended from 8 bits. Stage i
+(i = 1 to 6) has span S = 64 >> i and combines a = y[b+n] with v = y[b+n+S] for
+each block of 2S samples starting at b and n from 0 to S-1:
+
+* in stages 2, 4 and 6, v is first multiplied by -j (re, im becomes im, -re,
+  each part saturated to W bits) when (b+n) AND 2S is not zero;
+* y'[b+n] = sat\ :sub:`14`\ (rnd(a + v, sh\ :sub:`i`)) and
+  y'[b+n+S] = sat\ :sub:`14`\ (rnd(a - v, sh\ :sub:`i`)).
+
+After stages 2 and 4 each element n is multiplied by W\ :sub:`64`\ :sup:`e`.
+After stage 2, e = (n AND 15) x bitrev\ :sub:`2`\ ((n >> 4) AND 3). After stage
+4, e = 4 x (n AND 3) x bitrev\ :sub:`2`\ ((n >> 2) AND 3). The twiddle is
+(round(1024 cos 2 pi e/64), round(-1024 sin 2 pi e/64)), and the product is
+sat\ :sub:`14`\ ((p + 512) >> 10) for each part. Output position n carries bin
+k = bitrev\ :sub:`6`\ (n) with value sat\ :sub:`12`\ (y\ :sub:`6`\ [n]).
+
+The scaling shifts sh\ :sub:`i` are bits i-1 of the FFT scaling register. They
+are captured for the whole frame when its first sample enters stage 1 and
+travel with the frame's start marker, so a write never changes a frame in
+flight. The pipeline advances every cycle, and each stage restarts its counter
+from the start marker. A frame can therefore start in any cycle while the
+previous one drains, and the last frame leaves within one frame time when the
+input stops. The 32-sample delay of stage 1 is the 32x46 macro, which is read
+two cycles ahead so that a read and a write never use one address in one cycle.
+The 16, 8, 4, 2 and 1 delays are flip-flops.
+
+7 Output
+========
+
+bin_re, bin_im, bin_chan and bin_valid are driven by flip-flops. There is no
+backpressure. With continuous input one bin leaves every cycle in steady state.
+
+8 Clean start, resets and modes
+===============================
+
+After every core reset and every BIST run, a clear pass writes zero into every
+state word of both engines and every FFT delay word through the macros' write
+ports (64 cycles). The scheduler, the FIFOs, the corner turn (both halves
+empty) and the FFT restart, and the rotation waits for tag 0. The first frame
+after a reset or a BIST run therefore equals the model started from zero.
+
+All flip-flops have a synchronous reset taken from the synchronized reset
+through a reset register in each unit, because the kit's scan flops have no
+asynchronous reset. The following table states what a reset of one domain
+alone does.
+
+======================  =====================================================================
+Event                   Behaviour
+======================  =====================================================================
+core_rst_n alone        datapath and registers to reset values, bin_valid low, samples
+                        refused, core-ready low until the clear pass after it ends; the ring
+                        slave keeps forwarding and answers this slice's accesses with not ready
+ring_rst_n alone        ring output stops, the core keeps running with its register values,
+                        the handshake restarts from request low; after its reset the slave
+                        decodes and forwards nothing until it has seen ring_in_valid low
+BIST start              samples refused, bin_valid low, registers kept; at the end (done or
+                        aborted) the clean start runs
+======================  =====================================================================
+
+The collar select changes twice in a BIST run. After each change every macro
+enable (functional, clear and BIST) is held low for 16 cycles, so that the
+select has settled at every macro before the next access.
+
+The following table lists the modes.
+
+=======  =========  =======  ===========================  ==================================
+Mode     test_mode  scan_en  Clocks                       Collar select
+=======  =========  =======  ===========================  ==================================
+func     0          0        core 941 ps, ring 8 ns       functional (case analysis)
+mbist    0          0        core 941 ps, ring 8 ns       BIST (case analysis)
+shift    1          1        both 10 ns, in phase         free, timed against 10 ns
+=======  =========  =======  ===========================  ==================================
+
+9 Clocks and crossings
+======================
+
+core_clk has one tree from its pin, gated by ICGs, with the macros' clock pins
+on the register tree. ring_clk has its own small tree near the ring slave. The
+two clocks are asynchronous in func and mbist. The only crossings are the
+register request (synchronized in the core), the acknowledge and the core-ready
+flag (synchronized in the ring domain), the data held stable under them, and
+the two reset synchronizers. Each crossing is bounded by set_max_delay
+-ignore_clock_latency with set_false_path -hold in every mode, shift included,
+because the two trees differ in insertion delay.
+
+10 Memories and BIST
+====================
+
+The following table lists the macros. The kit's views are used in place. The
+project has its own simulation models (``sim/``) because the kit's register-file
+models have the wrong ports and its RAM model merges writes.
+
+==================  ===============  =====  ====================  ===========
+Macro               Size (um)        Count  Use                   Pins
+==================  ===============  =====  ====================  ===========
+fakeregfile_32x46   6.08 x 16.80     5 + 1  engine A state, FFT   left, M4
+fakeregfile_64x64   8.36 x 28.00     4      engine B state        left, M4
+fakeram_256x64      16.72 x 42.00    8      corner turn           left, M4
+==================  ===============  =====  ====================  ===========
+
+One controller broadcasts March C- (10 operations a word) with a checkerboard
+and then a solid background to every collar at once, over addresses 0 to 255.
+Each collar qualifies its writes and compares only where the address bits above
+its macro's depth are zero, registers the read data as it arrives, and keeps a
+sticky fail bit, readable over the ring. Samples are refused and bin_valid is
+low while BIST runs.
+
+11 Sizes and margins
+====================
+
+11.1 Macros and state
+---------------------
+
+The state of a branch is 20 x (3N - 5)/4 bits: 140 at 11 taps, 200 at 15 and
+260 at 19. Engine A stores it in ceil(bits/46) macros of 32 words (4, 5, 6) and
+engine B in ceil(bits/64) macros of 64 words (3, 4, 5), so the block has 16, 18
+or 20 macros. At 15 taps the macro area is 5 x 102.1 + 102.1 + 4 x 234.1 +
+8 x 702.2 = 7,167 um\ :sup:`2`.
+
+11.2 Outline
+------------
+
+The outline is a rectangle W = 2H less a notch of 0.3W by 0.45H at its lower
+right, so its area is 1.73 H\ :sup:`2`. At the 54% starting utilization (cells
+and macros over the core area) the synthesized area fixes H. The figure is
+recorded in runs/ from the first synthesis and fixed at RTL freeze.
+
+11.3 Schedule and corner-turn margins
+-------------------------------------
+
+The latency range over which the slot tables hold, and the corner turn's margin
+between the reader's last read of a half and the writer's first write into it,
+are reported by ``model/sched_table.py`` and recorded in runs/.
+
+11.4 BIST time
+--------------
+
+The 256-word banks set the time: 2 x 10 x 256 = 5,120 operations, plus 2 x 16
+cycles of select settling, the collar pipeline and the 64-cycle clear pass,
+about 5,250 cycles against the budget of 12,000.
+
+11.5 Register access time
+-------------------------
+
+A register access needs one full four-phase handshake, and the previous access
+may still be returning to zero. The pad count of the ring packet is derived in
+the interface document.
