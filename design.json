@@ -1,0 +1,48 @@
+{
+  "top": "chan",
+  "files": [
+    "rtl/chan_sched_pkg.sv",
+    "rtl/chan_pkg.sv",
+    "rtl/chan_reset_sync.sv",
+    "rtl/chan_sync.sv",
+    "rtl/chan_clock_gate.sv",
+    "rtl/chan_bist_collar.sv",
+    "rtl/chan_ram_1r1w_32x46.sv",
+    "rtl/chan_ram_1r1w_64x64.sv",
+    "rtl/chan_ram_sp_256x64.sv",
+    "rtl/chan_mbist.sv",
+    "rtl/chan_regs.sv",
+    "rtl/chan_ring_slave.sv",
+    "rtl/chan_input.sv",
+    "rtl/chan_split_sched.sv",
+    "rtl/chan_split_engine.sv",
+    "rtl/chan_requant.sv",
+    "rtl/chan_corner.sv",
+    "rtl/chan_fft64.sv",
+    "rtl/chan_output.sv",
+    "rtl/chan.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "ring_clk", "period_ns": 8.0, "target_ns": 8.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "chan_tb",
+    "files": ["tb/chan_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/chan_model.py",
+  "macros": ["fakeregfile_32x46", "fakeregfile_64x64", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/chan/setup.tcl", "sdc": ["constraints/chan_func.sdc"]},
+  "goal": {"figure": "bench_bins_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Analysis of Design Alternatives on Using Dynamic and Partial Reconfiguration in a Space Application"]}
+}

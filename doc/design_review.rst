@@ -1,0 +1,179 @@
+.. =============================================================================
+.. design_review.rst          Design review findings and their covers
+.. =============================================================================
+
+==================================
+Livingstonite-CHAN design review
+==================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by reading alone, and each
+finding came with a failing case. The following table keeps each finding with
+its severity, the fix that the specification now holds (or the reason for
+none), and the test or run that covers it. Bench runs are named by their
+plusargs (``test=NAME``), model checks by their script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - Level-1 results land by cycles while slots count ticks, so an input gap
+       leaves more half-pair samples alive than the buffers hold, and level-3
+       slots can mix two periods.
+     - serious
+     - Engines run free with a fixed latency, every edge has a three-entry
+       FIFO, and the slot table is proved in ticks (use before landing,
+       overwrite before use) for a range of latencies. Tick gating of later
+       stages was dropped (see SR-3).
+     - ``model/sched_table.py`` checks and its cycle-level gap simulation;
+       ``test=workload`` (three frames, every subband); ``test=gaps``
+   * - DR-2
+     - Filter state is never cleared, so the first frame after a reset differs
+       from the model.
+     - serious
+     - A 64-cycle clear pass writes zero into every state and FFT delay word
+       after every core reset and BIST run.
+     - ``test=core_reset``; gate simulation from random and all-ones fill
+   * - DR-3
+     - A core reset during a register access repeats or loses it.
+     - serious
+     - The core ignores a request after its reset until it has seen it low;
+       the ring side raises it only with core-ready high and the acknowledge
+       low, and answers not ready otherwise; a broadcast start is held.
+     - ``test=core_reset``, ``test=bist_traffic``
+   * - DR-4
+     - BIST in mid-traffic mislabels the streams and sends pattern data as
+       bins.
+     - serious
+     - The end of BIST runs the clean start; wrong tags are discarded until
+       the rotation matches.
+     - ``test=bist_traffic``, ``test=gaps``
+   * - DR-5
+     - A ring reset cuts a packet and the next slave decodes the tail.
+     - serious
+     - After its reset a slave forwards and decodes nothing until it has seen
+       ring_in_valid low; a run that ends before byte 3 executes nothing.
+     - ``test=ring_reset``
+   * - DR-6
+     - Shift mode times the crossings across trees that differ by about
+       250 ps.
+     - serious
+     - Crossings keep their set_max_delay and set_false_path -hold in every
+       mode; hold repair runs with scan_en free.
+     - ``signoff run --only timing`` in shift; the crossings check in all
+       modes
+   * - DR-7
+     - The BIST addresses alias in the 32- and 64-word macros, so every good
+       small macro fails.
+     - serious
+     - Each collar qualifies writes and compares by the address bits above
+       its depth.
+     - ``test=mbist``, ``test=mbist_fault``
+   * - DR-8
+     - The FFT region does not fit between the bank rows.
+     - serious
+     - FFT region from x = 0 to 0.55 W between y = 44 um and H - 44 um, its
+       32x46 exempt from the flush rule.
+     - first placement run in runs/ (density map)
+   * - DR-9
+     - Branch state was one sample too large.
+     - minor
+     - (N-1)/2 odd-phase and (N-3)/4 even-phase samples.
+     - ``model/test_model.py`` state layout; ``test=workload``
+   * - DR-10
+     - M8 cannot reach M6, both horizontal.
+     - minor
+     - Sparse vertical M7 straps under the M9 straps.
+     - first IR drop run in runs/
+   * - DR-11
+     - Pass/fail bits were fixed at 18.
+     - minor
+     - Sized from the macro count with room for 22.
+     - ``test=regs``, ``test=mbist``
+   * - DR-12
+     - Cell growth arithmetic was off.
+     - minor
+     - Tap count set from the first synthesis and placement counts.
+     - synthesis and placement records in runs/
+   * - DR-13
+     - Read pad bytes ignore the previous access's return to zero.
+     - minor
+     - Pad bytes cover one full handshake plus the round trip, else busy.
+     - ``test=regs`` (write then read back to back)
+   * - DR-14
+     - Gain and FFT scaling writes change a frame in flight.
+     - minor
+     - Gains load at a corner-turn frame boundary; the scaling word travels
+       with the frame (see SR-6).
+     - ``test=fft_scaling``
+   * - DR-15
+     - The last FFT frame stays in the pipeline when input stops.
+     - minor
+     - The FFT advances every cycle and drains by itself (see SR-2).
+     - ``test=drain``
+
+2 Second review
+===============
+
+A second reading of the plan gave six more cases. The following table keeps
+them under the identifiers SR-1 to SR-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - SR-1
+     - A real half-band split sends tones at +0.2 fs and -0.2 fs into one
+       subband, so the subbands are not contiguous.
+     - serious
+     - Complex split: taps times j to the power k - c, high = B + jD and
+       low = B - jD; channel = {path, bin} with a documented frequency map.
+     - ``model/test_model.py`` tone checks; ``test=workload`` against the
+       model
+   * - SR-2
+     - A one-cycle input gap makes the FFT's zero frames misalign the corner
+       turn, so reads and writes collide.
+     - serious
+     - The FFT advances every cycle and restarts each stage from a start
+       marker; the reader starts a full half in any cycle.
+     - ``test=gaps``; corner-turn margin check in ``model/sched_table.py``
+   * - SR-3
+     - Results are lost between free-running and tick-gated engine stages.
+     - serious
+     - No stage is tick-gated: the whole engine runs free, and FIFOs on the
+       edges hold the results.
+     - ``model/sched_table.py`` gap simulation; ``test=gaps``
+   * - SR-4
+     - The collar select is never timed at the core clock, so a far macro can
+       miss the first clear write after BIST.
+     - serious
+     - Every macro enable is held low for 16 cycles after each select change;
+       the select is free in shift mode.
+     - ``test=bist_traffic``; shift-mode timing
+   * - SR-5
+     - A core reset shorter than a ring cycle leaves the request high for
+       ever.
+     - serious
+     - Core-ready stays low from reset until the clear pass ends (over seven
+       ring periods).
+     - ``test=core_reset`` with a four-cycle reset
+   * - SR-6
+     - A scaling write lands between FFT stages and gives one frame mixed
+       shifts.
+     - minor
+     - The whole scaling word is captured at stage 1 and travels with the
+       frame.
+     - ``test=fft_scaling``
