@@ -1,0 +1,432 @@
+#!/usr/bin/env python3
+# =============================================================================
+# sched_table.py          Split schedule tables, checks and package
+# =============================================================================
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import chan_model  # noqa: E402
+
+SLOTS = 64
+FIFO_DEPTH = 3
+REVISIT_TICKS = 3
+SPLIT_LATENCY = 8
+FRAME_WORDS = 1024
+READ_START = 2
+WRITE_LATENCY_AFTER_SPLIT = 2
+STREAMS = 4
+
+# Level-2 lo and hi children of stream s sit at these positions (+ s) of
+# every 16-tick block.  The lo child reads each pair exactly 8 ticks after
+# it is issued, the largest latency that four level-2 slots in every
+# aligned eight allow.
+LEVEL2_LO_POSITION = 4
+LEVEL2_HI_POSITION = 8
+
+
+# -----------------------------------------------------------------------------
+# Matching
+# -----------------------------------------------------------------------------
+
+def match(items, slots, score, threshold):
+    """Assign every item a distinct slot with score >= threshold, or None."""
+    owner = {}
+
+    def augment(item, seen):
+        for slot in slots:
+            if slot in seen or score(item, slot) < threshold:
+                continue
+            seen.add(slot)
+            if slot not in owner or augment(owner[slot], seen):
+                owner[slot] = item
+                return True
+        return False
+
+    for item in items:
+        if not augment(item, set()):
+            return None
+    return {item: slot for slot, item in owner.items()}
+
+
+def best_match(items, slots, score, limit):
+    """Matching that maximizes the smallest score; returns (score, assignment)."""
+    for threshold in range(limit, 0, -1):
+        assignment = match(items, slots, score, threshold)
+        if assignment is not None:
+            return threshold, assignment
+    return 0, None
+
+
+def slack(tick, ready, period):
+    """Ticks from ready to the first visit at tick (mod period), in 1..period."""
+    return (tick - ready - 1) % period + 1
+
+
+# -----------------------------------------------------------------------------
+# Construction
+# -----------------------------------------------------------------------------
+
+def build_table():
+    """Slot tables for both engines and the level-4 window.
+
+    Branches are keyed (level, stream, path) with path LSB-aligned.  Level 1
+    is fixed by the input and level 2 takes the positions above.  Level 3
+    (16 positions of every 32 on engine A) and level 4 (sibling pairs on the
+    remaining engine B slots) are matched so that the smallest latency
+    slack is as large as possible.
+    """
+    first_tick = {}
+    slots_of = {}
+    engine_a = [None] * SLOTS
+    engine_b = [None] * SLOTS
+
+    # level 1
+    for slot in range(SLOTS):
+        if slot % 8 >= 4:
+            branch = (1, slot % 8 - 4, 0)
+            engine_a[slot] = branch
+            slots_of.setdefault(branch, []).append(slot)
+    for stream in range(STREAMS):
+        first_tick[(1, stream, 0)] = 4 + stream
+
+    # level 2
+    for stream in range(STREAMS):
+        for path, base in ((0, LEVEL2_LO_POSITION), (1, LEVEL2_HI_POSITION)):
+            branch = (2, stream, path)
+            position = base + stream
+            parent_ready = first_tick[(1, stream, 0)] + 8
+            first_tick[branch] = parent_ready + slack(position, parent_ready, 16)
+            for block in range(SLOTS // 16):
+                engine_b[16 * block + position] = branch
+                slots_of.setdefault(branch, []).append(16 * block + position)
+    level4_slots = [slot for slot in range(SLOTS) if engine_b[slot] is None]
+
+    # level 3
+    level3_positions = [slot for slot in range(32) if slot % 8 < 4]
+    level3 = [(3, stream, path) for stream in range(STREAMS) for path in range(4)]
+
+    def level3_ready(branch):
+        parent = (2, branch[1], branch[2] >> 1)
+        return first_tick[parent] + 16
+
+    def level3_score(branch, position):
+        return slack(position, level3_ready(branch), 32)
+
+    level3_slack, assignment = best_match(level3, level3_positions, level3_score, 32)
+    for branch, position in assignment.items():
+        first_tick[branch] = level3_ready(branch) + level3_score(branch, position)
+        for half in range(2):
+            engine_a[32 * half + position] = branch
+            slots_of.setdefault(branch, []).append(32 * half + position)
+
+    # level 4: sibling pairs in consecutive level-4 slots of one window
+    parents = level3
+
+    def level4_ready(parent):
+        return first_tick[parent] + 32
+
+    best = None
+    for window_start in range(0, 8 * SLOTS):
+        if window_start % SLOTS not in level4_slots:
+            continue
+        ordered = sorted(level4_slots, key=lambda s: (s - window_start) % SLOTS)
+        pairs = [(ordered[2 * i], ordered[2 * i + 1]) for i in range(16)]
+
+        def tick_of(slot, start=window_start):
+            return start + (slot - start) % SLOTS
+
+        def pair_score(parent, pair):
+            ready = level4_ready(parent)
+            values = [tick_of(slot) - ready for slot in pair]
+            if min(values) < 1 or max(values) > 64:
+                return 0
+            return min(values)
+
+        score, assignment = best_match(parents, pairs, pair_score, 64)
+        if assignment is not None and (best is None or score > best[0]):
+            best = (score, window_start, assignment, tick_of)
+    level4_slack, window_start, assignment, tick_of = best
+    for parent, pair in assignment.items():
+        for bit, slot in enumerate(pair):
+            branch = (4, parent[1], (parent[2] << 1) | bit)
+            engine_b[slot] = branch
+            first_tick[branch] = tick_of(slot)
+            slots_of[branch] = [slot]
+
+    # first valid period of every slot
+    def first_period(slot, branch):
+        return max(0, -((slot - first_tick[branch]) // SLOTS))
+
+    table = {
+        "a": [(b[0], b[1], b[2], first_period(slot, b)) for slot, b in enumerate(engine_a)],
+        "b": [(b[0], b[1], b[2], first_period(slot, b)) for slot, b in enumerate(engine_b)],
+        "window_first_slot": window_start % SLOTS,
+        "window_first_period": window_start // SLOTS,
+        "level3_slack": level3_slack,
+        "level4_slack": level4_slack,
+    }
+    return table
+
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+def tick_cycles(ticks, gaps=None):
+    """Cycle of every tick; gaps maps a tick to the idle cycles after it."""
+    cycles = []
+    cycle = 0
+    for tick in range(ticks):
+        cycles.append(cycle)
+        cycle += 1 + (gaps.get(tick, 0) if gaps else 0)
+    return cycles
+
+
+def simulate(table, latency, cycles, conservative=False):
+    """Run the table over the given tick-to-cycle map; return a list of faults.
+
+    conservative=True applies rules (a) and (b) in ticks with a sample
+    holding its FIFO entry from its parent's issue.  Otherwise landings are
+    in cycles (issue cycle + latency) and every edge FIFO is checked for a
+    read before landing and an overwrite before reading.
+    """
+    faults = []
+    clock = list(range(len(cycles))) if conservative else cycles
+    issued = {}
+    read = {}
+    visits = {}
+    last_visit = {}
+    outputs = []
+
+    def fault(text):
+        if len(faults) < 20:
+            faults.append(text)
+
+    for tick in range(len(cycles)):
+        slot = tick % SLOTS
+        period = tick // SLOTS
+        for engine in ("a", "b"):
+            level, stream, path, first = table[engine][slot]
+            if period < first:
+                continue
+            branch = (level, stream, path)
+            index = visits.get(branch, 0)
+            visits[branch] = index + 1
+
+            if branch in last_visit and tick - last_visit[branch] < REVISIT_TICKS:
+                fault("branch %s revisited at tick %d" % (branch, tick))
+            last_visit[branch] = tick
+
+            if level == 1:
+                if tick != 8 * index + 4 + stream:
+                    fault("level-1 %s visit %d at tick %d" % (branch, index, tick))
+            else:
+                edge = (level - 1, stream, path)
+                for sample in (2 * index, 2 * index + 1):
+                    if (edge, sample) not in issued:
+                        fault("%s visit %d reads unissued sample %d at tick %d" % (branch, index, sample, tick))
+                        continue
+                    read[(edge, sample)] = clock[tick]
+            for bit in (0, 1):
+                issued[((level, stream, (path << 1) | bit), index)] = clock[tick]
+            if level == 4:
+                outputs.append((branch, index, tick))
+
+    # landing and overwrite per edge
+    for (edge, sample), issue in issued.items():
+        if edge[0] == 4:
+            continue
+        if (edge, sample) in read:
+            if read[(edge, sample)] < issue + latency:
+                fault("edge %s sample %d read at %d before landing at %d"
+                      % (edge, sample, read[(edge, sample)], issue + latency))
+        if sample >= FIFO_DEPTH:
+            older = (edge, sample - FIFO_DEPTH)
+            deadline = issue if conservative else issue + latency - 1
+            if older not in read or read[older] > deadline:
+                if older in read or issue + latency < clock[-1] - 200:
+                    fault("edge %s sample %d overwritten by %d (read %s, write %d)"
+                          % (edge, sample - FIFO_DEPTH, sample, read.get(older), deadline))
+
+    # level-4 window alignment
+    first_slot = table["window_first_slot"]
+    first_window = table["window_first_period"]
+    for branch, index, tick in outputs:
+        window = (tick - first_slot) // SLOTS
+        if window != first_window + index:
+            fault("level-4 %s sample %d in window %d" % (branch, index, window))
+    return faults
+
+
+def corner_margin(table, latency, cycles):
+    """Smallest free gap (cycles) between the last read of a half and the next write into it.
+
+    A word {s, path[3:2]} is written WRITE_LATENCY_AFTER_SPLIT cycles after
+    the result of its odd sibling, the reader starts READ_START cycles after
+    a half's last word and reads 4096 consecutive cycles when idle.
+    """
+    writes = {}
+    visits = {}
+    for tick in range(len(cycles)):
+        slot = tick % SLOTS
+        level, stream, path, first = table["b"][slot]
+        if level != 4 or tick // SLOTS < first:
+            continue
+        index = visits.get((stream, path), 0)
+        visits[(stream, path)] = index + 1
+        if path & 1:
+            frame = index // 64
+            cycle = cycles[tick] + latency + WRITE_LATENCY_AFTER_SPLIT
+            writes.setdefault(frame, []).append(cycle)
+    complete = sorted(f for f, words in writes.items() if len(words) == FRAME_WORDS)
+    reader_free = 0
+    last_read = {}
+    margins = []
+    for frame in complete:
+        start = max(max(writes[frame]) + READ_START, reader_free)
+        last_read[frame] = start + 4095
+        reader_free = start + 4096
+        if frame - 2 in last_read:
+            margins.append(min(writes[frame]) - last_read[frame - 2] - 1)
+    return min(margins) if margins else None
+
+
+# -----------------------------------------------------------------------------
+# Gap patterns
+# -----------------------------------------------------------------------------
+
+def gap_pattern(seed=5):
+    """Directed gaps of 1..16 cycles after every slot phase, random and long gaps."""
+    gaps = {}
+    block = 0
+    for length in range(1, 17):
+        for phase in range(SLOTS):
+            gaps[SLOTS * (8 + block) + phase] = length
+            block += 1
+    rng = random.Random(seed)
+    start = SLOTS * (8 + block)
+    for tick in range(start, start + 16384):
+        if rng.random() < 0.05:
+            gaps[tick] = rng.randint(1, 16)
+    for index, length in enumerate((100, 1000, 4097, 20000)):
+        gaps[start + 16384 + 1000 * index + 7 * index] = length
+    return gaps, start + 16384 + 8192
+
+
+# -----------------------------------------------------------------------------
+# Report and package
+# -----------------------------------------------------------------------------
+
+def latency_range(table, top=24):
+    good = [latency for latency in range(1, top + 1)
+            if not simulate(table, latency, tick_cycles(24 * SLOTS), conservative=True)]
+    low = high = SPLIT_LATENCY
+    if SPLIT_LATENCY not in good:
+        return None
+    while low - 1 in good:
+        low -= 1
+    while high + 1 in good:
+        high += 1
+    return low, high
+
+
+def describe(branch):
+    level, stream, path, first = branch
+    width = level - 1
+    bits = format(path, "0%db" % width) if width else "-"
+    return "L%d s%d %-3s p%d" % (level, stream, bits, first)
+
+
+def table_text(table):
+    lines = []
+    for block in range(SLOTS // 8):
+        cells = []
+        for slot in range(8 * block, 8 * block + 8):
+            cells.append("%2d A %-15s B %-15s" % (slot, describe(table["a"][slot]), describe(table["b"][slot])))
+        lines.extend(cells)
+    lines.append("window first slot %d, first period %d"
+                 % (table["window_first_slot"], table["window_first_period"]))
+    return "\n".join(lines)
+
+
+def package_text(table, taps):
+    coef = chan_model.coefficients(taps)
+    rule = "=" * 77
+
+    def array(name, kind, values):
+        body = []
+        for start in range(0, len(values), 16):
+            body.append("    " + ", ".join("%d" % v for v in values[start:start + 16]))
+        return "  localparam %s %s [%d] = '{\n%s\n  };\n" % (kind, name, len(values), ",\n".join(body))
+
+    out = []
+    out.append("// %s\n// chan_sched_pkg.sv          Split coefficients and slot tables\n// %s\n" % (rule, rule))
+    out.append("// Generated by model/sched_table.py (taps %d); do not edit.\n\n" % taps)
+    out.append("package chan_sched_pkg;\n\n")
+    out.append("  // %s\n  // Half-band split\n  // %s\n" % ("-" * 75, "-" * 75))
+    out.append("  localparam int TAPS          = %d;\n" % taps)
+    out.append("  localparam int COEF_FRAC     = %d;\n" % chan_model.COEF_FRAC)
+    out.append("  localparam int NUM_COEFS     = %d;\n" % len(coef))
+    out.append("  localparam int SPLIT_LATENCY = %d;\n\n" % SPLIT_LATENCY)
+    out.append("  // COEF[i] belongs to odd offset d = 2i + 1 with the sign s_d folded in,\n"
+               "  // so D = sum COEF[i] * (u[n0 - d] - u[n0 + d]).\n")
+    out.append(array("COEF", "int", coef))
+    out.append("\n  // %s\n  // Slot tables, index = tick mod 64\n  // %s\n" % ("-" * 75, "-" * 75))
+    for engine, upper_level in (("a", 3), ("b", 4)):
+        rows = table[engine]
+        name = engine.upper()
+        out.append(array(name + "_LEVEL_UPPER", "logic", [1 if r[0] == upper_level else 0 for r in rows]))
+        out.append(array(name + "_STREAM", "logic [1:0]", [r[1] for r in rows]))
+        out.append(array(name + "_PATH", "logic [2:0]", [r[2] for r in rows]))
+        out.append(array(name + "_FIRST_PERIOD", "int", [r[3] for r in rows]))
+        out.append("\n")
+    out.append("  // Level-4 window carrying sample 0 of every subband\n")
+    out.append("  localparam int WINDOW_FIRST_SLOT   = %d;\n" % table["window_first_slot"])
+    out.append("  localparam int WINDOW_FIRST_PERIOD = %d;\n\n" % table["window_first_period"])
+    out.append("endpackage\n")
+    return "".join(out)
+
+
+def main(argv=None):
+    here = os.path.dirname(os.path.abspath(__file__))
+    parser = argparse.ArgumentParser(description="Generate and check the split schedule")
+    parser.add_argument("--taps", type=int, default=15, choices=(11, 15, 19))
+    parser.add_argument("--package", default=os.path.join(here, "..", "rtl", "chan_sched_pkg.sv"))
+    parser.add_argument("--no-package", action="store_true")
+    parser.add_argument("--gaps", action="store_true", help="run the cycle simulation with gaps")
+    args = parser.parse_args(argv)
+
+    table = build_table()
+    print(table_text(table))
+    print("matched slack: level 3 %d ticks, level 4 %d ticks"
+          % (table["level3_slack"], table["level4_slack"]))
+    span = latency_range(table)
+    print("latency range (ticks, conservative rules): %s" % (span,))
+    print("corner-turn margin, continuous: %s cycles"
+          % corner_margin(table, SPLIT_LATENCY, tick_cycles(SLOTS * 64 * 6)))
+
+    failed = span is None
+    if args.gaps and span is not None:
+        gaps, ticks = gap_pattern()
+        cycles = tick_cycles(ticks, gaps)
+        for latency in range(span[0], span[1] + 2):
+            faults = simulate(table, latency, cycles)
+            print("gaps, L = %2d: %d faults %s" % (latency, len(faults), faults[:2]))
+            if latency <= span[1] and faults:
+                failed = True
+        print("corner-turn margin with gaps: %s cycles" % corner_margin(table, SPLIT_LATENCY, cycles))
+
+    if not args.no_package and not failed:
+        with open(args.package, "w") as handle:
+            handle.write(package_text(table, args.taps))
+        print("wrote %s" % os.path.normpath(args.package))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
