@@ -1,0 +1,403 @@
+// =============================================================================
+// chan_split_sched.sv          Split schedule and half-pair buffers
+// =============================================================================
+
+module chan_split_sched
+  import chan_pkg::*;
+  import chan_sched_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        restart,
+  input  logic        scan_en,
+  input  logic        tick,
+  input  logic [19:0] sample,
+  output logic        a_issue,
+  output logic [5:0]  a_issue_addr,
+  output logic [39:0] a_issue_data,
+  output visit_tag_t  a_issue_tag,
+  input  logic        a_result,
+  input  logic [39:0] a_result_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  visit_tag_t  a_result_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        b_issue,
+  output logic [5:0]  b_issue_addr,
+  output logic [39:0] b_issue_data,
+  output visit_tag_t  b_issue_tag,
+  input  logic        b_result,
+  input  logic [39:0] b_result_data,
+  input  visit_tag_t  b_result_tag,
+  output logic        sub_valid,
+  output logic [39:0] sub_data,
+  output visit_tag_t  sub_tag
+);
+
+  // ---------------------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------------------
+  // Parents 0..3 are level 1, 4..11 level 2 and 12..27 level 3. Parent P
+  // feeds edges 2P (lo) and 2P+1 (hi), so edges 0..7 lead to level 2,
+  // 8..23 to level 3 and 24..55 to level 4, each in branch order.
+  localparam int PARENTS      = 28;
+  localparam int EDGES        = 56;
+  localparam int ENTRIES      = 3;
+  localparam int LEVEL2_PARENT_BASE = 4;
+  localparam int LEVEL3_PARENT_BASE = 12;
+  localparam int LEVEL3_EDGE_BASE   = 8;
+  localparam int LEVEL4_EDGE_BASE   = 24;
+
+  function automatic int last_first_period();
+    int last;
+    last = WINDOW_FIRST_PERIOD;
+    for (int slot = 0; slot < 64; slot++) begin
+      if (int'(A_FIRST_PERIOD[slot]) > last) begin
+        last = int'(A_FIRST_PERIOD[slot]);
+      end
+      if (int'(B_FIRST_PERIOD[slot]) > last) begin
+        last = int'(B_FIRST_PERIOD[slot]);
+      end
+    end
+    return last;
+  endfunction
+
+  function automatic int bits_for(int value);
+    int bits;
+    bits = 1;
+    while ((1 << bits) <= value) begin
+      bits++;
+    end
+    return bits;
+  endfunction
+
+  localparam int PERIOD_LIMIT = last_first_period();
+  localparam int PERIOD_BITS  = bits_for(PERIOD_LIMIT);
+
+  // ---------------------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------------------
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= !rst_n || restart;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tick position
+  // ---------------------------------------------------------------------------
+  logic [5:0]             slot_q;
+  logic [PERIOD_BITS-1:0] period_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      slot_q   <= '0;
+      period_q <= '0;
+    end else if (tick) begin
+      slot_q <= slot_q + 6'd1;
+      if (slot_q == 6'd63 && int'(period_q) != PERIOD_LIMIT) begin
+        period_q <= period_q + 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot tables
+  // ---------------------------------------------------------------------------
+  logic       a_upper;
+  logic [1:0] a_stream;
+  logic [2:0] a_path;
+  logic       a_fire;
+  logic       b_upper;
+  logic [1:0] b_stream;
+  logic [2:0] b_path;
+  logic       b_fire;
+
+  always_comb begin
+    a_upper  = 1'(A_LEVEL_UPPER[slot_q]);
+    a_stream = 2'(A_STREAM[slot_q]);
+    a_path   = 3'(A_PATH[slot_q]);
+    a_fire   = tick && (int'(period_q) >= int'(A_FIRST_PERIOD[slot_q]));
+    b_upper  = 1'(B_LEVEL_UPPER[slot_q]);
+    b_stream = 2'(B_STREAM[slot_q]);
+    b_path   = 3'(B_PATH[slot_q]);
+    b_fire   = tick && (int'(period_q) >= int'(B_FIRST_PERIOD[slot_q]));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Level-4 window count
+  // ---------------------------------------------------------------------------
+  logic       window_start;
+  logic [6:0] window_index_q;
+  logic [6:0] window_index;
+
+  assign window_start = tick
+                     && (int'(slot_q) == WINDOW_FIRST_SLOT)
+                     && (int'(period_q) >= WINDOW_FIRST_PERIOD);
+  assign window_index = window_start ? window_index_q + 7'd1 : window_index_q;
+
+  // The count rests at all ones, so that the first window is number 0.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      window_index_q <= '1;
+    end else begin
+      window_index_q <= window_index;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Level-1 pairs
+  // ---------------------------------------------------------------------------
+  logic [19:0] held_even_q [4];
+  logic [39:0] level1_pair_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      for (int s = 0; s < 4; s++) begin
+        held_even_q[s] <= '0;
+      end
+    end else if (tick && !slot_q[2]) begin
+      held_even_q[slot_q[1:0]] <= sample;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      level1_pair_q <= '0;
+    end else if (a_fire && !a_upper) begin
+      level1_pair_q <= {held_even_q[a_stream], sample};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Issue registers
+  // ---------------------------------------------------------------------------
+  logic        level3_read_q [16];
+  logic        level2_read_q [8];
+  logic        level4_read_q [32];
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      a_issue      <= 1'b0;
+      a_issue_addr <= '0;
+      a_issue_tag  <= '0;
+      b_issue      <= 1'b0;
+      b_issue_addr <= '0;
+      b_issue_tag  <= '0;
+    end else begin
+      a_issue <= a_fire;
+      b_issue <= b_fire;
+      if (tick) begin
+        a_issue_addr              <= a_upper ? 6'(4 + 4 * a_stream + a_path[1:0]) : 6'(a_stream);
+        a_issue_tag.window_first  <= 1'b0;
+        a_issue_tag.upper         <= a_upper;
+        a_issue_tag.stream        <= a_stream;
+        a_issue_tag.path          <= a_path;
+        a_issue_tag.index         <= '0;
+        b_issue_addr              <= b_upper ? 6'(8 + 8 * b_stream + b_path) : 6'(2 * b_stream + b_path[0]);
+        b_issue_tag.window_first  <= window_start;
+        b_issue_tag.upper         <= b_upper;
+        b_issue_tag.stream        <= b_stream;
+        b_issue_tag.path          <= b_path;
+        b_issue_tag.index         <= window_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      for (int i = 0; i < 16; i++) begin
+        level3_read_q[i] <= 1'b0;
+      end
+      for (int i = 0; i < 8; i++) begin
+        level2_read_q[i] <= 1'b0;
+      end
+      for (int i = 0; i < 32; i++) begin
+        level4_read_q[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        level3_read_q[i] <= a_fire && a_upper && ({a_stream, a_path[1:0]} == 4'(i));
+      end
+      for (int i = 0; i < 8; i++) begin
+        level2_read_q[i] <= b_fire && !b_upper && ({b_stream, b_path[0]} == 3'(i));
+      end
+      for (int i = 0; i < 32; i++) begin
+        level4_read_q[i] <= b_fire && b_upper && ({b_stream, b_path} == 5'(i));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Landing
+  // ---------------------------------------------------------------------------
+  logic        land [PARENTS];
+  logic [39:0] land_data [PARENTS];
+
+  always_comb begin
+    for (int p = 0; p < LEVEL2_PARENT_BASE; p++) begin
+      land[p]      = a_result && !a_result_tag.upper && (a_result_tag.stream == 2'(p));
+      land_data[p] = a_result_data;
+    end
+    for (int p = LEVEL2_PARENT_BASE; p < LEVEL3_PARENT_BASE; p++) begin
+      land[p]      = b_result
+                  && !b_result_tag.upper
+                  && ({b_result_tag.stream, b_result_tag.path[0]} == 3'(p - LEVEL2_PARENT_BASE));
+      land_data[p] = b_result_data;
+    end
+    for (int p = LEVEL3_PARENT_BASE; p < PARENTS; p++) begin
+      land[p]      = a_result
+                  && a_result_tag.upper
+                  && ({a_result_tag.stream, a_result_tag.path[1:0]} == 4'(p - LEVEL3_PARENT_BASE));
+      land_data[p] = a_result_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Half-pair buffers
+  // ---------------------------------------------------------------------------
+  // Pointers are one-hot over the three entries. Both children of a parent
+  // land together, so they share the write pointer and the entry clock.
+  logic [2:0]  write_pointer_q [PARENTS];
+  logic [2:0]  read_pointer_q [EDGES];
+  logic [19:0] entry [EDGES][ENTRIES];
+  logic        edge_read [EDGES];
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      for (int p = 0; p < PARENTS; p++) begin
+        write_pointer_q[p] <= 3'b001;
+      end
+    end else begin
+      for (int p = 0; p < PARENTS; p++) begin
+        if (land[p]) begin
+          write_pointer_q[p] <= {write_pointer_q[p][1:0], write_pointer_q[p][2]};
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PARENTS; p++) begin : g_parent
+    for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+      logic        entry_clk;
+      logic [19:0] lo_q;
+      logic [19:0] hi_q;
+
+      chan_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (reset_q || (land[p] && write_pointer_q[p][k])),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (reset_q) begin
+          lo_q <= '0;
+          hi_q <= '0;
+        end else begin
+          lo_q <= land_data[p][39:20];
+          hi_q <= land_data[p][19:0];
+        end
+      end
+
+      assign entry[2 * p][k]     = lo_q;
+      assign entry[2 * p + 1][k] = hi_q;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < LEVEL3_EDGE_BASE; e++) begin
+      edge_read[e] = level2_read_q[e];
+    end
+    for (int e = LEVEL3_EDGE_BASE; e < LEVEL4_EDGE_BASE; e++) begin
+      edge_read[e] = level3_read_q[e - LEVEL3_EDGE_BASE];
+    end
+    for (int e = LEVEL4_EDGE_BASE; e < EDGES; e++) begin
+      edge_read[e] = level4_read_q[e - LEVEL4_EDGE_BASE];
+    end
+  end
+
+  // A visit takes two entries, so the read pointer steps by two (back by one).
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      for (int e = 0; e < EDGES; e++) begin
+        read_pointer_q[e] <= 3'b001;
+      end
+    end else begin
+      for (int e = 0; e < EDGES; e++) begin
+        if (edge_read[e]) begin
+          read_pointer_q[e] <= {read_pointer_q[e][0], read_pointer_q[e][2:1]};
+        end
+      end
+    end
+  end
+
+  // Occupancy, kept for the overflow and underflow checks
+  logic [1:0] occupancy_q [EDGES];
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      for (int e = 0; e < EDGES; e++) begin
+        occupancy_q[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < EDGES; e++) begin
+        assert (!edge_read[e] || occupancy_q[e] >= 2'd2);
+        assert (!land[e / 2] || edge_read[e] || occupancy_q[e] != 2'd3);
+        occupancy_q[e] <= occupancy_q[e] + {1'b0, land[e / 2]} - {edge_read[e], 1'b0};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Operands
+  // ---------------------------------------------------------------------------
+  // Read in the issue cycle itself, so that a result landing at the end of
+  // the cycle before can be used.
+  logic [39:0] pair [EDGES];
+  logic [39:0] level2_pair;
+  logic [39:0] level3_pair;
+  logic [39:0] level4_pair;
+
+  always_comb begin
+    for (int e = 0; e < EDGES; e++) begin
+      pair[e] = '0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (read_pointer_q[e][k]) begin
+          pair[e] = pair[e] | {entry[e][k], entry[e][(k + 1) % ENTRIES]};
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    level2_pair = '0;
+    level3_pair = '0;
+    level4_pair = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (level2_read_q[i]) begin
+        level2_pair = level2_pair | pair[i];
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (level3_read_q[i]) begin
+        level3_pair = level3_pair | pair[LEVEL3_EDGE_BASE + i];
+      end
+    end
+    for (int i = 0; i < 32; i++) begin
+      if (level4_read_q[i]) begin
+        level4_pair = level4_pair | pair[LEVEL4_EDGE_BASE + i];
+      end
+    end
+  end
+
+  assign a_issue_data = a_issue_tag.upper ? level3_pair : level1_pair_q;
+  assign b_issue_data = b_issue_tag.upper ? level4_pair : level2_pair;
+
+  // ---------------------------------------------------------------------------
+  // Level-4 results
+  // ---------------------------------------------------------------------------
+  assign sub_valid = b_result && b_result_tag.upper;
+  assign sub_data  = b_result_data;
+  assign sub_tag   = b_result_tag;
+
+endmodule
