@@ -281,12 +281,12 @@ def fft64(x_re, x_im, shift=0, rotate_upper=True):
         # -j on the second half of each 4S block
         if stage % 2 == 0:
             odd_block = (np.arange(blocks) & 1) == (1 if rotate_upper else 0)
-            rotated_re, flag_re = saturate(v_im, FFT_WIDTH)
-            rotated_im, flag_im = saturate(-v_re, FFT_WIDTH)
+            rotated_re, _ = saturate(v_im, FFT_WIDTH)
+            rotated_im, _ = saturate(-v_re, FFT_WIDTH)
             mask = odd_block[None, :, None]
+            overflow |= bool(np.any(mask & (rotated_im != -v_re)))
             v_re = np.where(mask, rotated_re, v_re)
             v_im = np.where(mask, rotated_im, v_im)
-            overflow |= bool(np.any(mask & ((rotated_re != v_im) | (rotated_im != -y_re[:, :, 1, :]))))
 
         # butterfly
         results = []

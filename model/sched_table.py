@@ -322,9 +322,54 @@ def gap_pattern(seed=5):
 # Report and package
 # -----------------------------------------------------------------------------
 
+def structure_faults(table):
+    """Slot rules that do not depend on timing."""
+    faults = []
+    counts = {}
+    for slot in range(SLOTS):
+        level, stream, path, first = table["a"][slot]
+        if slot % 8 >= 4 and (level, stream, path) != (1, slot % 8 - 4, 0):
+            faults.append("engine A slot %d is not level 1 of stream %d" % (slot, slot % 8 - 4))
+        if slot % 8 < 4 and level != 3:
+            faults.append("engine A slot %d is not level 3" % slot)
+        for engine in ("a", "b"):
+            branch = table[engine][slot][:3]
+            counts[branch] = counts.get(branch, 0) + 1
+    for group in range(SLOTS // 8):
+        levels = [table["b"][slot][0] for slot in range(8 * group, 8 * group + 8)]
+        if levels.count(2) != 4 or levels.count(4) != 4:
+            faults.append("engine B slots %d..%d do not hold four of each level" % (8 * group, 8 * group + 7))
+    for level, visits in ((1, 8), (2, 4), (3, 2), (4, 1)):
+        for stream in range(STREAMS):
+            for path in range(1 << (level - 1)):
+                if counts.get((level, stream, path), 0) != visits:
+                    faults.append("branch %s has %d slots" % ((level, stream, path), counts.get((level, stream, path), 0)))
+
+    # sibling pairs in window order, even path first
+    first_slot = table["window_first_slot"]
+    ordered = [slot for slot in sorted(range(SLOTS), key=lambda s: (s - first_slot) % SLOTS)
+               if table["b"][slot][0] == 4]
+    if not ordered or ordered[0] != first_slot:
+        faults.append("window does not start on a level-4 slot")
+    for index in range(0, len(ordered) - 1, 2):
+        even = table["b"][ordered[index]]
+        odd = table["b"][ordered[index + 1]]
+        if even[1] != odd[1] or even[2] & 1 or odd[2] != even[2] + 1:
+            faults.append("level-4 slots %d, %d are not a sibling pair" % (ordered[index], ordered[index + 1]))
+    for slot in ordered:
+        expected = table["window_first_period"] + (1 if slot < first_slot else 0)
+        if table["b"][slot][3] != expected:
+            faults.append("level-4 slot %d first period %d, window needs %d" % (slot, table["b"][slot][3], expected))
+    return faults
+
+
+def check_table(table, latency, periods=24):
+    """Structure plus rules (a) and (b) in ticks for one latency."""
+    return structure_faults(table) + simulate(table, latency, tick_cycles(periods * SLOTS), conservative=True)
+
+
 def latency_range(table, top=24):
-    good = [latency for latency in range(1, top + 1)
-            if not simulate(table, latency, tick_cycles(24 * SLOTS), conservative=True)]
+    good = [latency for latency in range(1, top + 1) if not check_table(table, latency)]
     low = high = SPLIT_LATENCY
     if SPLIT_LATENCY not in good:
         return None
