@@ -376,13 +376,15 @@ def rotate_port(valid, tag, data):
 # Channelizer
 # -----------------------------------------------------------------------------
 
-def channelize(stream_re, stream_im, gains=None, fft_shift=0, taps=15, coef=None,
+def channelize(stream_re, stream_im=None, gains=None, fft_shift=0, taps=15, coef=None,
                frac=COEF_FRAC):
     """Run the whole slice on four streams from a clean start.
 
     Inputs
       stream_re, stream_im  integer arrays (4, n): stream s sample k, 10-bit
-                            signed.  n // 1024 frames are produced.
+                            signed; or one complex array (4, n) with
+                            integer parts and stream_im None.  n // 1024
+                            frames are produced.
       gains                 None (reset value 64 everywhere), an array (64,)
                             used for every frame, or (frames, 64); index
                             {stream, path} = 16 * s + path.
@@ -400,6 +402,10 @@ def channelize(stream_re, stream_im, gains=None, fft_shift=0, taps=15, coef=None
     """
     if coef is None:
         coef = coefficients(taps, frac)
+    if stream_im is None:
+        samples = np.asarray(stream_re)
+        stream_re = np.round(samples.real)
+        stream_im = np.round(samples.imag)
     stream_re = np.asarray(stream_re, dtype=np.int64)
     stream_im = np.asarray(stream_im, dtype=np.int64)
     frame_count = stream_re.shape[-1] // (PATHS * FRAME_SAMPLES)

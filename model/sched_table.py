@@ -263,7 +263,7 @@ def simulate(table, latency, cycles, conservative=False):
     return faults
 
 
-def corner_margin(table, latency, cycles):
+def corner_margin(table, latency, cycles, with_idle=False):
     """Smallest free gap (cycles) between the last read of a half and the next write into it.
 
     A word {s, path[3:2]} is written WRITE_LATENCY_AFTER_SPLIT cycles after
@@ -284,15 +284,21 @@ def corner_margin(table, latency, cycles):
             cycle = cycles[tick] + latency + WRITE_LATENCY_AFTER_SPLIT
             writes.setdefault(frame, []).append(cycle)
     complete = sorted(f for f, words in writes.items() if len(words) == FRAME_WORDS)
-    reader_free = 0
+    reader_free = None
     last_read = {}
     margins = []
+    idle = []
     for frame in complete:
-        start = max(max(writes[frame]) + READ_START, reader_free)
+        start = max(writes[frame]) + READ_START
+        if reader_free is not None:
+            idle.append(start - reader_free)
+            start = max(start, reader_free)
         last_read[frame] = start + 4095
         reader_free = start + 4096
         if frame - 2 in last_read:
             margins.append(min(writes[frame]) - last_read[frame - 2] - 1)
+    if with_idle:
+        return (min(margins) if margins else None), (max(idle) if idle else None)
     return min(margins) if margins else None
 
 
@@ -452,8 +458,9 @@ def main(argv=None):
           % (table["level3_slack"], table["level4_slack"]))
     span = latency_range(table)
     print("latency range (ticks, conservative rules): %s" % (span,))
-    print("corner-turn margin, continuous: %s cycles"
-          % corner_margin(table, SPLIT_LATENCY, tick_cycles(SLOTS * 64 * 6)))
+    margin, idle = corner_margin(table, SPLIT_LATENCY, tick_cycles(SLOTS * 64 * 6), with_idle=True)
+    print("corner-turn margin, continuous: %s free cycles; reader idle between frames: %s cycles"
+          % (margin, idle))
 
     failed = span is None
     if args.gaps and span is not None:
