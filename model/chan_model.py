@@ -384,7 +384,8 @@ def channelize(stream_re, stream_im=None, gains=None, fft_shift=0, taps=15, coef
       stream_re, stream_im  integer arrays (4, n): stream s sample k, 10-bit
                             signed; or one complex array (4, n) with
                             integer parts and stream_im None.  n // 1024
-                            frames are produced.
+                            frames are produced; later samples are ignored
+                            and do not reach the status.
       gains                 None (reset value 64 everywhere), an array (64,)
                             used for every frame, or (frames, 64); index
                             {stream, path} = 16 * s + path.
