@@ -50,7 +50,7 @@ package chan_pkg;
     logic       write;
     logic       read;
     logic       value;         // March data value, 0 or 1
-    logic       checker;       // checkerboard background
+    logic       checkerboard;  // checkerboard background
     logic [7:0] addr;
   } bist_bus_t;
 
