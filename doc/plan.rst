@@ -96,7 +96,20 @@ u[2m+1] and produces one low and one high sample. With n0 = 2m+1-c:
 * A = jD, so A.re = -D.im and A.im = D.re
 * high = B + A, low = B - A, each part sat\ :sub:`10`\ (rnd(v, F))
 
-The coefficient scale is F = 12. The high output holds the band from 0 to fs/2
+The coefficient scale is F = 12. The coefficients are minimax designs with the
+narrowest transition that keeps 50 dB of stopband after quantization, which
+matches the 8-bit output. The following table gives them.
+
+=====  ===================  ==========================  ========  =========
+Taps   Transition (x fs)    H_d for d = 1, 3, 5, ...    Ripple    Stopband
+=====  ===================  ==========================  ========  =========
+11     0.115                1241, 273, 62               0.050 dB  50.7 dB
+15     0.0875               1267, 334, 120, 35          0.049 dB  50.7 dB
+19     0.070                1280, 368, 161, 69, 25      0.054 dB  50.1 dB
+=====  ===================  ==========================  ========  =========
+
+The transition is given on each side of 0 and fs/2 of the branch's rate. At 15
+taps the sum D needs 23 signed bits before rounding. The high output holds the band from 0 to fs/2
 of the branch's rate fs and the low output the band from -fs/2 to 0. The state
 of a branch holds the odd-phase samples u[2m+1-2i] for i = 1 to (N-1)/2 and the
 even-phase samples u[2m-2i] for i = 1 to (N-3)/4. At 15 taps that is 10 samples
@@ -109,11 +122,21 @@ macros.
 A subband is named by its path, the four split choices from level 1 (path[3])
 to level 4 (path[0]), 0 for low and 1 for high. The channel index is
 {path[3:0], bin[5:0]} and bin_chan is {stream, path, bin}. No frequency shift is
-applied between levels, so each level's output band keeps its centre at the
-edge of the decimated band. Each subband is still one contiguous band of
-16.6 MHz, but the channel index is a permutation of frequency order. The
-reference model gives the centre frequency of every channel and checks with
-tones that a tone lands in the channel it names.
+applied between levels. Each subband is still one contiguous band of
+16.6 MHz, but the channel index is a permutation of frequency order. With
+fs = 265.625 MHz per stream, channel {path, k} is centred at
+
+    f = fs (-1/2 + r/16 + k/1024),  r = {path[3], ~path[2], ~path[1], ~path[0]}
+
+Level 1's high output is the upper half of the band, and at every later level
+the high output is the lower half of its band, because decimation by two
+without a shift folds the upper half of each band below zero. Within a subband
+the bins run in frequency order and bin 0 lies on the subband's lower edge, so
+bin 0 carries the split's transition band and is aliased with the top of the
+subband below. The reference model checks with tones on seven bins of every
+subband, at 11, 15 and 19 taps, that each tone peaks in the channel that this
+map names. A real split, tried in the same test, sends tones at +0.2 fs and
+-0.2 fs into one subband.
 
 3.4 Schedule
 ------------
@@ -145,7 +168,15 @@ that it reports:
 
 Ticks are never denser than cycles, so both rules also hold with input gaps of
 any length. The model also simulates the schedule cycle by cycle with random
-gaps and checks every FIFO for use before landing and overwrite before use.
+gaps (1 to 16 cycles after each of the 64 slot phases, and gaps of up to 20,000
+cycles) and checks every FIFO for use before landing and overwrite before use.
+
+The table holds for every latency from 1 to 8 ticks and fails at 9. The limit
+comes from level 2: a level-2 visit must fall between 12 + s + L and 28 + s
+ticks (mod 16) after the pair of level-1 visits it uses, and for L of 9 or more
+no four slots of an aligned eight can hold level 2. The engines therefore have
+exactly L = 8, with no headroom, and the RTL asserts it. This replaces the range
+of 7 to 13 that the plan had asked for, which assumed tick-gated stages.
 
 The table visits the two level-4 children of one level-3 parent in consecutive
 level-4 slots, and all 32 level-4 visits that produce sample m lie in one window
@@ -174,7 +205,7 @@ Item               Value
 =================  ==============================
 Bank               half x 4 + s
 Word address       {q[1:0], m[5:0]}
-Writes             one word every four ticks
+Writes             four ticks a word on average, bursts of two
 Reads              one word a cycle, lane path[1:0]
 Read order         stream, then path, then m
 =================  ==============================
@@ -320,9 +351,12 @@ recorded in runs/ from the first synthesis and fixed at RTL freeze.
 11.3 Schedule and corner-turn margins
 -------------------------------------
 
-The latency range over which the slot tables hold, and the corner turn's margin
-between the reader's last read of a half and the writer's first write into it,
-are reported by ``model/sched_table.py`` and recorded in runs/.
+The slot tables hold for engine latencies of 1 to 8 ticks (section 3.4). With
+continuous input the schedule model finds 8 free cycles between the reader's
+last read of a half and the writer's first write into it, and the reader waits
+no cycle between frames, so one bin leaves per cycle. With gaps the smallest
+margin seen was 129 cycles. Level-4 words are written in bursts of one every
+two ticks, one word every four ticks on average.
 
 11.4 BIST time
 --------------
