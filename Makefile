@@ -1,0 +1,121 @@
+# =============================================================================
+# Makefile          Build and check flow of the chan block
+# =============================================================================
+
+NUM_THREADS ?= 8
+DESIGN_JSON ?= design.json
+BUILD_DIR   ?= build/flow
+STAMP_DIR   := $(BUILD_DIR)/stamps
+LOG_DIR     := $(BUILD_DIR)/logs
+REPORT_DIR  := $(BUILD_DIR)/reports
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_INCS  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["inc"] or []))')
+
+export NUM_THREADS BUILD_DIR RTL_FILES RTL_INCS
+ifdef CORE_HEIGHT
+export CORE_HEIGHT
+endif
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+YOSYS    := yosys
+STAMP    := flow/lib/stamp.sh
+SETTINGS := threads=$(NUM_THREADS) core_height=$(CORE_HEIGHT) design=$(DESIGN_JSON)
+
+SETUP_FILES      := flow/chan/setup.tcl flow/lib/chan_flow.tcl
+CONSTRAINT_FILES := $(wildcard constraints/*.sdc)
+
+# Runs one stage with its log, and shows the log's end when it fails.
+define run_stage
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "== $(1)"
+	@$(2) > $(LOG_DIR)/$(1).log 2>&1 || (tail -30 $(LOG_DIR)/$(1).log; echo "$(1) failed, log in $(LOG_DIR)/$(1).log"; exit 1)
+endef
+
+.PHONY: all synth floorplan scan place reports images ci-flow check-floorplan \
+        check-floorplan-fail signoff-early clean-flow FORCE
+
+all: place reports
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+$(STAMP_DIR)/1_synth.hash: FORCE
+	@$(STAMP) $@ "$(SETTINGS)" $(RTL_FILES) $(SETUP_FILES) flow/stages/1_synth.tcl flow/stages/abc_delay.script
+
+$(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/1_synth.hash
+	$(call run_stage,1_synth,$(YOSYS) -c flow/stages/1_synth.tcl)
+	@cat $(REPORT_DIR)/synth_stat.txt
+
+$(STAMP_DIR)/2_floorplan.hash: $(STAMP_DIR)/1_synth.hash FORCE
+	@$(STAMP) $@ "$(SETTINGS)" $< $(SETUP_FILES) flow/stages/2_floorplan.tcl \
+	  flow/chan/floorplan.tcl flow/chan/power.tcl
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/2_floorplan.hash $(BUILD_DIR)/1_synth.v
+	$(call run_stage,2_floorplan,$(OPENROAD) flow/stages/2_floorplan.tcl)
+	@grep -A8 "^Outline derivation" $(LOG_DIR)/2_floorplan.log
+
+$(STAMP_DIR)/2_scan.hash: $(STAMP_DIR)/2_floorplan.hash FORCE
+	@$(STAMP) $@ "$(SETTINGS)" $< $(SETUP_FILES) flow/stages/2_scan.tcl
+
+$(BUILD_DIR)/2_scan.odb: $(STAMP_DIR)/2_scan.hash $(BUILD_DIR)/2_floorplan.odb
+	$(call run_stage,2_scan,$(OPENROAD) flow/stages/2_scan.tcl)
+	@grep "^Scan" $(LOG_DIR)/2_scan.log
+
+$(STAMP_DIR)/3_place.hash: $(STAMP_DIR)/2_scan.hash FORCE
+	@$(STAMP) $@ "$(SETTINGS)" $< $(SETUP_FILES) $(CONSTRAINT_FILES) flow/stages/3_place.tcl
+
+$(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/3_place.hash $(BUILD_DIR)/2_scan.odb
+	$(call run_stage,3_place,$(OPENROAD) flow/stages/3_place.tcl)
+
+$(REPORT_DIR)/3_place_timing.txt: $(BUILD_DIR)/3_place.odb flow/stages/3_report.tcl $(CONSTRAINT_FILES)
+	$(call run_stage,3_report,$(OPENROAD) flow/stages/3_report.tcl)
+	@cat $@
+
+synth:     $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+scan:      $(BUILD_DIR)/2_scan.odb
+place:     $(BUILD_DIR)/3_place.odb
+reports:   $(REPORT_DIR)/3_place_timing.txt
+
+# =============================================================================
+# Pictures
+# =============================================================================
+
+images: $(BUILD_DIR)/3_place.odb flow/stages/images.tcl
+	$(call run_stage,images,QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/stages/images.tcl)
+	@mkdir -p runs
+	cp $(BUILD_DIR)/images/chan_placed.png $(BUILD_DIR)/images/chan_density.png runs/
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+# The flow through placement, held to its constraints, macros and supplies,
+# then to the floorplan and scan targets.
+ci-flow: $(BUILD_DIR)/3_place.odb
+	$(call run_stage,ci_checks,$(OPENROAD) flow/stages/ci_checks.tcl)
+	@grep "^CI" $(LOG_DIR)/ci_checks.log
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fail
+
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl $(BUILD_DIR)/3_place.odb
+
+# A database with a macro moved out of the L and turned must fail the check.
+check-floorplan-fail: $(BUILD_DIR)/3_place.odb
+	@mkdir -p $(BUILD_DIR)/cases
+	$(OPENROAD) tests/cases/floorplan_bad_macro.tcl
+	@if $(OPENROAD) scripts/check_floorplan.tcl $(BUILD_DIR)/cases/floorplan_bad_macro.odb \
+	    > $(LOG_DIR)/check_floorplan_fail.log 2>&1; then \
+	  echo "check_floorplan passed a database with a bad macro"; exit 1; \
+	else \
+	  grep "^FAIL" $(LOG_DIR)/check_floorplan_fail.log; \
+	  echo "check_floorplan failed on the bad macro, as it must"; \
+	fi
+
+signoff-early: $(BUILD_DIR)/3_place.odb
+	signoff run signoff/chan.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff-early
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v $(REPORT_DIR) $(LOG_DIR)

@@ -1,0 +1,22 @@
+# =============================================================================
+# chan_func.sdc          Functional mode constraints of chan
+# =============================================================================
+
+set ::chan_mode func
+source constraints/clocks.sdc
+
+# Functional operation: no scan, no test bypass
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Collar select held functional, because the BIST controller only changes it
+# between runs and the collar muxes then carry the mission paths alone
+set_case_analysis 0 [get_pins -of_objects [get_nets u_mbist.bist_select_q] -filter "direction == output"]
+
+source constraints/ports.sdc
+source constraints/samples.sdc
+source constraints/bins.sdc
+source constraints/ring.sdc
+source constraints/test.sdc
+source constraints/crossings.sdc
+source constraints/derates.sdc

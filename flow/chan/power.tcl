@@ -1,0 +1,56 @@
+# =============================================================================
+# power.tcl          Supply grid of chan from M1 to M9
+# =============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+
+# M8 and M9 are the block's supply pins. M8 runs parallel to M6 and meets the
+# lower grid only through M7, so sparse M7 straps stand under the M9 straps.
+set top_pitch        21.600
+set top_offset        5.000
+set top_width         1.600
+set top_spacing       2.400
+set m7_width          0.544
+set m7_inset          [expr {($top_width - $m7_width) / 2}]
+set m7_spacing        [expr {$top_width + $top_spacing - $m7_width}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+  -pitch $top_pitch -offset [expr {$top_offset + $m7_inset}]
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing \
+  -pitch $top_pitch -offset $top_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing \
+  -pitch $top_pitch -offset $top_offset
+
+# Cut pitches keep the V6 and V8 arrays at the deck's spacing, which the
+# default arrays break.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# The macros' supply pins are M4 stripes, reached by the M5 straps above.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default \
+  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

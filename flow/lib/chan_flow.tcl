@@ -1,0 +1,223 @@
+# =============================================================================
+# chan_flow.tcl          Shared procedures of the chan flow
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Views and databases
+# -----------------------------------------------------------------------------
+
+proc chan_read_lefs {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+}
+
+# Slow and fast corners. The macros have a typical view only, which stands in
+# for both corners and gets its own derate in the constraints.
+#
+# The kit's FF XOR and half-adder cells split arcs that SS keeps whole
+# (STA-1111), and the macro views are read once for each corner (STA-1140).
+proc chan_read_libs {} {
+  source $::platform_dir/liberty_suppressions.tcl
+  suppress_message STA 1111
+  suppress_message STA 1140
+  define_corners slow fast
+  foreach corner {slow fast} kit {SS FF} {
+    foreach lib [concat [chan_std_libs $kit $::place_vts] $::macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc chan_load_db {odb} {
+  chan_read_libs
+  read_db $odb
+}
+
+proc chan_set_rc {} {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer \
+    -clock $::min_clock_layer-$::max_signal_layer
+}
+
+proc chan_dont_use {} {
+  foreach pattern $::dont_use_cells {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells] > 0} {
+      set_dont_use $cells
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Queries
+# -----------------------------------------------------------------------------
+
+# Instances whose name matches a regular expression, in the order of the
+# first index in their name.
+proc chan_insts {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp -- $pattern $name]} {
+      set index 0
+      regexp {\[(\d+)\]} $name -> index
+      lappend found [list $index $name $inst]
+    }
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $found] {
+    lappend sorted [lindex $entry 2]
+  }
+  return $sorted
+}
+
+proc chan_macros {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+proc chan_dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc chan_um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc chan_snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+# Runs a script and fails on any warning that it printed, so that an SDC
+# query that matches nothing stops the flow.
+proc chan_read_sdc_strict {path} {
+  tee -quiet -variable text "read_sdc $path"
+  set handle [open [file join $::report_dir [file rootname [file tail $path]].read.log] w]
+  puts -nonewline $handle $text
+  close $handle
+  set warnings [regexp -all -inline -line {^.*(\[WARNING [A-Z]+-[0-9]+\]|Warning:).*$} $text]
+  if {[llength $warnings] > 0} {
+    foreach line $warnings {
+      puts $line
+    }
+    error "$path: [llength $warnings] warnings while reading"
+  }
+}
+
+proc chan_write_report {name script} {
+  tee -quiet -file [file join $::report_dir $name] $script
+}
+
+# Every macro is placed and fixed, inside the core's L, on the manufacturing
+# grid, and clear of every other macro.
+proc chan_check_macros {} {
+  set block  [ord::get_db_block]
+  set grid   [chan_dbu 0.001]
+  set core   [$block getCoreAreaPolygon]
+  set faults {}
+  set boxes  {}
+  foreach inst [chan_macros] {
+    set name [$inst getName]
+    if {![$inst isFixed]} {
+      lappend faults "$name is not fixed"
+    }
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if {$x0 % $grid != 0 || $y0 % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach {x y} [list $x0 $y0 $x1 $y0 $x1 $y1 $x0 $y1] {
+      if {![chan_inside_core $x $y]} {
+        lappend faults "$name corner ([chan_um $x], [chan_um $y]) lies outside the core"
+        break
+      }
+    }
+    foreach other $boxes {
+      lassign $other other_name a0 b0 a1 b1
+      if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+        lappend faults "$name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name $x0 $y0 $x1 $y1]
+  }
+  foreach fault $faults {
+    puts "Macro fault: $fault"
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] macro faults"
+  }
+  puts "Macros: [llength $boxes] placed, fixed, on grid, inside the L, no overlap"
+}
+
+# The core is the L: its bounding box less the notch at the lower right,
+# found from the die polygon's corner that lies inside the bounding box.
+proc chan_inside_core {x y} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+    return 0
+  }
+  lassign [chan_notch_corner] notch_x notch_y
+  return [expr {!($x > $notch_x && $y < $notch_y)}]
+}
+
+# Inner corner of the core's L, in database units
+proc chan_notch_corner {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set points {}
+  set vector [[$block getCoreAreaPolygon] getPoints]
+  for {set index 0} {$index < [$vector size]} {incr index} {
+    set point [$vector get $index]
+    lappend points [list [$point getX] [$point getY]]
+  }
+  foreach point $points {
+    lassign $point x y
+    if {$x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax]} {
+      return [list $x $y]
+    }
+  }
+  error "core outline has no inner corner, so it is not an L"
+}
+
+# Every supply pin of every instance is on its net, and both nets pass the
+# grid check.
+proc chan_check_supplies {} {
+  set unconnected {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $unconnected] > 0} {
+    puts "Unconnected supply pins: [lrange $unconnected 0 19]"
+    error "[llength $unconnected] supply pins are not connected"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      error "power grid check failed on $net: $message"
+    }
+  }
+  puts "Supplies: every supply pin connected, VDD and VSS pass the grid check"
+}
+
+# Stages of the two-flop and reset synchronizers, which scan leaves out
+proc chan_is_synchronizer {name} {
+  set name [string map {\\ ""} $name]
+  return [regexp {(^|\.)(meta_q|sync_q|reset_meta_q|reset_sync_q)(\[\d+\])?(\$|$)} $name]
+}
