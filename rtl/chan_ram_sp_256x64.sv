@@ -21,6 +21,7 @@ module chan_ram_sp_256x64
   logic [63:0] mem_write_data;
 
   // One address port, so the collar's write address is left open
+  /* verilator lint_off PINCONNECTEMPTY */
   chan_bist_collar #(
     .WIDTH           (64),
     .DEPTH           (256),
@@ -41,6 +42,7 @@ module chan_ram_sp_256x64
     .mem_write_data  (mem_write_data),
     .mem_read_data   (rdata)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   fakeram_256x64 u_macro (
     .rd_out  (rdata),
