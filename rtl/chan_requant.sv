@@ -104,28 +104,26 @@ module chan_requant
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: gain multiply with rounding
+  // Stage 3: partial products
   // ---------------------------------------------------------------------------
+  // The 10 x 8 multiply is split over two cycles: one partial product for
+  // every two gain bits here, their sum in the next stage.
   // Part order: lo I, lo Q, hi I, hi Q
-  logic              valid3_q;
-  visit_tag_t        tag3_q;
+  logic               valid3_q;
+  visit_tag_t         tag3_q;
   logic signed [9:0]  part [4];
-  logic signed [8:0]  gain [4];
-  logic signed [17:0] product [4];
-  logic signed [9:0]  shifted_q [4];
+  logic [7:0]         gain [4];
+  logic signed [11:0] partial_q [4][4];
 
   always_comb begin
     part[0] = data2_q[39:30];
     part[1] = data2_q[29:20];
     part[2] = data2_q[19:10];
     part[3] = data2_q[9:0];
-    gain[0] = {1'b0, gain_lo_q};
-    gain[1] = {1'b0, gain_lo_q};
-    gain[2] = {1'b0, gain_hi_q};
-    gain[3] = {1'b0, gain_hi_q};
-    for (int i = 0; i < 4; i++) begin
-      product[i] = 18'(part[i]) * 18'(gain[i]) + 18'sd128;
-    end
+    gain[0] = gain_lo_q;
+    gain[1] = gain_lo_q;
+    gain[2] = gain_hi_q;
+    gain[3] = gain_hi_q;
   end
 
   always_ff @(posedge clk) begin
@@ -133,33 +131,44 @@ module chan_requant
       valid3_q <= 1'b0;
       tag3_q   <= '0;
       for (int i = 0; i < 4; i++) begin
-        shifted_q[i] <= '0;
+        for (int j = 0; j < 4; j++) begin
+          partial_q[i][j] <= '0;
+        end
       end
     end else begin
       valid3_q <= valid2_q;
       tag3_q   <= tag2_q;
       for (int i = 0; i < 4; i++) begin
-        shifted_q[i] <= product[i][17:8];
+        for (int j = 0; j < 4; j++) begin
+          partial_q[i][j] <= 12'(part[i]) * 12'(signed'({1'b0, gain[i][2 * j +: 2]}));
+        end
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 4: saturation and output
+  // Stage 4: sum, rounding, saturation and output
   // ---------------------------------------------------------------------------
-  logic [7:0] clamped [4];
-  logic [3:0] clipped;
+  logic signed [17:0] product [4];
+  logic signed [9:0]  shifted [4];
+  logic [7:0]         clamped [4];
+  logic [3:0]         clipped;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      if (shifted_q[i] > 10'sd127) begin
+      product[i] = 18'sd128;
+      for (int j = 0; j < 4; j++) begin
+        product[i] = product[i] + (18'(partial_q[i][j]) <<< (2 * j));
+      end
+      shifted[i] = product[i][17:8];
+      if (shifted[i] > 10'sd127) begin
         clamped[i] = 8'h7f;
         clipped[i] = 1'b1;
-      end else if (shifted_q[i] < -10'sd128) begin
+      end else if (shifted[i] < -10'sd128) begin
         clamped[i] = 8'h80;
         clipped[i] = 1'b1;
       end else begin
-        clamped[i] = shifted_q[i][7:0];
+        clamped[i] = shifted[i][7:0];
         clipped[i] = 1'b0;
       end
     end
