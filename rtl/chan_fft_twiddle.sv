@@ -21,7 +21,8 @@ module chan_fft_twiddle #(
 
   // After stage 2 the twiddle depends on the whole frame position, after
   // stage 4 on its low four bits.
-  localparam int COUNT_WIDTH = (STAGE == 2) ? 6 : 4;
+  localparam int COUNT_WIDTH   = (STAGE == 2) ? 6 : 4;
+  localparam int PRODUCT_WIDTH = IN_WIDTH + 14;
 
   // ---------------------------------------------------------------------------
   // Position and twiddle lookup
@@ -47,123 +48,151 @@ module chan_fft_twiddle #(
     end
   end
 
-  // W64 to the power r * bitrev2(q) for position {q, r}, rounded to 10 fraction bits
-  logic [23:0] weight;
+  // Twiddle w = W64 ^ (r * bitrev2(q)) at position {q, r}, rounded to 10
+  // fraction bits, held as {re(w), im(w) - re(w), re(w) + im(w)}
+  logic [35:0] weight;
 
   always_comb begin
     case (table_index)
-      6'd0:  weight = { 12'sd1024,     12'sd0};
-      6'd1:  weight = { 12'sd1024,     12'sd0};
-      6'd2:  weight = { 12'sd1024,     12'sd0};
-      6'd3:  weight = { 12'sd1024,     12'sd0};
-      6'd4:  weight = { 12'sd1024,     12'sd0};
-      6'd5:  weight = { 12'sd1024,     12'sd0};
-      6'd6:  weight = { 12'sd1024,     12'sd0};
-      6'd7:  weight = { 12'sd1024,     12'sd0};
-      6'd8:  weight = { 12'sd1024,     12'sd0};
-      6'd9:  weight = { 12'sd1024,     12'sd0};
-      6'd10: weight = { 12'sd1024,     12'sd0};
-      6'd11: weight = { 12'sd1024,     12'sd0};
-      6'd12: weight = { 12'sd1024,     12'sd0};
-      6'd13: weight = { 12'sd1024,     12'sd0};
-      6'd14: weight = { 12'sd1024,     12'sd0};
-      6'd15: weight = { 12'sd1024,     12'sd0};
-      6'd16: weight = { 12'sd1024,     12'sd0};
-      6'd17: weight = { 12'sd1004,  -12'sd200};
-      6'd18: weight = {  12'sd946,  -12'sd392};
-      6'd19: weight = {  12'sd851,  -12'sd569};
-      6'd20: weight = {  12'sd724,  -12'sd724};
-      6'd21: weight = {  12'sd569,  -12'sd851};
-      6'd22: weight = {  12'sd392,  -12'sd946};
-      6'd23: weight = {  12'sd200, -12'sd1004};
-      6'd24: weight = {    12'sd0, -12'sd1024};
-      6'd25: weight = { -12'sd200, -12'sd1004};
-      6'd26: weight = { -12'sd392,  -12'sd946};
-      6'd27: weight = { -12'sd569,  -12'sd851};
-      6'd28: weight = { -12'sd724,  -12'sd724};
-      6'd29: weight = { -12'sd851,  -12'sd569};
-      6'd30: weight = { -12'sd946,  -12'sd392};
-      6'd31: weight = {-12'sd1004,  -12'sd200};
-      6'd32: weight = { 12'sd1024,     12'sd0};
-      6'd33: weight = { 12'sd1019,  -12'sd100};
-      6'd34: weight = { 12'sd1004,  -12'sd200};
-      6'd35: weight = {  12'sd980,  -12'sd297};
-      6'd36: weight = {  12'sd946,  -12'sd392};
-      6'd37: weight = {  12'sd903,  -12'sd483};
-      6'd38: weight = {  12'sd851,  -12'sd569};
-      6'd39: weight = {  12'sd792,  -12'sd650};
-      6'd40: weight = {  12'sd724,  -12'sd724};
-      6'd41: weight = {  12'sd650,  -12'sd792};
-      6'd42: weight = {  12'sd569,  -12'sd851};
-      6'd43: weight = {  12'sd483,  -12'sd903};
-      6'd44: weight = {  12'sd392,  -12'sd946};
-      6'd45: weight = {  12'sd297,  -12'sd980};
-      6'd46: weight = {  12'sd200, -12'sd1004};
-      6'd47: weight = {  12'sd100, -12'sd1019};
-      6'd48: weight = { 12'sd1024,     12'sd0};
-      6'd49: weight = {  12'sd980,  -12'sd297};
-      6'd50: weight = {  12'sd851,  -12'sd569};
-      6'd51: weight = {  12'sd650,  -12'sd792};
-      6'd52: weight = {  12'sd392,  -12'sd946};
-      6'd53: weight = {  12'sd100, -12'sd1019};
-      6'd54: weight = { -12'sd200, -12'sd1004};
-      6'd55: weight = { -12'sd483,  -12'sd903};
-      6'd56: weight = { -12'sd724,  -12'sd724};
-      6'd57: weight = { -12'sd903,  -12'sd483};
-      6'd58: weight = {-12'sd1004,  -12'sd200};
-      6'd59: weight = {-12'sd1019,   12'sd100};
-      6'd60: weight = { -12'sd946,   12'sd392};
-      6'd61: weight = { -12'sd792,   12'sd650};
-      6'd62: weight = { -12'sd569,   12'sd851};
-      6'd63: weight = { -12'sd297,   12'sd980};
+      6'd0:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd1:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd2:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd3:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd4:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd5:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd6:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd7:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd8:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd9:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd10: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd11: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd12: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd13: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd14: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd15: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd16: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd17: weight = { 12'sd1004, -12'sd1204,   12'sd804};
+      6'd18: weight = {  12'sd946, -12'sd1338,   12'sd554};
+      6'd19: weight = {  12'sd851, -12'sd1420,   12'sd282};
+      6'd20: weight = {  12'sd724, -12'sd1448,     12'sd0};
+      6'd21: weight = {  12'sd569, -12'sd1420,  -12'sd282};
+      6'd22: weight = {  12'sd392, -12'sd1338,  -12'sd554};
+      6'd23: weight = {  12'sd200, -12'sd1204,  -12'sd804};
+      6'd24: weight = {    12'sd0, -12'sd1024, -12'sd1024};
+      6'd25: weight = { -12'sd200,  -12'sd804, -12'sd1204};
+      6'd26: weight = { -12'sd392,  -12'sd554, -12'sd1338};
+      6'd27: weight = { -12'sd569,  -12'sd282, -12'sd1420};
+      6'd28: weight = { -12'sd724,     12'sd0, -12'sd1448};
+      6'd29: weight = { -12'sd851,   12'sd282, -12'sd1420};
+      6'd30: weight = { -12'sd946,   12'sd554, -12'sd1338};
+      6'd31: weight = {-12'sd1004,   12'sd804, -12'sd1204};
+      6'd32: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd33: weight = { 12'sd1019, -12'sd1119,   12'sd919};
+      6'd34: weight = { 12'sd1004, -12'sd1204,   12'sd804};
+      6'd35: weight = {  12'sd980, -12'sd1277,   12'sd683};
+      6'd36: weight = {  12'sd946, -12'sd1338,   12'sd554};
+      6'd37: weight = {  12'sd903, -12'sd1386,   12'sd420};
+      6'd38: weight = {  12'sd851, -12'sd1420,   12'sd282};
+      6'd39: weight = {  12'sd792, -12'sd1442,   12'sd142};
+      6'd40: weight = {  12'sd724, -12'sd1448,     12'sd0};
+      6'd41: weight = {  12'sd650, -12'sd1442,  -12'sd142};
+      6'd42: weight = {  12'sd569, -12'sd1420,  -12'sd282};
+      6'd43: weight = {  12'sd483, -12'sd1386,  -12'sd420};
+      6'd44: weight = {  12'sd392, -12'sd1338,  -12'sd554};
+      6'd45: weight = {  12'sd297, -12'sd1277,  -12'sd683};
+      6'd46: weight = {  12'sd200, -12'sd1204,  -12'sd804};
+      6'd47: weight = {  12'sd100, -12'sd1119,  -12'sd919};
+      6'd48: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+      6'd49: weight = {  12'sd980, -12'sd1277,   12'sd683};
+      6'd50: weight = {  12'sd851, -12'sd1420,   12'sd282};
+      6'd51: weight = {  12'sd650, -12'sd1442,  -12'sd142};
+      6'd52: weight = {  12'sd392, -12'sd1338,  -12'sd554};
+      6'd53: weight = {  12'sd100, -12'sd1119,  -12'sd919};
+      6'd54: weight = { -12'sd200,  -12'sd804, -12'sd1204};
+      6'd55: weight = { -12'sd483,  -12'sd420, -12'sd1386};
+      6'd56: weight = { -12'sd724,     12'sd0, -12'sd1448};
+      6'd57: weight = { -12'sd903,   12'sd420, -12'sd1386};
+      6'd58: weight = {-12'sd1004,   12'sd804, -12'sd1204};
+      6'd59: weight = {-12'sd1019,  12'sd1119,  -12'sd919};
+      6'd60: weight = { -12'sd946,  12'sd1338,  -12'sd554};
+      6'd61: weight = { -12'sd792,  12'sd1442,  -12'sd142};
+      6'd62: weight = { -12'sd569,  12'sd1420,   12'sd282};
+      6'd63: weight = { -12'sd297,  12'sd1277,   12'sd683};
     endcase
   end
 
   // ---------------------------------------------------------------------------
-  // Operand registers
+  // Operands
   // ---------------------------------------------------------------------------
-  logic               operand_valid_q;
-  logic               operand_start_q;
+  // Three products give the complex product:
+  //   re = re(w)(x_re + x_im) - x_im(re(w) + im(w))
+  //   im = re(w)(x_re + x_im) + x_re(im(w) - re(w))
+  logic                       operand_valid_q;
+  logic                       operand_start_q;
   logic signed [IN_WIDTH-1:0] data_re_q;
   logic signed [IN_WIDTH-1:0] data_im_q;
-  logic signed [11:0] weight_re_q;
-  logic signed [11:0] weight_im_q;
+  logic signed [IN_WIDTH:0]   data_sum_q;
+  logic signed [11:0]         weight_re_q;
+  logic signed [11:0]         weight_difference_q;
+  logic signed [11:0]         weight_sum_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      operand_valid_q <= 1'b0;
-      operand_start_q <= 1'b0;
-      data_re_q       <= '0;
-      data_im_q       <= '0;
-      weight_re_q     <= '0;
-      weight_im_q     <= '0;
+      operand_valid_q     <= 1'b0;
+      operand_start_q     <= 1'b0;
+      data_re_q           <= '0;
+      data_im_q           <= '0;
+      data_sum_q          <= '0;
+      weight_re_q         <= '0;
+      weight_difference_q <= '0;
+      weight_sum_q        <= '0;
     end else begin
-      operand_valid_q <= in_valid;
-      operand_start_q <= in_start;
-      data_re_q       <= in_re;
-      data_im_q       <= in_im;
-      weight_re_q     <= weight[23:12];
-      weight_im_q     <= weight[11:0];
+      operand_valid_q     <= in_valid;
+      operand_start_q     <= in_start;
+      data_re_q           <= in_re;
+      data_im_q           <= in_im;
+      data_sum_q          <= (IN_WIDTH+1)'($signed(in_re)) + (IN_WIDTH+1)'($signed(in_im));
+      weight_re_q         <= weight[35:24];
+      weight_difference_q <= weight[23:12];
+      weight_sum_q        <= weight[11:0];
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Complex product, rounded to 10 fraction bits
+  // Products
+  // ---------------------------------------------------------------------------
+  logic                            product_valid_q;
+  logic                            product_start_q;
+  logic signed [PRODUCT_WIDTH-1:0] common_q;
+  logic signed [PRODUCT_WIDTH-1:0] real_part_q;
+  logic signed [PRODUCT_WIDTH-1:0] imaginary_part_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      product_valid_q  <= 1'b0;
+      product_start_q  <= 1'b0;
+      common_q         <= '0;
+      real_part_q      <= '0;
+      imaginary_part_q <= '0;
+    end else begin
+      product_valid_q  <= operand_valid_q;
+      product_start_q  <= operand_start_q;
+      common_q         <= PRODUCT_WIDTH'(data_sum_q * weight_re_q);
+      real_part_q      <= PRODUCT_WIDTH'(data_im_q * weight_sum_q);
+      imaginary_part_q <= PRODUCT_WIDTH'(data_re_q * weight_difference_q);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sum and round
   // ---------------------------------------------------------------------------
   // A twiddle's magnitude exceeds 1024 by less than 0.06%, so the product
   // keeps the input's magnitude and OUT_WIDTH holds it without saturation.
-  localparam int PRODUCT_WIDTH = IN_WIDTH + 14;
-
-  logic signed [PRODUCT_WIDTH-1:0] product_re;
-  logic signed [PRODUCT_WIDTH-1:0] product_im;
-
   logic signed [PRODUCT_WIDTH-1:0] rounded_re;
   logic signed [PRODUCT_WIDTH-1:0] rounded_im;
 
-  assign product_re = PRODUCT_WIDTH'(data_re_q * weight_re_q) - PRODUCT_WIDTH'(data_im_q * weight_im_q);
-  assign product_im = PRODUCT_WIDTH'(data_re_q * weight_im_q) + PRODUCT_WIDTH'(data_im_q * weight_re_q);
-  assign rounded_re = (product_re + PRODUCT_WIDTH'(512)) >>> 10;
-  assign rounded_im = (product_im + PRODUCT_WIDTH'(512)) >>> 10;
+  assign rounded_re = (common_q - real_part_q + PRODUCT_WIDTH'(512)) >>> 10;
+  assign rounded_im = (common_q + imaginary_part_q + PRODUCT_WIDTH'(512)) >>> 10;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -172,16 +201,16 @@ module chan_fft_twiddle #(
       out_re    <= '0;
       out_im    <= '0;
     end else begin
-      out_valid <= operand_valid_q;
-      out_start <= operand_start_q;
+      out_valid <= product_valid_q;
+      out_start <= product_start_q;
       out_re    <= rounded_re[OUT_WIDTH-1:0];
       out_im    <= rounded_im[OUT_WIDTH-1:0];
     end
   end
 
   assert property (@(posedge clk) disable iff (reset)
-    !operand_valid_q || rounded_re == PRODUCT_WIDTH'($signed(rounded_re[OUT_WIDTH-1:0])));
+    !product_valid_q || rounded_re == PRODUCT_WIDTH'($signed(rounded_re[OUT_WIDTH-1:0])));
   assert property (@(posedge clk) disable iff (reset)
-    !operand_valid_q || rounded_im == PRODUCT_WIDTH'($signed(rounded_im[OUT_WIDTH-1:0])));
+    !product_valid_q || rounded_im == PRODUCT_WIDTH'($signed(rounded_im[OUT_WIDTH-1:0])));
 
 endmodule
