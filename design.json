@@ -18,31 +18,79 @@
     "rtl/chan_split_engine.sv",
     "rtl/chan_requant.sv",
     "rtl/chan_corner.sv",
+    "rtl/chan_fft_butterfly.sv",
+    "rtl/chan_fft_delay.sv",
+    "rtl/chan_fft_twiddle.sv",
     "rtl/chan_fft64.sv",
     "rtl/chan_output.sv",
     "rtl/chan.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "ring_clk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "chan_tb",
-    "files": ["tb/chan_tb.sv"],
+    "files": [
+      "tb/chan_tb_pkg.sv",
+      "tb/chan_tb_ring_master.sv",
+      "tb/chan_tb_sample_source.sv",
+      "tb/chan_tb_bin_checker.sv",
+      "tb/chan_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/chan_model.py",
-  "macros": ["fakeregfile_32x46", "fakeregfile_64x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeregfile_64x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/chan/setup.tcl", "sdc": ["constraints/chan_func.sdc"]},
-  "goal": {"figure": "bench_bins_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Analysis of Design Alternatives on Using Dynamic and Partial Reconfiguration in a Space Application"]}
+  "flow": {
+    "config": "flow/chan/setup.tcl",
+    "sdc": [
+      "constraints/chan_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bins_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Analysis of Design Alternatives on Using Dynamic and Partial Reconfiguration in a Space Application"
+    ]
+  }
 }
