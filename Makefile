@@ -69,8 +69,11 @@ $(STAMP_DIR)/3_place.hash: $(STAMP_DIR)/2_scan.hash FORCE
 $(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/3_place.hash $(BUILD_DIR)/2_scan.odb
 	$(call run_stage,3_place,$(OPENROAD) flow/stages/3_place.tcl)
 
-$(REPORT_DIR)/3_place_timing.txt: $(BUILD_DIR)/3_place.odb flow/stages/3_report.tcl $(CONSTRAINT_FILES)
-	$(call run_stage,3_report,$(OPENROAD) flow/stages/3_report.tcl)
+$(REPORT_DIR)/3_place_summary_%.txt: $(BUILD_DIR)/3_place.odb flow/stages/3_report.tcl $(CONSTRAINT_FILES)
+	$(call run_stage,3_report_$*,CHAN_MODE=$* $(OPENROAD) flow/stages/3_report.tcl)
+
+$(REPORT_DIR)/3_place_timing.txt: $(REPORT_DIR)/3_place_summary_func.txt $(REPORT_DIR)/3_place_summary_mbist.txt
+	cat $^ > $@
 	@cat $@
 
 synth:     $(BUILD_DIR)/1_synth.v
@@ -95,18 +98,20 @@ images: $(BUILD_DIR)/3_place.odb flow/stages/images.tcl
 # The flow through placement, held to its constraints, macros and supplies,
 # then to the floorplan and scan targets.
 ci-flow: $(BUILD_DIR)/3_place.odb
-	$(call run_stage,ci_checks,$(OPENROAD) flow/stages/ci_checks.tcl)
-	@grep "^CI" $(LOG_DIR)/ci_checks.log
+	$(call run_stage,ci_checks_func,CHAN_MODE=func $(OPENROAD) flow/stages/ci_checks.tcl)
+	@grep "^CI" $(LOG_DIR)/ci_checks_func.log
+	$(call run_stage,ci_checks_mbist,CHAN_MODE=mbist $(OPENROAD) flow/stages/ci_checks.tcl)
+	@grep "^CI" $(LOG_DIR)/ci_checks_mbist.log
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-fail
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl $(BUILD_DIR)/3_place.odb
+	CHAN_ODB=$(BUILD_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # A database with a macro moved out of the L and turned must fail the check.
 check-floorplan-fail: $(BUILD_DIR)/3_place.odb
 	@mkdir -p $(BUILD_DIR)/cases
 	$(OPENROAD) tests/cases/floorplan_bad_macro.tcl
-	@if $(OPENROAD) scripts/check_floorplan.tcl $(BUILD_DIR)/cases/floorplan_bad_macro.odb \
+	@if CHAN_ODB=$(BUILD_DIR)/cases/floorplan_bad_macro.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(LOG_DIR)/check_floorplan_fail.log 2>&1; then \
 	  echo "check_floorplan passed a database with a bad macro"; exit 1; \
 	else \

@@ -6,13 +6,6 @@
 # Outline
 # -----------------------------------------------------------------------------
 
-set target_utilization  0.54
-set notch_width_ratio   0.30
-set notch_height_ratio  0.45
-set row_height          0.270
-set site_width          0.054
-set die_margin          1.080
-
 set block [ord::get_db_block]
 set std_area   0.0
 set macro_area 0.0
@@ -83,8 +76,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Macro pins are all on the left edge in R0. A pair stands back to back with
 # the next pair and face to face within itself: the left one mirrored (MY)
 # so that both pin edges open onto one shared channel.
-set macro_halo_x        1.080
-set macro_halo_y        0.540
 set macro_gap           [expr {2 * $macro_halo_x}]
 
 # Origins go on the site grid in x and on the M4 track pitch in y, so that
@@ -157,20 +148,18 @@ set bank_height    [lindex [macro_size [lindex $banks 0]] 1]
 set bank_width     [lindex [macro_size [lindex $banks 0]] 0]
 set bank_region    [expr {0.35 * $core_width}]
 set bank_channel   [chan_snap [expr {($bank_region - 4 * $bank_width - $macro_gap) / 2}] $site_width]
-if {$bank_channel < 5.940} {
-  puts "Corner-turn region too narrow for 5.94 um channels, widened"
-  set bank_channel 5.940
+if {$bank_channel < $min_bank_channel} {
+  puts "Corner-turn region too narrow for $min_bank_channel um channels, widened"
+  set bank_channel $min_bank_channel
 }
 set bank_row_end   [place_facing_row [lrange $banks 0 3] 0.0 [expr {$core_height - $bank_height}] $bank_channel]
 place_facing_row [lrange $banks 4 7] 0.0 0.0 $bank_channel
 puts [format "Corner-turn rows end at x %.2f um, channels %.2f um" $bank_row_end $bank_channel]
 
 # Engine A: flush with the notch's top edge, starting at the inner corner.
-set engine_a_channel 7.020
 place_facing_row $engine_a $notch_x $notch_y $engine_a_channel
 
 # Engine B: flush with the top and right edges.
-set engine_b_channel 9.990
 set engine_b_height  [lindex [macro_size [lindex $engine_b 0]] 1]
 set engine_b_x       [expr {$core_width - [row_width $engine_b $engine_b_channel]}]
 place_facing_row $engine_b $engine_b_x [expr {$core_height - $engine_b_height}] $engine_b_channel
@@ -227,11 +216,11 @@ proc spread_pins {pins edge fixed from to} {
     set along [expr {$from + ($index + 0.5) * $step}]
     if {$edge eq "top"} {
       set along [expr {0.012 + [chan_snap [expr {$along - 0.012}] 0.048]}]
-      place_pin -pin_name $pin -layer M5 -location [list $along $fixed] \
+      place_pin -pin_name $pin -layer $::top_pin_layer -location [list $along $fixed] \
         -pin_size [list 0.024 $::pin_depth] -force_to_die_boundary
     } else {
       set along [expr {0.012 + [chan_snap [expr {$along - 0.012}] 0.048]}]
-      place_pin -pin_name $pin -layer M4 -location [list $fixed $along] \
+      place_pin -pin_name $pin -layer $::side_pin_layer -location [list $fixed $along] \
         -pin_size [list $::pin_depth 0.024] -force_to_die_boundary
     }
     incr index

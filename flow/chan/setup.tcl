@@ -64,6 +64,28 @@ set scan_flop        SDFHx1_ASAP7_75t_R
 set clock_gate_cell  ICGx1_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set target_utilization  0.54
+set notch_width_ratio   0.30
+set notch_height_ratio  0.45
+set row_height          0.270
+set site_width          0.054
+set die_margin          1.080
+
+# Rows stop this far from a macro, and each facing pair of macros shares one
+# pin channel of at least this width.
+set macro_halo_x        1.080
+set macro_halo_y        0.540
+set min_bank_channel    5.940
+set engine_a_channel    7.020
+set engine_b_channel    9.990
+
+set side_pin_layer      M4
+set top_pin_layer       M5
+
+# -----------------------------------------------------------------------------
 # Timing
 # -----------------------------------------------------------------------------
 

@@ -18,20 +18,21 @@ proc chan_read_lefs {} {
 #
 # The kit's FF XOR and half-adder cells split arcs that SS keeps whole
 # (STA-1111), and the macro views are read once for each corner (STA-1140).
-proc chan_read_libs {} {
+proc chan_read_libs {{corners {slow fast}}} {
   source $::platform_dir/liberty_suppressions.tcl
   suppress_message STA 1111
   suppress_message STA 1140
-  define_corners slow fast
-  foreach corner {slow fast} kit {SS FF} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set kit [dict get {slow SS fast FF} $corner]
     foreach lib [concat [chan_std_libs $kit $::place_vts] $::macro_libs] {
       read_liberty -corner $corner $lib
     }
   }
 }
 
-proc chan_load_db {odb} {
-  chan_read_libs
+proc chan_load_db {odb {corners {slow fast}}} {
+  chan_read_libs $corners
   read_db $odb
 }
 
@@ -116,8 +117,9 @@ proc chan_read_sdc_strict {path} {
   }
 }
 
+# tee runs one command, so the report's lines go to it as one eval.
 proc chan_write_report {name script} {
-  tee -quiet -file [file join $::report_dir $name] $script
+  tee -quiet -file [file join $::report_dir $name] [list uplevel #0 $script]
 }
 
 # Every macro is placed and fixed, inside the core's L, on the manufacturing

@@ -37,6 +37,8 @@ setattr -set chan_register 1 w:*_q
 # -----------------------------------------------------------------------------
 
 synth -top $design_name -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
+chformal -remove
+delete {t:$print}
 opt_clean -purge
 
 # Flops take the name of the register they hold, bit by bit, so that the

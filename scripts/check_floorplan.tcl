@@ -1,0 +1,394 @@
+# =============================================================================
+# check_floorplan.tcl          Placed design against floorplan and scan targets
+# =============================================================================
+
+source flow/chan/setup.tcl
+source flow/lib/chan_flow.tcl
+
+set odb $::env(CHAN_ODB)
+if {![file exists $odb]} {
+  error "no database $odb"
+}
+read_db $odb
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+set faults 0
+
+proc result {name ok detail} {
+  if {$ok} {
+    puts [format "PASS  %-14s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-14s %s" $name $detail]
+    incr ::faults
+  }
+}
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+proc polygon_points {polygon} {
+  set points {}
+  set vector [$polygon getPoints]
+  for {set index 0} {$index < [$vector size]} {incr index} {
+    set point [$vector get $index]
+    lappend points [list [$point getX] [$point getY]]
+  }
+  return $points
+}
+
+set core        [$block getCoreArea]
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+set die_points  [polygon_points [$block getDieAreaPolygon]]
+set core_points [polygon_points [$block getCoreAreaPolygon]]
+lassign [chan_notch_corner] notch_x notch_y
+set notch_width  [expr {[um [$core xMax]] - [um $notch_x]}]
+set notch_height [expr {[um $notch_y] - [um [$core yMin]]}]
+set l_area [expr {$core_width * $core_height - $notch_width * $notch_height}]
+
+set outline_ok [expr {[llength $die_points] == 6 && [llength $core_points] == 6 &&
+  abs($core_width - 2 * $core_height) <= $site_width &&
+  abs($notch_width / $core_width - $notch_width_ratio) < 0.01 &&
+  abs($notch_height / $core_height - $notch_height_ratio) < 0.01}]
+result outline $outline_ok [format "core %.2f x %.2f um, notch %.2f x %.2f um, die and core polygons of %d and %d corners" \
+  $core_width $core_height $notch_width $notch_height [llength $die_points] [llength $core_points]]
+
+# -----------------------------------------------------------------------------
+# Utilization
+# -----------------------------------------------------------------------------
+
+set stat_file [file join $report_dir synth_stat.txt]
+if {![file exists $stat_file]} {
+  error "no synthesis statistics at $stat_file"
+}
+set handle [open $stat_file]
+set stat_text [read $handle]
+close $handle
+if {![regexp -line {^area um2 \(with macros\)\s+([0-9.]+)} $stat_text -> synth_area]} {
+  error "no area line in $stat_file"
+}
+set start_utilization [expr {$synth_area / $l_area}]
+result utilization [expr {abs($start_utilization - $target_utilization) <= 0.02}] \
+  [format "synthesized cells and macros %.1f um2 over the L's %.1f um2: %.1f%% (target %.0f%%)" \
+    $synth_area $l_area [expr {100 * $start_utilization}] [expr {100 * $target_utilization}]]
+
+set placed_area 0.0
+set slvt 0
+set standard 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![$master isBlock] && [$master getType] eq "CORE"} {
+    incr standard
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+set slvt_share [expr {$standard > 0 ? double($slvt) / $standard : 0.0}]
+puts [format "      placed utilization %.1f%% (cells, taps and macros over the L)" \
+  [expr {100 * $placed_area / $l_area}]]
+result slvt [expr {$slvt_share <= 0.35}] \
+  [format "%d of %d cells SLVT (%.1f%%, at most 35%%)" $slvt $standard [expr {100 * $slvt_share}]]
+
+# -----------------------------------------------------------------------------
+# Macros: orientation, facing pairs, edges and keep-outs
+# -----------------------------------------------------------------------------
+
+set halo_x [chan_dbu $macro_halo_x]
+set halo_y [chan_dbu $macro_halo_y]
+set touch  [chan_dbu 0.060]
+set macro_faults {}
+set macros [chan_macros]
+foreach inst $macros {
+  set name   [string map {\\ ""} [$inst getName]]
+  set orient [$inst getOrient]
+  set box    [$inst getBBox]
+  if {$orient ni {R0 MY}} {
+    lappend macro_faults "$name is $orient, not R0 or MY"
+  }
+  foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    if {![chan_inside_core $x $y]} {
+      lappend macro_faults "$name reaches outside the L"
+      break
+    }
+  }
+
+  # A mirrored macro's pins face right. Its partner stands to the right at a
+  # channel's distance with its pins facing left, or the space is open core.
+  if {$orient eq "MY"} {
+    set partner ""
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$other getOrient] eq "R0" && [$other_box yMin] == [$box yMin] &&
+          [$other_box xMin] > [$box xMax] &&
+          [$other_box xMin] - [$box xMax] <= [chan_dbu 12.0]} {
+        set partner $other
+      }
+    }
+    if {$partner ne ""} {
+      set channel [um [expr {[[$partner getBBox] xMin] - [$box xMax]}]]
+      if {$channel < $min_bank_channel - 0.06} {
+        lappend macro_faults [format "%s shares a %.2f um channel, under %.2f" $name $channel $min_bank_channel]
+      }
+    }
+  }
+
+  # Flush with a core edge, the notch's top edge included, unless it is the
+  # FFT delay memory.
+  if {![regexp {^u_fft\.} $name]} {
+    set flush [expr {abs([$box yMax] - [$core yMax]) <= $touch ||
+                     abs([$box yMin] - [$core yMin]) <= $touch ||
+                     abs([$box yMin] - $notch_y) <= $touch}]
+    if {!$flush} {
+      lappend macro_faults "$name is not flush with a core edge"
+    }
+  }
+}
+
+# Keep-outs: no row, and no cell other than a tap, inside any halo.
+set keepout_faults 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo_x}]
+  set y0 [expr {[$box yMin] - $halo_y}]
+  set x1 [expr {[$box xMax] + $halo_x}]
+  set y1 [expr {[$box yMax] + $halo_y}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $x1 && $x0 < [$row_box xMax] && [$row_box yMin] < $y1 && $y0 < [$row_box yMax]} {
+      incr keepout_faults
+    }
+  }
+}
+foreach cell [$block getInsts] {
+  set master [$cell getMaster]
+  if {[$master isBlock] || ![$cell isPlaced]} {
+    continue
+  }
+  set cell_box [$cell getBBox]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$cell_box xMin] < [$box xMax] + $halo_x && [$box xMin] - $halo_x < [$cell_box xMax] &&
+        [$cell_box yMin] < [$box yMax] + $halo_y && [$box yMin] - $halo_y < [$cell_box yMax]} {
+      incr keepout_faults
+    }
+  }
+}
+if {$keepout_faults > 0} {
+  lappend macro_faults "$keepout_faults rows or cells inside macro keep-outs"
+}
+foreach fault [lrange $macro_faults 0 9] {
+  puts "      $fault"
+}
+result macros [expr {[llength $macro_faults] == 0 && [llength $macros] == 18}] \
+  "[llength $macros] macros, [llength $macro_faults] faults (orientation, pairs, edges, keep-outs)"
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set die          [$block getDieArea]
+set die_width    [expr {[$die xMax] - [$die xMin]}]
+set layer_limit  [[$tech findLayer $max_signal_layer] getRoutingLevel]
+set layer_floor  [[$tech findLayer M4] getRoutingLevel]
+set die_notch_x  [expr {$notch_x + [chan_dbu $die_margin]}]
+set pin_faults   {}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$term getName]
+  set bpin [lindex [$term getBPins] 0]
+  if {$bpin eq ""} {
+    lappend pin_faults "$name has no pin"
+    continue
+  }
+  set pin_box [lindex [$bpin getBoxes] 0]
+  set level [[$pin_box getTechLayer] getRoutingLevel]
+  if {$level < $layer_floor || $level > $layer_limit} {
+    lappend pin_faults "$name on [[$pin_box getTechLayer] getName]"
+  }
+  set on_left  [expr {[$pin_box xMin] == [$die xMin]}]
+  set on_top   [expr {[$pin_box yMax] == [$die yMax]}]
+  set on_notch [expr {[$pin_box xMax] == $die_notch_x && [$pin_box yMax] <= $notch_y}]
+  set centre   [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 - [$die xMin]}]
+  switch -glob -- $name {
+    smp_*   { set ok $on_notch }
+    bin_*   { set ok $on_left }
+    ring_*  { set ok [expr {$on_top && $centre >= 0.40 * $die_width - $touch && $centre <= 0.55 * $die_width + $touch}] }
+    default { set ok $on_top }
+  }
+  if {!$ok} {
+    lappend pin_faults "$name is not on its edge"
+  }
+}
+foreach fault [lrange $pin_faults 0 9] {
+  puts "      $fault"
+}
+result pins [expr {[llength $pin_faults] == 0}] \
+  "[llength [$block getBTerms]] ports, [llength $pin_faults] faults (edges and layers M4 to $max_signal_layer)"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_faults  {}
+set scan_flops   {}
+set plain_flops  0
+set stitched     0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
+    continue
+  }
+  set name [$inst getName]
+  set is_scan [string match SDFH* $master_name]
+  if {[chan_is_synchronizer $name]} {
+    if {$is_scan} {
+      lappend scan_faults "synchronizer [string map {\\ ""} $name] is a scan flop"
+    }
+    incr plain_flops
+    continue
+  }
+  if {[string match DLL* $master_name]} {
+    continue
+  }
+  if {!$is_scan} {
+    lappend scan_faults "[string map {\\ ""} $name] ($master_name) is not a scan flop"
+    continue
+  }
+  lappend scan_flops $inst
+  if {[[$inst findITerm SI] getNet] ne [[$inst findITerm D] getNet]} {
+    incr stitched
+  }
+}
+
+# The enable reaches every scan flop from the scan_en port, through buffers
+# at most.
+proc driver_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+set enable_faults 0
+foreach inst $scan_flops {
+  if {[driver_root [[$inst findITerm SE] getNet]] ne "scan_en"} {
+    incr enable_faults
+  }
+}
+if {$enable_faults > 0} {
+  lappend scan_faults "$enable_faults scan flops whose SE is not driven from scan_en"
+}
+foreach fault [lrange $scan_faults 0 9] {
+  puts "      $fault"
+}
+result scan [expr {[llength $scan_faults] == 0 && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan flops, $plain_flops synchronizer flops left out, [llength $scan_faults] faults"
+
+if {$stitched == 0} {
+  puts "NOTE  chains         not stitched yet: every SI takes its own flop's D"
+} else {
+  # Chains run from scan_in[i] to scan_out[i] through SI and QN, with
+  # buffers, inverters and lockup latches between them.
+  set lengths {}
+  set seen 0
+  foreach term [lsort -dictionary [$block getBTerms]] {
+    if {![string match scan_in* [$term getName]]} {
+      continue
+    }
+    set length 0
+    set net [$term getNet]
+    for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master_name] && $pin eq "SI"} {
+          incr length
+          set next [[$inst findITerm QN] getNet]
+        } elseif {[regexp {^(BUF|INV|DLL|HB)} $master_name]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} {
+              set next [$out getNet]
+            }
+          }
+        }
+      }
+      set net $next
+    }
+    lappend lengths $length
+    incr seen $length
+  }
+  set longest  [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set ok [expr {[llength $lengths] <= 16 && $seen == [llength $scan_flops] &&
+                $longest <= 1.10 * $shortest}]
+  result chains $ok "[llength $lengths] chains of $shortest to $longest flops, $seen of [llength $scan_flops] flops on a chain"
+}
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+set limits [open signoff/chan.limits.toml]
+set limits_text [read $limits]
+close $limits
+if {![regexp -line {^top_layer\s*=\s*"(\w+)"} $limits_text -> top_layer]} {
+  error "no top_layer in the limits"
+}
+set wire_faults 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    incr wire_faults
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] ne "END_DECODE"} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $layer_limit} {
+        incr wire_faults
+        break
+      }
+    }
+  }
+}
+set ok [expr {$max_signal_layer eq $top_layer && $wire_faults == 0}]
+result layers $ok "signals on $min_signal_layer to $max_signal_layer (the limit is $top_layer), $wire_faults wires above it"
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+if {$faults > 0} {
+  error "check_floorplan: $faults checks failed on $odb"
+}
+puts "check_floorplan: every check passed on $odb"
