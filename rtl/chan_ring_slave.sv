@@ -19,10 +19,11 @@ module chan_ring_slave (
   input  logic       ready_async
 );
 
-  // Packet layout
-  localparam int PAD_BYTES    = 12;
-  localparam int DATA_BYTE    = 4 + PAD_BYTES;
-  localparam int STATUS_BYTE  = 5 + PAD_BYTES;
+  // Packet layout. The pad bytes cover a whole handshake queued behind one
+  // still returning to zero: its answer arrives by byte 11 at the latest.
+  localparam int PAD_BYTES     = 12;
+  localparam int DATA_BYTE     = 4 + PAD_BYTES;
+  localparam int STATUS_BYTE   = 5 + PAD_BYTES;
   localparam int LAST_POSITION = STATUS_BYTE + 1;
   localparam int POSITION_BITS = $clog2(LAST_POSITION + 1);
 
@@ -159,7 +160,9 @@ module chan_ring_slave (
   // Pending work
   // ---------------------------------------------------------------------------
   // A broadcast start is raised only between packets, so that it never
-  // delays the access of a packet that has already arrived.
+  // delays the access of a packet that has already arrived. After a ring
+  // reset the acknowledge synchronizer reads low for two cycles, which is
+  // safe because no request can rise before an idle cycle and four bytes.
   assign raise     = !req_q && !ack_sync && ready_sync
                      && (job_pending_q || (broadcast_pending_q && !in_valid_q));
   assign raise_job = raise && job_pending_q;
