@@ -284,19 +284,17 @@ module chan_split_sched
 
       chan_clock_gate u_gate (
         .clk     (clk),
-        .enable  (reset_q || (land[p] && write_pointer_q[p][k])),
+        .enable  (land[p] && write_pointer_q[p][k]),
         .scan_en (scan_en),
         .gclk    (entry_clk)
       );
 
+      // Entries have no reset, to save a gate on each of the 3,360 bits. The
+      // pointers start empty, and no visit reads an entry before it has been
+      // written.
       always_ff @(posedge entry_clk) begin
-        if (reset_q) begin
-          lo_q <= '0;
-          hi_q <= '0;
-        end else begin
-          lo_q <= land_data[p][39:20];
-          hi_q <= land_data[p][19:0];
-        end
+        lo_q <= land_data[p][39:20];
+        hi_q <= land_data[p][19:0];
       end
 
       assign entry[2 * p][k]     = lo_q;
@@ -352,46 +350,55 @@ module chan_split_sched
   // Operands
   // ---------------------------------------------------------------------------
   // Read in the issue cycle itself, so that a result landing at the end of
-  // the cycle before can be used.
-  logic [39:0] pair [EDGES];
-  logic [39:0] level2_pair;
-  logic [39:0] level3_pair;
-  logic [39:0] level4_pair;
+  // the cycle before can be used. The edge is selected first and its two
+  // oldest entries after, by the edge's own read pointer.
+  logic [19:0] a_entry [ENTRIES];
+  logic [19:0] b_entry [ENTRIES];
+  logic [2:0]  a_pointer;
+  logic [2:0]  b_pointer;
+  logic [39:0] a_pair;
+  logic [39:0] b_pair;
 
   always_comb begin
+    a_pointer = '0;
+    b_pointer = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      a_entry[k] = '0;
+      b_entry[k] = '0;
+    end
+    for (int e = LEVEL3_EDGE_BASE; e < LEVEL4_EDGE_BASE; e++) begin
+      if (edge_read[e]) begin
+        a_pointer = a_pointer | read_pointer_q[e];
+        for (int k = 0; k < ENTRIES; k++) begin
+          a_entry[k] = a_entry[k] | entry[e][k];
+        end
+      end
+    end
     for (int e = 0; e < EDGES; e++) begin
-      pair[e] = '0;
-      for (int k = 0; k < ENTRIES; k++) begin
-        if (read_pointer_q[e][k]) begin
-          pair[e] = pair[e] | {entry[e][k], entry[e][(k + 1) % ENTRIES]};
+      if (edge_read[e] && (e < LEVEL3_EDGE_BASE || e >= LEVEL4_EDGE_BASE)) begin
+        b_pointer = b_pointer | read_pointer_q[e];
+        for (int k = 0; k < ENTRIES; k++) begin
+          b_entry[k] = b_entry[k] | entry[e][k];
         end
       end
     end
   end
 
   always_comb begin
-    level2_pair = '0;
-    level3_pair = '0;
-    level4_pair = '0;
-    for (int i = 0; i < 8; i++) begin
-      if (level2_read_q[i]) begin
-        level2_pair = level2_pair | pair[i];
+    a_pair = '0;
+    b_pair = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (a_pointer[k]) begin
+        a_pair = a_pair | {a_entry[k], a_entry[(k + 1) % ENTRIES]};
       end
-    end
-    for (int i = 0; i < 16; i++) begin
-      if (level3_read_q[i]) begin
-        level3_pair = level3_pair | pair[LEVEL3_EDGE_BASE + i];
-      end
-    end
-    for (int i = 0; i < 32; i++) begin
-      if (level4_read_q[i]) begin
-        level4_pair = level4_pair | pair[LEVEL4_EDGE_BASE + i];
+      if (b_pointer[k]) begin
+        b_pair = b_pair | {b_entry[k], b_entry[(k + 1) % ENTRIES]};
       end
     end
   end
 
-  assign a_issue_data = a_issue_tag.upper ? level3_pair : level1_pair_q;
-  assign b_issue_data = b_issue_tag.upper ? level4_pair : level2_pair;
+  assign a_issue_data = a_issue_tag.upper ? a_pair : level1_pair_q;
+  assign b_issue_data = b_pair;
 
   // ---------------------------------------------------------------------------
   // Level-4 results
