@@ -61,7 +61,7 @@ module chan_split_engine
     longint sum;
     sum = 0;
     for (int q = 0; q < NUM_COEFS; q++) begin
-      sum += magnitude(COEF[q]);
+      sum += magnitude(int'(signed'(COEF[q])));
     end
     return sum;
   endfunction
@@ -70,8 +70,8 @@ module chan_split_engine
     int digits;
     digits = 1;
     for (int q = 0; q < NUM_COEFS; q++) begin
-      if (bits_for(magnitude(COEF[q])) + 1 > digits) begin
-        digits = bits_for(magnitude(COEF[q])) + 1;
+      if (bits_for(magnitude(int'(signed'(COEF[q])))) + 1 > digits) begin
+        digits = bits_for(magnitude(int'(signed'(COEF[q])))) + 1;
       end
     end
     return digits;
@@ -281,10 +281,10 @@ module chan_split_engine
       product_re[q] = '0;
       product_im[q] = '0;
       for (int k = 0; k < DIGITS; k++) begin
-        if (csd_digit(COEF[q], k) > 0) begin
+        if (csd_digit(int'(signed'(COEF[q])), k) > 0) begin
           product_re[q] = product_re[q] + (SUM_BITS'(difference_re_q[q]) <<< k);
           product_im[q] = product_im[q] + (SUM_BITS'(difference_im_q[q]) <<< k);
-        end else if (csd_digit(COEF[q], k) < 0) begin
+        end else if (csd_digit(int'(signed'(COEF[q])), k) < 0) begin
           product_re[q] = product_re[q] - (SUM_BITS'(difference_re_q[q]) <<< k);
           product_im[q] = product_im[q] - (SUM_BITS'(difference_im_q[q]) <<< k);
         end
