@@ -125,7 +125,7 @@ module chan_mbist
       abort_seen_q  <= 1'b1;
     end else begin
       clear_fail_q <= 1'b0;
-      unique case (state_q)
+      case (state_q)
 
         // Every macro enable held low after a select change
         SETTLE: begin
@@ -189,8 +189,9 @@ module chan_mbist
           end
         end
 
-        // Last reads pass the collar pipeline before the select changes
-        DRAIN: begin
+        // DRAIN, where the last reads pass the collar pipeline before the
+        // select changes. Unused state codes take this arm too.
+        default: begin
           if (count_q == 8'(DRAIN_CYCLES - 1)) begin
             count_q       <= '0;
             bist_select_q <= 1'b0;
@@ -199,10 +200,6 @@ module chan_mbist
           end else begin
             count_q <= count_q + 8'd1;
           end
-        end
-
-        default: begin
-          state_q <= SETTLE;
         end
 
       endcase
