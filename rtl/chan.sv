@@ -67,7 +67,6 @@ module chan
     .rst_n        (core_reset_n),
     .bist_start   (bist_start),
     .bist_abort   (bist_abort),
-    .macro_fail   (macro_fail),
     .bist_bus     (bist_bus),
     .bist_running (bist_running),
     .bist_done    (bist_done),

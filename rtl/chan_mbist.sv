@@ -9,9 +9,6 @@ module chan_mbist
   input  logic                  rst_n,
   input  logic                  bist_start,
   input  logic                  bist_abort,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [NUM_MACROS-1:0] macro_fail,
-  /* verilator lint_on UNUSEDSIGNAL */
   output bist_bus_t             bist_bus,
   output logic                  bist_running,
   output logic                  bist_done,
