@@ -72,7 +72,8 @@ samples, so every stream loses one sample and the streams stay aligned.
 ======
 
 A bin is valid on every core_clk edge with bin_valid high. There is no
-backpressure. Bins of one subband leave as a group of 64 in bit-reversed bin
+backpressure. bin_re, bin_im and bin_chan hold their last value while bin_valid
+is low. Bins of one subband leave as a group of 64 in bit-reversed bin
 order, and the subbands leave in the order stream, then path. bin_chan names
 each bin, so no reorder buffer is needed downstream. bin_valid stays low during
 reset, the clear pass and BIST.
@@ -160,9 +161,12 @@ answer.
 4.5 Resets
 ----------
 
-A ring reset stops ring_out_valid at once. After it the slave decodes and
-forwards nothing until it has seen ring_in_valid low, so the tail of a cut
-packet never reaches the next slave. A core reset makes the slave answer every
+A ring reset stops ring_out_valid within four ring_clk edges (two
+synchronizer stages and the slave's reset register). After the reset the slave
+decodes and forwards nothing until it has seen ring_in_valid low, so the tail
+of a cut packet never reaches the next slave. A packet that starts fewer than
+four ring cycles after ring_rst_n rises is dropped whole, and one that starts
+four or more cycles after it is served. A core reset makes the slave answer every
 access to this slice with not ready, while it keeps forwarding.
 
 5 Register map
@@ -206,6 +210,8 @@ start and abort written together                              abort if running, 
 gain write during a frame                                     applies from the next corner-turn frame
 FFT_SHIFT write during a frame                                applies from the next frame entering stage 1
 access while the previous one is returning to zero            waits, within the pad bytes
+access while an earlier command still waits for its request   busy, nothing executed
+BIST start during the clean start after a core reset          held, runs when the clean start ends
 access while the core is in reset                             not ready, nothing executed
 core reset during an access                                   the access completes once or answers not ready
 two packets for one slave in flight on the ring               served in ring order, one handshake each

@@ -230,6 +230,13 @@ each block of 2S samples starting at b and n from 0 to S-1:
 * y'[b+n] = sat\ :sub:`14`\ (rnd(a + v, sh\ :sub:`i`)) and
   y'[b+n+S] = sat\ :sub:`14`\ (rnd(a - v, sh\ :sub:`i`)).
 
+With 8-bit inputs no value inside the pipeline can reach the 14-bit limit: each
+stage at most doubles the magnitude and the largest twiddle magnitude is
+1024.58/1024. The RTL therefore widens each stage by one bit instead of
+saturating, which gives the same result and the same overflow flag, and
+assertions check the bound on valid data. Only the final 12-bit saturation can
+act.
+
 After stages 2 and 4 each element n is multiplied by W\ :sub:`64`\ :sup:`e`.
 After stage 2, e = (n AND 15) x bitrev\ :sub:`2`\ ((n >> 4) AND 3). After stage
 4, e = 4 x (n AND 3) x bitrev\ :sub:`2`\ ((n >> 2) AND 3). The twiddle is
@@ -243,8 +250,9 @@ travel with the frame's start marker, so a write never changes a frame in
 flight. The pipeline advances every cycle, and each stage restarts its counter
 from the start marker. A frame can therefore start in any cycle while the
 previous one drains, and the last frame leaves within one frame time when the
-input stops. The 32-sample delay of stage 1 is the 32x46 macro, which is read
-two cycles ahead so that a read and a write never use one address in one cycle.
+input stops. The 32-sample delay of stage 1 is the 32x46 macro. Its pins are driven from
+flip-flops, which costs a cycle on the write side, so it is read three
+addresses ahead, and a read and a write never use one address in one cycle.
 The 16, 8, 4, 2 and 1 delays are flip-flops.
 
 7 Output
