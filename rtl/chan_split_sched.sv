@@ -39,9 +39,9 @@ module chan_split_sched
   // Parents 0..3 are level 1, 4..11 level 2 and 12..27 level 3. Parent P
   // feeds edges 2P (lo) and 2P+1 (hi), so edges 0..7 lead to level 2,
   // 8..23 to level 3 and 24..55 to level 4, each in branch order.
-  localparam int PARENTS      = 28;
-  localparam int EDGES        = 56;
-  localparam int ENTRIES      = 3;
+  localparam int PARENTS            = 28;
+  localparam int EDGES              = 56;
+  localparam int ENTRIES            = 3;
   localparam int LEVEL2_PARENT_BASE = 4;
   localparam int LEVEL3_PARENT_BASE = 12;
   localparam int LEVEL3_EDGE_BASE   = 8;
