@@ -14,7 +14,9 @@ module chan_split_engine
   input  logic              restart,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic              scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic              issue,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]        issue_addr,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [39:0]       issue_data,
@@ -34,12 +36,12 @@ module chan_split_engine
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int WIDTH      = (ENGINE == 0) ? A_WIDTH : B_WIDTH;
-  localparam int ADDR_BITS  = (ENGINE == 0) ? 5 : 6;
-  localparam int RAM_BITS   = MACROS * WIDTH;
-  localparam int ODD        = ODD_SAMPLES;
-  localparam int EVEN       = EVEN_SAMPLES;
-  localparam int FRAC       = COEF_FRAC;
+  localparam int WIDTH     = (ENGINE == 0) ? A_WIDTH : B_WIDTH;
+  localparam int ADDR_BITS = (ENGINE == 0) ? 5 : 6;
+  localparam int RAM_BITS  = MACROS * WIDTH;
+  localparam int ODD       = ODD_SAMPLES;
+  localparam int EVEN      = EVEN_SAMPLES;
+  localparam int FRAC      = COEF_FRAC;
 
   // Issue to result register, fixed by the stages below
   localparam int PIPELINE_LATENCY = 8;
@@ -114,10 +116,10 @@ module chan_split_engine
   // ---------------------------------------------------------------------------
   // Stage 1: issue
   // ---------------------------------------------------------------------------
-  logic            valid1_q;
+  logic                 valid1_q;
   logic [ADDR_BITS-1:0] addr1_q;
-  logic [39:0]     pair1_q;
-  visit_tag_t      tag1_q;
+  logic [39:0]          pair1_q;
+  visit_tag_t           tag1_q;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -201,6 +203,8 @@ module chan_split_engine
   assign write_addr   = clear_active ? clear_addr[ADDR_BITS-1:0] : addr2_q;
   assign write_data   = clear_active ? '0 : RAM_BITS'(next_state);
 
+  // The wrapper type follows the engine, which takes a generate scope, so each
+  // macro is found at g_state[i].g_ram.u_ram.u_macro.
   for (genvar i = 0; i < MACROS; i++) begin : g_state
     if (ENGINE == 0) begin : g_ram
       chan_ram_1r1w_32x46 u_ram (
@@ -234,8 +238,8 @@ module chan_split_engine
   // ---------------------------------------------------------------------------
   // Difference q pairs u[n0-d] and u[n0+d] with d = 2q+1 around the centre
   // sample u[n0] = even[EVEN], which is kept plus one for the rounding.
-  logic              valid3_q;
-  visit_tag_t        tag3_q;
+  logic               valid3_q;
+  visit_tag_t         tag3_q;
   logic signed [10:0] difference_re_q [NUM_COEFS];
   logic signed [10:0] difference_im_q [NUM_COEFS];
   logic signed [10:0] centre3_re_q;
