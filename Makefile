@@ -42,7 +42,7 @@ all: place reports
 # =============================================================================
 
 $(STAMP_DIR)/1_synth.hash: FORCE
-	@$(STAMP) $@ "$(SETTINGS)" $(RTL_FILES) $(SETUP_FILES) flow/stages/1_synth.tcl flow/stages/abc_delay.script
+	@$(STAMP) $@ "$(SETTINGS)" $(RTL_FILES) flow/chan/setup.tcl flow/stages/1_synth.tcl flow/stages/abc_delay.script
 
 $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/1_synth.hash
 	$(call run_stage,1_synth,$(YOSYS) -c flow/stages/1_synth.tcl)

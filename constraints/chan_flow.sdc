@@ -14,3 +14,10 @@ source constraints/ring.sdc
 source constraints/test.sdc
 source constraints/crossings.sdc
 source constraints/derates.sdc
+
+# scan_en is static in func and mbist and settles over a 10 ns shift cycle,
+# so its fanout tree to every SE pin gets ten core periods here instead of
+# steering placement and repair at speed
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+# Hold stays at the launch edge for the relaxed scan_en paths
+set_multicycle_path -hold 9 -from [get_ports scan_en]

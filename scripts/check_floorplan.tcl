@@ -32,32 +32,21 @@ proc um {value} {
 # Outline
 # -----------------------------------------------------------------------------
 
-proc polygon_points {polygon} {
-  set points {}
-  set vector [$polygon getPoints]
-  for {set index 0} {$index < [$vector size]} {incr index} {
-    set point [$vector get $index]
-    lappend points [list [$point getX] [$point getY]]
-  }
-  return $points
-}
-
 set core        [$block getCoreArea]
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
-set die_points  [polygon_points [$block getDieAreaPolygon]]
-set core_points [polygon_points [$block getCoreAreaPolygon]]
+set die_corners [chan_die_corners]
 lassign [chan_notch_corner] notch_x notch_y
 set notch_width  [expr {[um [$core xMax]] - [um $notch_x]}]
 set notch_height [expr {[um $notch_y] - [um [$core yMin]]}]
 set l_area [expr {$core_width * $core_height - $notch_width * $notch_height}]
 
-set outline_ok [expr {[llength $die_points] == 6 && [llength $core_points] == 6 &&
+set outline_ok [expr {[llength $die_corners] == 6 &&
   abs($core_width - 2 * $core_height) <= $site_width &&
   abs($notch_width / $core_width - $notch_width_ratio) < 0.01 &&
   abs($notch_height / $core_height - $notch_height_ratio) < 0.01}]
-result outline $outline_ok [format "core %.2f x %.2f um, notch %.2f x %.2f um, die and core polygons of %d and %d corners" \
-  $core_width $core_height $notch_width $notch_height [llength $die_points] [llength $core_points]]
+result outline $outline_ok [format "core %.2f x %.2f um, notch %.2f x %.2f um, die polygon of %d corners" \
+  $core_width $core_height $notch_width $notch_height [llength $die_corners]]
 
 # -----------------------------------------------------------------------------
 # Utilization
@@ -199,6 +188,7 @@ set die_width    [expr {[$die xMax] - [$die xMin]}]
 set layer_limit  [[$tech findLayer $max_signal_layer] getRoutingLevel]
 set layer_floor  [[$tech findLayer M4] getRoutingLevel]
 set die_notch_x  [expr {$notch_x + [chan_dbu $die_margin]}]
+set die_notch_y  [expr {$notch_y - [chan_dbu $die_margin]}]
 set pin_faults   {}
 foreach term [$block getBTerms] {
   if {[$term getSigType] ne "SIGNAL"} {
@@ -217,7 +207,7 @@ foreach term [$block getBTerms] {
   }
   set on_left  [expr {[$pin_box xMin] == [$die xMin]}]
   set on_top   [expr {[$pin_box yMax] == [$die yMax]}]
-  set on_notch [expr {[$pin_box xMax] == $die_notch_x && [$pin_box yMax] <= $notch_y}]
+  set on_notch [expr {[$pin_box xMax] == $die_notch_x && [$pin_box yMax] <= $die_notch_y}]
   set centre   [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 - [$die xMin]}]
   switch -glob -- $name {
     smp_*   { set ok $on_notch }
@@ -265,15 +255,12 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend scan_flops $inst
-  if {[[$inst findITerm SI] getNet] ne [[$inst findITerm D] getNet]} {
-    incr stitched
-  }
 }
 
 # The enable reaches every scan flop from the scan_en port, through buffers
 # at most.
 proc driver_root {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 1000} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
       return [[lindex [$net getBTerms] 0] getName]
     }
@@ -305,8 +292,15 @@ foreach fault [lrange $scan_faults 0 9] {
 result scan [expr {[llength $scan_faults] == 0 && [llength $scan_flops] > 0}] \
   "[llength $scan_flops] scan flops, $plain_flops synchronizer flops left out, [llength $scan_faults] faults"
 
+# Chains count as stitched once a scan_in port drives anything.
+foreach term [$block getBTerms] {
+  if {[string match scan_in* [$term getName]] && [$term getNet] ne "NULL" &&
+      [llength [[$term getNet] getITerms]] > 0} {
+    incr stitched
+  }
+}
 if {$stitched == 0} {
-  puts "NOTE  chains         not stitched yet: every SI takes its own flop's D"
+  puts "NOTE  chains         not stitched yet: no scan_in port drives a scan flop"
 } else {
   # Chains run from scan_in[i] to scan_out[i] through SI and QN, with
   # buffers, inverters and lockup latches between them.

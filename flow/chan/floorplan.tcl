@@ -131,8 +131,8 @@ proc row_width {insts channel} {
 }
 
 set banks       [chan_insts {^u_corner\.g_bank\[\d+\]\.u_ram\.u_macro$}]
-set engine_a    [chan_insts {^u_engine_a\.g_state\[\d+\]\.u_ram\.u_macro$}]
-set engine_b    [chan_insts {^u_engine_b\.g_state\[\d+\]\.u_ram\.u_macro$}]
+set engine_a    [chan_insts {^u_engine_a\.g_state\[\d+\]\.(\w+\.)?u_ram\.u_macro$}]
+set engine_b    [chan_insts {^u_engine_b\.g_state\[\d+\]\.(\w+\.)?u_ram\.u_macro$}]
 set fft_ram     [chan_insts {^u_fft\.u_delay_ram\.u_macro$}]
 set all_macros  [chan_macros]
 set placed      [concat $banks $engine_a $engine_b $fft_ram]
@@ -157,6 +157,7 @@ place_facing_row [lrange $banks 4 7] 0.0 0.0 $bank_channel
 puts [format "Corner-turn rows end at x %.2f um, channels %.2f um" $bank_row_end $bank_channel]
 
 # Engine A: flush with the notch's top edge, starting at the inner corner.
+# The RTL may put a generate level (g_ram) between g_state and u_ram.
 place_facing_row $engine_a $notch_x $notch_y $engine_a_channel
 
 # Engine B: flush with the top and right edges.
@@ -203,25 +204,34 @@ proc port_bits {pattern} {
   return [lsort -dictionary $bits]
 }
 
-# Spreads pins evenly over one straight stretch of the die edge. Layer M4
-# serves the vertical edges and M5 the top edge, on their own track grids.
+# Spreads pins evenly over one straight stretch of the die edge, each pin's
+# centre half its depth inside the edge. Layer M4 serves the vertical edges
+# and M5 the top edge, on their own track grids. The notch's edge is not on
+# the die's bounding box, so the pins are not forced to the boundary.
 proc spread_pins {pins edge fixed from to} {
   set count [llength $pins]
   if {$count == 0} {
     error "no pins to place on the $edge edge"
   }
   set step [expr {($to - $from) / $count}]
+  set half [expr {$::pin_depth / 2}]
   set index 0
   foreach pin $pins {
     set along [expr {$from + ($index + 0.5) * $step}]
-    if {$edge eq "top"} {
-      set along [expr {0.012 + [chan_snap [expr {$along - 0.012}] 0.048]}]
-      place_pin -pin_name $pin -layer $::top_pin_layer -location [list $along $fixed] \
-        -pin_size [list 0.024 $::pin_depth] -force_to_die_boundary
-    } else {
-      set along [expr {0.012 + [chan_snap [expr {$along - 0.012}] 0.048]}]
-      place_pin -pin_name $pin -layer $::side_pin_layer -location [list $fixed $along] \
-        -pin_size [list $::pin_depth 0.024] -force_to_die_boundary
+    set along [expr {0.012 + [chan_snap [expr {$along - 0.012}] 0.048]}]
+    switch $edge {
+      top {
+        place_pin -pin_name $pin -layer $::top_pin_layer \
+          -location [list $along [expr {$fixed - $half}]] -pin_size [list 0.024 $::pin_depth]
+      }
+      left {
+        place_pin -pin_name $pin -layer $::side_pin_layer \
+          -location [list [expr {$fixed + $half}] $along] -pin_size [list $::pin_depth 0.024]
+      }
+      notch {
+        place_pin -pin_name $pin -layer $::side_pin_layer \
+          -location [list [expr {$fixed - $half}] $along] -pin_size [list $::pin_depth 0.024]
+      }
     }
     incr index
   }

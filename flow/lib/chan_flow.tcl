@@ -175,23 +175,33 @@ proc chan_inside_core {x y} {
   return [expr {!($x > $notch_x && $y < $notch_y)}]
 }
 
-# Inner corner of the core's L, in database units
-proc chan_notch_corner {} {
-  set block [ord::get_db_block]
-  set core  [$block getCoreArea]
-  set points {}
-  set vector [[$block getCoreAreaPolygon] getPoints]
+# Corners of the die polygon without the repeated closing point. The core
+# polygon is not used, because row cutting around macros adds corners to it.
+proc chan_die_corners {} {
+  set corners {}
+  set vector [[[ord::get_db_block] getDieAreaPolygon] getPoints]
   for {set index 0} {$index < [$vector size]} {incr index} {
     set point [$vector get $index]
-    lappend points [list [$point getX] [$point getY]]
-  }
-  foreach point $points {
-    lassign $point x y
-    if {$x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax]} {
-      return [list $x $y]
+    set corner [list [$point getX] [$point getY]]
+    if {$corner ni $corners} {
+      lappend corners $corner
     }
   }
-  error "core outline has no inner corner, so it is not an L"
+  return $corners
+}
+
+# Inner corner of the core's L, in database units: the die's inner corner
+# moved back by the die margin.
+proc chan_notch_corner {} {
+  set die    [[ord::get_db_block] getDieArea]
+  set margin [chan_dbu $::die_margin]
+  foreach corner [chan_die_corners] {
+    lassign $corner x y
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+      return [list [expr {$x - $margin}] [expr {$y + $margin}]]
+    }
+  }
+  error "die outline has no inner corner, so it is not an L"
 }
 
 # Every supply pin of every instance is on its net, and both nets pass the
@@ -218,8 +228,12 @@ proc chan_check_supplies {} {
   puts "Supplies: every supply pin connected, VDD and VSS pass the grid check"
 }
 
-# Stages of the two-flop and reset synchronizers, which scan leaves out
+# Stages of the two-flop synchronizers (chan_sync instances, u_*_sync) and
+# of the reset synchronizers (chan_reset_sync, u_*_reset), which scan leaves
+# out. Other registers may share the leaf names (the FFT stages' meta_q).
 proc chan_is_synchronizer {name} {
   set name [string map {\\ ""} $name]
-  return [regexp {(^|\.)(meta_q|sync_q|reset_meta_q|reset_sync_q)(\[\d+\])?(\$|$)} $name]
+  set index {(\[\d+\])?(\$|$)}
+  return [expr {[regexp "(^|\\.)u_\\w*_sync\\.(meta_q|sync_q)$index" $name] ||
+                [regexp "(^|\\.)u_\\w*_reset\\.(reset_meta_q|reset_sync_q)$index" $name]}]
 }

@@ -32,6 +32,10 @@ hierarchy -check -top $design_name
 # they drive a port whose net has a shorter name in the parent.
 setattr -set chan_register 1 w:*_q
 
+# The collar select net anchors the mode's case analysis, so it must keep
+# its name and true polarity through ABC.
+setattr -set keep 1 w:u_mbist.bist_select_q
+
 # -----------------------------------------------------------------------------
 # Generic synthesis
 # -----------------------------------------------------------------------------
