@@ -240,10 +240,11 @@ module chan_tb;
     core_cycles(20);
     ring_cycles(3);
     ring_rst_n = 1'b1;
-    ring_cycles(2);
+    ring_cycles(6);
     @(negedge core_clk);
     core_rst_n = 1'b1;
     wait_ready(8, "power-on");
+    u_bins.hold_check = 1;
   endtask
 
   task automatic wait_frames(input int frames, input int max_cycles, input string what);
@@ -650,6 +651,10 @@ module chan_tb;
   // core_reset: reset in mid-traffic (DR-2), during accesses (DR-3), and a
   // four-cycle reset while an access waits (second review case 5)
   // ===========================================================================
+  // Edges from a reset pin to the outputs: two synchronizer stages, the
+  // reset register and the output register
+  localparam int RESET_EDGES = 4;
+
   function automatic bit answer_ok(input logic [7:0] status);
     return status === OK || status === NOTREADY;
   endfunction
@@ -659,7 +664,7 @@ module chan_tb;
     logic [7:0] status;
     logic [7:0] rdata;
     logic [7:0] value;
-    logic [7:0] kinds [3];
+    logic [7:0] check_status;
     int         cuts [7];
     int         phase_resets;
 
@@ -687,7 +692,9 @@ module chan_tb;
     join_none
     @(negedge core_clk);
     core_rst_n = 1'b0;
-    core_cycles(3);
+    u_bins.hold_check = 0;
+    core_cycles(RESET_EDGES);
+    @(negedge core_clk);
     u_bins.forbid = 1;
     core_cycles(20);
 
@@ -706,6 +713,7 @@ module chan_tb;
     $display("core_reset: access at the end of the reset answered %02h", status);
     if (!answer_ok(status)) fail($sformatf("access at the end of the reset answered %02h", status));
     wait_ready(8, "after the core reset");
+    u_bins.hold_check = 1;
 
     // Registers at reset values
     expect_read(A_GAIN + 8'd5, 8'h40, 8'hFF, `__LINE__);
@@ -723,6 +731,7 @@ module chan_tb;
 
     // Second review case 5: a four-cycle reset while an access waits for
     // its acknowledge, at every few cycles after its command byte
+    u_bins.hold_check = 0;
     expect_write(A_GAIN + 8'd6, 8'h77, OK, `__LINE__);
     u_ring.sync();
     for (int phase = 0; phase < 16; phase++) begin
@@ -752,10 +761,10 @@ module chan_tb;
 
     // DR-3: a reset at several bytes of a write, a read and a BIST start.
     // Each access completes once or answers not ready.
-    kinds = '{WRITE, READ, A_BIST_CTRL};
-    cuts  = '{1, 2, 3, 4, 6, 9, 14};
+    // kind 0: gain write, 1: gain read, 2: BIST start
+    cuts = '{1, 2, 3, 4, 6, 9, 14};
     phase_resets = 0;
-    foreach (kinds[kind])
+    for (int kind = 0; kind < 3; kind++)
       foreach (cuts[c]) begin
         if (kind == 2 && c > 4) continue;
         expect_write(A_GAIN + 8'd7, 8'h5A, OK, `__LINE__);
@@ -776,7 +785,7 @@ module chan_tb;
         if (!answer_ok(status))
           fail($sformatf("access %0d with a reset at byte %0d answered %02h", kind, cuts[c], status));
         if (kind == 2) begin
-          u_ring.access(8'h00, READ, A_BIST_STATUS, 8'h00, rdata, value);
+          u_ring.access(8'h00, READ, A_BIST_STATUS, 8'h00, check_status, value);
           if (status === NOTREADY && value !== 8'h00)
             fail($sformatf("BIST start answered not ready but BIST_STATUS is %02h after the reset", value));
           @(negedge core_clk);
@@ -785,8 +794,8 @@ module chan_tb;
           core_rst_n = 1'b1;
           wait_ready(10, "after stopping BIST");
         end else begin
-          u_ring.access(8'h00, READ, A_GAIN + 8'd7, 8'h00, rdata, value);
-          if (rdata !== OK) fail($sformatf("gain read after the reset answered %02h", rdata));
+          u_ring.access(8'h00, READ, A_GAIN + 8'd7, 8'h00, check_status, value);
+          if (check_status !== OK) fail($sformatf("gain read after the reset answered %02h", check_status));
           else if (status === NOTREADY && value !== 8'h40)
             fail($sformatf("access %0d answered not ready at byte %0d, gain %02h after it", kind, cuts[c], value));
           else if (value !== 8'h40 && !(kind == 0 && value === 8'hA5))
@@ -801,26 +810,34 @@ module chan_tb;
   // ===========================================================================
   // ring_reset: resets cutting packets (DR-5); the core keeps running
   // ===========================================================================
+  // cut: bytes taken before the reset; hold: reset length in ring cycles;
+  // probe: ring edge after the release at which a read of FFT_SHIFT starts
+  // (0: none), dropped whole before the fifth edge and served from it
   typedef struct {
     int         cut;
     int         hold;
+    int         probe;
     logic [7:0] hop;
     logic [7:0] command;
     logic [7:0] address;
   } ring_case_t;
 
+  localparam int RING_RESET_EDGES = 4;
+
   task automatic test_ring_reset();
-    ring_case_t  cases [10];
-    logic [7:0]  bytes [LENGTH];
-    logic [7:0]  status;
-    logic [7:0]  rdata;
-    logic [7:0]  gain10;
-    int          id;
-    int          start;
-    int          commands;
-    realtime     release_time;
-    realtime     tail_end;
-    run_t        run;
+    ring_case_t cases [12];
+    logic [7:0] bytes [LENGTH];
+    logic [7:0] probe [LENGTH];
+    logic [7:0] status;
+    logic [7:0] rdata;
+    logic [7:0] gain10;
+    int         id;
+    int         probe_id;
+    int         start;
+    int         probe_start;
+    int         commands;
+    bit         probe_seen;
+    run_t       run;
 
     power_on();
     $readmemh("tests/cases/hot_regs.hex", hot_gains);
@@ -835,21 +852,26 @@ module chan_tb;
     fork
       u_source.play(0, hot_ticks - 1);
     join_none
-    wait_bins(50, frame_ticks(1) + 1000, "ring_reset");
+    wait_bins(50, frame_ticks(1) + 2000, "ring_reset");
 
-    // cut: bytes taken before the reset; hold: reset length in ring cycles
     cases = '{
-      '{1,  2,  8'h02, WRITE, A_GAIN + 8'd9},
-      '{2,  3,  8'h02, WRITE, A_GAIN + 8'd9},
-      '{3,  24, 8'h02, WRITE, A_GAIN + 8'd9},
-      '{5,  1,  8'h02, WRITE, A_GAIN + 8'd9},
-      '{9,  2,  8'h02, WRITE, A_GAIN + 8'd9},
-      '{14, 2,  8'h02, WRITE, A_GAIN + 8'd9},
-      '{17, 30, 8'h02, WRITE, A_GAIN + 8'd9},
-      '{2,  2,  8'h00, WRITE, A_GAIN + 8'd10},
-      '{4,  2,  8'h00, WRITE, A_GAIN + 8'd10},
-      '{7,  3,  8'h00, READ,  A_GAIN + 8'd10}
+      '{1,  2,  0, 8'h02, WRITE, A_GAIN + 8'd9},
+      '{2,  3,  0, 8'h02, WRITE, A_GAIN + 8'd9},
+      '{3,  24, 1, 8'h02, WRITE, A_GAIN + 8'd9},
+      '{5,  1,  0, 8'h02, WRITE, A_GAIN + 8'd9},
+      '{9,  2,  0, 8'h02, WRITE, A_GAIN + 8'd9},
+      '{14, 2,  0, 8'h02, WRITE, A_GAIN + 8'd9},
+      '{17, 30, 4, 8'h02, WRITE, A_GAIN + 8'd9},
+      '{6,  20, 5, 8'h02, WRITE, A_GAIN + 8'd9},
+      '{2,  2,  0, 8'h00, WRITE, A_GAIN + 8'd10},
+      '{4,  2,  0, 8'h00, WRITE, A_GAIN + 8'd10},
+      '{7,  3,  0, 8'h00, READ,  A_GAIN + 8'd10},
+      '{10, 25, 2, 8'h00, READ,  A_GAIN + 8'd10}
     };
+
+    probe    = '{default: 8'h00};
+    probe[1] = READ;
+    probe[2] = A_FFT_SHIFT;
 
     foreach (cases[c]) begin
       // The pad bytes hold writes, which a slave taking the tail as a new
@@ -868,6 +890,8 @@ module chan_tb;
         endcase
       commands = u_ring.next_commands;
 
+      // Byte j of the packet is taken 8 (j + 1) ns after this edge; the
+      // reset falls 3 ns before byte cut would be taken.
       u_ring.sync();
       ring_cycles(2);
       u_ring.run_queue.delete();
@@ -877,58 +901,53 @@ module chan_tb;
       #(RING_PERIOD * (cases[c].cut + 1) - 3.0);
       ring_rst_n = 1'b0;
       #(RING_PERIOD * cases[c].hold);
-      ring_rst_n   = 1'b1;
-      release_time = $realtime;
-      tail_end     = $realtime - RING_PERIOD * (cases[c].cut + cases[c].hold + 1) + RING_PERIOD * (LENGTH + 1);
-
-      // A packet in the first ring cycle after a reset that ends after the
-      // tail: either served whole or not forwarded at all
-      if (release_time > tail_end) begin
-        logic [7:0] probe [LENGTH];
-        int         probe_id;
+      if (cases[c].probe > 0) begin
         u_ring.result(id, status, rdata);
         start = u_ring.last_start;
-        probe = '{default: 8'h00};
-        probe[1] = READ;
-        probe[2] = A_FFT_SHIFT;
+        @(posedge ring_clk);
+        #1.5;
+      end
+      ring_rst_n = 1'b1;
+
+      // A probe posted now starts at the first edge after the next falling one.
+      probe_id = -1;
+      if (cases[c].probe > 0) begin
+        #(RING_PERIOD * (cases[c].probe - 1));
         probe_id = u_ring.post_raw(probe, LENGTH, `__LINE__);
         u_ring.result(probe_id, status, rdata);
-        ring_cycles(4);
-        begin
-          int probe_start;
-          probe_start = u_ring.last_start;
-          while (u_ring.run_queue.size() > 0) begin
-            run = u_ring.run_queue.pop_front();
-            if (run.start == start + 2 && run.length <= cases[c].cut) continue;
-            if (run.start == probe_start + 2 && run.length == LENGTH) begin
-              $display("ring_reset: packet in the first cycle after the reset answered %02h", run.data[STAT]);
-              if (run.data[0] !== 8'h80 || run.data[STAT] !== OK || run.data[RDATA] !== shifts[0])
-                fail($sformatf("packet after the reset came back as hop %02h data %02h status %02h",
-                               run.data[0], run.data[RDATA], run.data[STAT]));
-              continue;
-            end
-            fail($sformatf("case %0d: run of %0d bytes at cycle %0d (packet at %0d, probe at %0d)",
-                           c, run.length, run.start, start, probe_start));
-          end
-        end
+        probe_start = u_ring.last_start;
       end else begin
         u_ring.result(id, status, rdata);
         start = u_ring.last_start;
-        ring_cycles(4);
       end
+      ring_cycles(4);
 
-      // Only a head of the cut packet may have left, ending at the reset.
+      // Only a head of the cut packet may leave, ending within four edges of
+      // the reset; a probe comes back whole or not at all.
+      probe_seen = 0;
       while (u_ring.run_queue.size() > 0) begin
         run = u_ring.run_queue.pop_front();
-        if (run.start == start + 2 && run.length <= cases[c].cut) begin
+        if (run.start == start + 2 && run.length <= cases[c].cut + RING_RESET_EDGES - 2) begin
           for (int i = 0; i < run.length; i++)
             if (run.data[i] !== ((i == 0) ? u_ring.forwarded_hop(bytes[0]) : bytes[i]))
               fail($sformatf("case %0d: head byte %0d forwarded as %02h", c, i, run.data[i]));
           $display("ring_reset: cut at byte %0d, %0d bytes forwarded before the reset", cases[c].cut, run.length);
+        end else if (probe_id >= 0 && run.start == probe_start + 2 && run.length == LENGTH) begin
+          probe_seen = 1;
+          if (run.data[0] !== 8'h80 || run.data[STAT] !== OK || run.data[RDATA] !== shifts[0])
+            fail($sformatf("case %0d: probe came back as hop %02h data %02h status %02h", c,
+                           run.data[0], run.data[RDATA], run.data[STAT]));
         end else begin
           fail($sformatf("case %0d: cut at byte %0d, run of %0d bytes at cycle %0d forwarded (packet at %0d)",
                          c, cases[c].cut, run.length, run.start, start));
         end
+      end
+      if (probe_id >= 0) begin
+        $display("ring_reset: packet at edge %0d after the release %s", cases[c].probe,
+                 probe_seen ? "served" : "dropped");
+        if (probe_seen != (cases[c].probe > RING_RESET_EDGES))
+          fail($sformatf("case %0d: packet starting at edge %0d after the release was %s", c,
+                         cases[c].probe, probe_seen ? "served" : "dropped"));
       end
       u_ring.quiet = 0;
       if (u_ring.next_commands != commands)
@@ -972,7 +991,7 @@ module chan_tb;
     fork
       u_source.play(0, base_ticks - 1);
     join_none
-    wait_bins(1000, frame_ticks(1) + 1000, "bist_traffic");
+    wait_bins(1000, frame_ticks(1) + 2000, "bist_traffic");
 
     // Start in mid-frame; from the answer on no bin may leave.
     start_bist(8'h00, "BIST in traffic", command_time);
@@ -988,16 +1007,14 @@ module chan_tb;
 
     // Samples without tag 0 through the clean start, then the input again
     // from tick 0: the output equals the model from zero.
-    fork
-      u_source.noise(300, 0);
-    join_none
-    wait (!u_source.busy);
+    u_source.noise(300, 0);
     u_bins.restart(1);
     u_source.play(0, frame_ticks(1) - 1);
     wait_frames(1, 2 * FRAME, "first frame after BIST");
     u_bins.forbid = 1;
 
     // Broadcast start during a core reset: held, run once the core is ready
+    u_bins.hold_check = 0;
     @(negedge core_clk);
     core_rst_n = 1'b0;
     core_cycles(10);

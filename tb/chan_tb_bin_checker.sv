@@ -42,6 +42,9 @@ module chan_tb_bin_checker (
   realtime     group_time    [GROUPS];
   int          switch_group  [VERSIONS];
   int          forbid_hits;
+  bit          hold_check;
+  logic [35:0] last_fields;
+  int          hold_hits;
   logic [35:0] group_bins    [GROUP];
   int          group_cycle;
   realtime     group_start;
@@ -63,6 +66,8 @@ module chan_tb_bin_checker (
     ignored       = 0;
     first_cycle   = -1;
     forbid_hits   = 0;
+    hold_check    = 0;
+    hold_hits     = 0;
     frames_loaded = 0;
     versions      = 1;
   end
@@ -134,6 +139,15 @@ module chan_tb_bin_checker (
     cycle <= cycle + 1;
     if (bin_valid !== 1'b0 && bin_valid !== 1'b1 && !forbid)
       fail("bin_valid is unknown");
+
+    // The bin fields hold their last value while bin_valid is low.
+    if (hold_check && bin_valid === 1'b0 && {bin_chan, bin_re, bin_im} !== last_fields) begin
+      hold_hits++;
+      if (hold_hits <= 3)
+        fail($sformatf("bin fields changed from %09h to %09h with bin_valid low", last_fields,
+                       {bin_chan, bin_re, bin_im}));
+    end
+    last_fields = {bin_chan, bin_re, bin_im};
     if (bin_valid === 1'b1) begin
       if (forbid) begin
         forbid_hits++;
