@@ -239,6 +239,11 @@ module chan_tb;
     ring_rst_n = 1'b0;
     core_cycles(20);
     ring_cycles(3);
+
+    // Outputs are judged only once the resets have acted.
+    u_bins.forbid = 1;
+    u_ring.run_queue.delete();
+    u_ring.quiet = 0;
     ring_rst_n = 1'b1;
     ring_cycles(6);
     @(negedge core_clk);
@@ -837,6 +842,7 @@ module chan_tb;
     int         probe_start;
     int         commands;
     bit         probe_seen;
+    string      outcome;
     run_t       run;
 
     power_on();
@@ -943,11 +949,11 @@ module chan_tb;
         end
       end
       if (probe_id >= 0) begin
-        $display("ring_reset: packet at edge %0d after the release %s", cases[c].probe,
-                 probe_seen ? "served" : "dropped");
+        outcome = probe_seen ? "served" : "dropped";
+        $display("ring_reset: packet at edge %0d after the release %s", cases[c].probe, outcome);
         if (probe_seen != (cases[c].probe > RING_RESET_EDGES))
           fail($sformatf("case %0d: packet starting at edge %0d after the release was %s", c,
-                         cases[c].probe, probe_seen ? "served" : "dropped"));
+                         cases[c].probe, outcome));
       end
       u_ring.quiet = 0;
       if (u_ring.next_commands != commands)

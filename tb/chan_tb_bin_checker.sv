@@ -58,7 +58,7 @@ module chan_tb_bin_checker (
     errors        = 0;
     cycle         = 0;
     enable        = 0;
-    forbid        = 1;
+    forbid        = 0;
     index         = 0;
     limit_frames  = 0;
     frames_done   = 0;

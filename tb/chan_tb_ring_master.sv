@@ -27,7 +27,7 @@ module chan_tb_ring_master
   initial begin
     errors        = 0;
     cycle         = 0;
-    quiet         = 0;
+    quiet         = 1;
     ring_in_data  = 8'h00;
     ring_in_valid = 1'b0;
   end
