@@ -25,10 +25,7 @@ module chan_tb;
 
   localparam logic [7:0] OK       = 8'h01;
   localparam logic [7:0] NOTREADY = 8'h02;
-  localparam logic [7:0] BUSY     = 8'h03;
   localparam logic [7:0] ERROR    = 8'h04;
-
-  localparam int NUM_MACROS = 18;
 
   // ===========================================================================
   // Clocks and ports
@@ -320,7 +317,7 @@ module chan_tb;
   // Watchdog
   // ===========================================================================
   initial begin
-    #400000.0;
+    #120000.0;
     $display("BENCH FAIL watchdog: %s still running at %0t", test, $realtime);
     $finish;
   end
