@@ -17,6 +17,7 @@ ifdef CORE_HEIGHT
 export CORE_HEIGHT
 endif
 
+PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 YOSYS    := yosys
 STAMP    := flow/lib/stamp.sh
@@ -24,6 +25,7 @@ SETTINGS := threads=$(NUM_THREADS) core_height=$(CORE_HEIGHT) design=$(DESIGN_JS
 
 SETUP_FILES      := flow/chan/setup.tcl flow/lib/chan_flow.tcl
 CONSTRAINT_FILES := $(wildcard constraints/*.sdc)
+FLOW_SDC_FILES   := $(filter-out constraints/chan_func.sdc constraints/chan_mbist.sdc constraints/chan_shift.sdc,$(CONSTRAINT_FILES))
 
 # Runs one stage with its log, and shows the log's end when it fails.
 define run_stage
@@ -64,7 +66,7 @@ $(BUILD_DIR)/2_scan.odb: $(STAMP_DIR)/2_scan.hash $(BUILD_DIR)/2_floorplan.odb
 	@grep "^Scan" $(LOG_DIR)/2_scan.log
 
 $(STAMP_DIR)/3_place.hash: $(STAMP_DIR)/2_scan.hash FORCE
-	@$(STAMP) $@ "$(SETTINGS)" $< $(SETUP_FILES) $(CONSTRAINT_FILES) flow/stages/3_place.tcl
+	@$(STAMP) $@ "$(SETTINGS)" $< $(SETUP_FILES) $(FLOW_SDC_FILES) flow/stages/3_place.tcl
 
 $(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/3_place.hash $(BUILD_DIR)/2_scan.odb
 	$(call run_stage,3_place,$(OPENROAD) flow/stages/3_place.tcl)
@@ -86,8 +88,8 @@ reports:   $(REPORT_DIR)/3_place_timing.txt
 # Pictures
 # =============================================================================
 
-images: $(BUILD_DIR)/3_place.odb flow/stages/images.tcl
-	$(call run_stage,images,QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/stages/images.tcl)
+images: $(BUILD_DIR)/3_place.odb flow/stages/images.tcl flow/stages/images.py
+	$(call run_stage,images,$(OPENROAD) flow/stages/images.tcl && $(PYTHON_EXE) flow/stages/images.py $(BUILD_DIR))
 	@mkdir -p runs
 	cp $(BUILD_DIR)/images/chan_placed.png $(BUILD_DIR)/images/chan_density.png runs/
 
@@ -98,6 +100,8 @@ images: $(BUILD_DIR)/3_place.odb flow/stages/images.tcl
 # The flow through placement, held to its constraints, macros and supplies,
 # then to the floorplan and scan targets.
 ci-flow: $(BUILD_DIR)/3_place.odb
+	$(call run_stage,check_select,$(OPENROAD) flow/stages/check_select.tcl)
+	@grep "^Collar select" $(LOG_DIR)/check_select.log
 	$(call run_stage,ci_checks_func,CHAN_MODE=func $(OPENROAD) flow/stages/ci_checks.tcl)
 	@grep "^CI" $(LOG_DIR)/ci_checks_func.log
 	$(call run_stage,ci_checks_mbist,CHAN_MODE=mbist $(OPENROAD) flow/stages/ci_checks.tcl)

@@ -10,8 +10,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Collar select held at BIST, because the BIST controller only changes it
-# between runs and the collar muxes then carry the test paths alone
-set_case_analysis 1 [get_pins -of_objects [get_nets u_mbist.bist_select_q] -filter "direction == output"]
+# between runs and the collar muxes then carry the test paths alone. The
+# register's QN holds the inverted select (DFFHQN and SDFH store !D), as the
+# floorplan stage checks, so QN is held at 0 for a select of 1.
+set_case_analysis 0 [get_pins {u_mbist.bist_select_q*/QN}]
 
 source constraints/ports.sdc
 source constraints/samples.sdc

@@ -237,3 +237,41 @@ proc chan_is_synchronizer {name} {
   return [expr {[regexp "(^|\\.)u_\\w*_sync\\.(meta_q|sync_q)$index" $name] ||
                 [regexp "(^|\\.)u_\\w*_reset\\.(reset_meta_q|reset_sync_q)$index" $name]}]
 }
+
+# The collar select net, kept by synthesis, must reach the select register's
+# QN through an odd number of inverters, because the mode constraints hold
+# QN at the inverted select.
+proc chan_check_select_polarity {} {
+  set net [[ord::get_db_block] findNet u_mbist.bist_select_q]
+  if {$net eq "NULL"} {
+    error "no net u_mbist.bist_select_q in the synthesized netlist"
+  }
+  set inversions 0
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "u_mbist.bist_select_q has no driver"
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match {u_mbist.bist_select_q*} [string map {\\ ""} [$inst getName]]]} {
+      if {$inversions % 2 != 1} {
+        error "u_mbist.bist_select_q equals the register's QN, so the case analysis is inverted"
+      }
+      puts "Collar select: QN of [$inst getName] through $inversions inverters"
+      return
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      error "u_mbist.bist_select_q is driven through $master, not buffers and inverters"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "u_mbist.bist_select_q not traced back to its register"
+}

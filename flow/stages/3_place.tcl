@@ -42,6 +42,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Repair buffers and tie cells join the supplies here.
+global_connect
+
 write_db $build_dir/3_place.odb
 
 estimate_parasitics -placement

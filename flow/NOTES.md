@@ -61,7 +61,20 @@ Shift mode is not part of the unconstrained check. OpenSTA passes no rising
 edge through an ICG whose SE is held at 1, so every register behind a clock
 gate is untimed there in the flow, while sign-off times them.
 
-## 4 Open items
+The collar select case analysis sits on the select register's QN, which
+holds the inverted select because DFFHQN and SDFH store !D. Synthesis keeps
+the net u_mbist.bist_select_q, and `make ci-flow` traces it back to QN
+through an odd number of inverters (flow/stages/check_select.tcl), so a
+change in mapping cannot silently invert the mode.
+
+## 4 Pictures
+
+The OpenROAD GUI writes no image on this machine without a display
+(GUI-0078 with the offscreen platform). `make images` therefore writes a DEF
+and a density grid from OpenROAD, and flow/stages/images.py draws the
+layout with klayout's LayoutView and the density as a plain PNG.
+
+## 5 Open items
 
 - Scan chains are not stitched. Every SI takes its own flop's D until the
   chains are stitched by location after global placement in the next stage,
@@ -73,7 +86,7 @@ gate is untimed there in the flow, while sign-off times them.
 - pdngen reports PDN-0110 (no M4 to M5 via) where an M5 strap crosses the
   pin edge of a corner-turn bank. The other straps over the bank connect it.
 
-## 5 Draft entries for the sign-off configuration
+## 6 Draft entries for the sign-off configuration
 
 The modes already stand in signoff/chan.toml. The crossings could be listed
 as follows, with the register names of the present RTL. The reset entry is
