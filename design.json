@@ -66,7 +66,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps",
+      "+test=drain",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=regs",
+      "+test=mbist",
+      "+test=mbist_fault +mbist_fault=u_corner.g_bank[3] +fault_index=12",
+      "+test=mbist_fault +mbist_fault=u_engine_a.g_state[4] +mbist_fault_addr=31 +mbist_fault_bit=45 +mbist_fault_value=0 +fault_index=4",
+      "+test=bist_traffic",
+      "+test=fft_scaling"
     ]
   },
   "spec": "doc/plan.rst",

@@ -73,7 +73,11 @@ samples, so every stream loses one sample and the streams stay aligned.
 
 A bin is valid on every core_clk edge with bin_valid high. There is no
 backpressure. bin_re, bin_im and bin_chan hold their last value while bin_valid
-is low. Bins of one subband leave as a group of 64 in bit-reversed bin
+is low, through BIST too, and a core reset clears them. bin_valid falls within
+four core_clk edges of core_rst_n falling or of a BIST start. With the input
+stopped, the last bin of the last frame leaves at most 4,096 + 256 cycles after
+the last sample, because the last level-4 samples complete a corner-turn half
+and the FFT then reads it in 4,096 cycles. Bins of one subband leave as a group of 64 in bit-reversed bin
 order, and the subbands leave in the order stream, then path. bin_chan names
 each bin, so no reorder buffer is needed downstream. bin_valid stays low during
 reset, the clear pass and BIST.

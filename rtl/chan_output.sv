@@ -17,25 +17,32 @@ module chan_output (
 );
 
   logic reset_q;
+  logic restart_q;
 
   always_ff @(posedge clk) begin
-    reset_q <= !rst_n || restart;
+    reset_q   <= !rst_n;
+    restart_q <= !rst_n || restart;
   end
 
-  // Bin fields hold their last value while no bin is present
+  // Bin present
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (restart_q) begin
       bin_valid <= 1'b0;
-      bin_re    <= '0;
-      bin_im    <= '0;
-      bin_chan  <= '0;
     end else begin
       bin_valid <= fft_valid;
-      if (fft_valid) begin
-        bin_re   <= fft_re;
-        bin_im   <= fft_im;
-        bin_chan <= fft_chan;
-      end
+    end
+  end
+
+  // Bin fields, held while no bin is present and through BIST
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      bin_re   <= '0;
+      bin_im   <= '0;
+      bin_chan <= '0;
+    end else if (fft_valid && !restart_q) begin
+      bin_re   <= fft_re;
+      bin_im   <= fft_im;
+      bin_chan <= fft_chan;
     end
   end
 
