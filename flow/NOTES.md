@@ -114,3 +114,31 @@ synchronizers in shift.
     from   = ["core_rst_n", "ring_rst_n"]
     modes  = ["shift"]
     reason = "test_mode drives the resets from the pins during scan"
+
+## 7 First run on the full RTL
+
+The run below used the RTL as committed when it started, with 8 threads.
+Areas at synthesis are Liberty areas. The outline uses the cells' LEF areas,
+which are about 2% larger, so check_floorplan reads 52.9% from the Liberty
+figure where the floorplan stage sized the L at 53.9%.
+
+| Figure                                  | Value                        |
+|-----------------------------------------|------------------------------|
+| Cells at synthesis                      | 46,873                       |
+| Logic cells (buffers, clock gates, ties)| 36,572 (1,102, 149, 2)       |
+| Flops                                   | 10,283                       |
+| Macros                                  | 18                           |
+| Core H x W                              | 121.50 x 243.00 um           |
+| Notch                                   | 72.90 x 54.54 um             |
+| L core area                             | 25,548.5 um2                 |
+| Utilization at synthesis (LEF areas)    | 53.9%                        |
+| Scan flops, synchronizer flops          | 10,273, 10                   |
+| Cells after placement (taps included)   | 52,953                       |
+| Placed utilization                      | 58.5%                        |
+| func, setup WNS / TNS (SS, ideal clocks)| +3.6 ps / 0 ps               |
+| mbist, setup WNS / TNS                  | +3.6 ps / 0 ps               |
+
+The worst path in both modes runs inside the FFT's fourth twiddle
+multiplier, from u_fft.u_twiddle4.weight_difference_q[1] to
+u_fft.u_twiddle4.imaginary_part_q[21], about 830 ps of logic in one cycle.
+Clock tree latency and hold buffers will take this margin.
