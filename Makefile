@@ -35,7 +35,7 @@ define run_stage
 endef
 
 .PHONY: all synth floorplan scan place reports images ci-flow check-floorplan \
-        check-floorplan-fail signoff-early clean-flow FORCE
+        check-floorplan-fail signoff-early clean-flow model-check sim-check ci FORCE
 
 all: place reports
 
@@ -118,13 +118,33 @@ check-floorplan-fail: $(BUILD_DIR)/3_place.odb
 	@if CHAN_ODB=$(BUILD_DIR)/cases/floorplan_bad_macro.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(LOG_DIR)/check_floorplan_fail.log 2>&1; then \
 	  echo "check_floorplan passed a database with a bad macro"; exit 1; \
-	else \
-	  grep "^FAIL" $(LOG_DIR)/check_floorplan_fail.log; \
+	elif grep "^FAIL" $(LOG_DIR)/check_floorplan_fail.log; then \
 	  echo "check_floorplan failed on the bad macro, as it must"; \
+	else \
+	  echo "check_floorplan stopped without a FAIL line"; exit 1; \
 	fi
 
 signoff-early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/chan.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff-early
+
+# =============================================================================
+# Model, bench and continuous integration
+# =============================================================================
+
+PYTHON ?= python3
+
+# The committed slot package must be what its generator writes.
+model-check:
+	$(PYTHON) model/test_model.py
+	@mkdir -p build/model
+	$(PYTHON) model/sched_table.py --package build/model/chan_sched_pkg.sv > build/model/sched_check.log
+	@tail -2 build/model/sched_check.log
+	cmp build/model/chan_sched_pkg.sv rtl/chan_sched_pkg.sv
+
+sim-check:
+	signoff run signoff/chan.toml --only lock,design,bench,mutants --out build/signoff-ci
+
+ci: model-check sim-check ci-flow signoff-early
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v $(REPORT_DIR) $(LOG_DIR)
