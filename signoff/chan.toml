@@ -53,3 +53,29 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.req_q", "u_regs.ack_q", "u_mbist.core_ready_q"]
+reason = "register request, acknowledge and core-ready flag, each through a chan_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.addr_q", "u_ring.wdata_q", "u_ring.write_q", "u_regs.rdata_q", "u_regs.error_q"]
+reason = "held stable while the request or acknowledge that qualifies them is high"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func", "mbist"]
+reason = "asynchronous at the pins, synchronized by u_core_reset and u_ring_reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"

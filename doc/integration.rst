@@ -1,0 +1,114 @@
+.. =============================================================================
+.. integration.rst          Flow, constraints and integration notes
+.. =============================================================================
+
+=======================================
+Livingstonite-CHAN integration notes
+=======================================
+
+1 Flow
+======
+
+The block is built by make from the repository root with a small Tcl library
+on OpenROAD and Yosys (``flow/lib``), the block's own setup, floorplan, power,
+clock and ECO files (``flow/chan``) and one script a stage
+(``flow/stages``). The platform's files are used in place. Each stage writes
+a netlist or database under ``build/flow`` and runs again only when the
+SHA-256 of its inputs and settings changes. The thread count (NUM_THREADS,
+default 8) is one of those settings, because the placer's result depends on
+it. The following table lists the targets.
+
+=========================  ==========================================================
+Target                     Result
+=========================  ==========================================================
+make synth                 1_synth.v and reports/synth_stat.txt
+make floorplan             2_floorplan.odb: outline, macros, pins, taps, power grid
+make scan                  2_scan.odb: every flop but the synchronizers' made a scan flop
+make place                 3_place.odb: timing-driven global placement, repair, detail
+make reports               placed timing in func and mbist at the slow corner
+make images                runs/chan_placed.png and runs/chan_density.png
+make ci-flow               the constraint, macro and supply checks and check_floorplan
+make signoff-early         ``signoff run --early`` on the placed database
+make ci                    the continuous-integration run (see the README)
+=========================  ==========================================================
+
+Synthesis is flat, keeps every flop's name, maps for delay with LVT and RVT
+cells, and leaves DFFHQx4 unused because it has no scan twin. Clock gates
+come from the RTL's ``chan_clock_gate``. The scan stage swaps every DFFHQN
+for SDFHx1 by an odb script. Both store the inverted data, so the swap keeps
+the function. The chains are stitched by location after global placement in
+the next stage of the flow, and until then each SI is tied to its own
+flop's D.
+
+2 Outline and floorplan
+=======================
+
+The die and core are L-shaped polygons. The core height H is derived from
+the synthesized cell area (LEF areas) plus the macro area at the 54%
+starting utilization of the L's core area, 1.73 H\ :sup:`2`, and rounded up
+to a pair of rows. The die is the core grown by 1.08 um on every side.
+``CORE_HEIGHT`` fixes H once the outline is frozen.
+
+Macros are placed by script from queries on their masters and instance
+names, as section 6 of the plan sets out. The corner-turn banks stand in two
+rows flush with the top and bottom edges of the left part, in mirrored
+facing pairs that share one pin channel. Engine B's macros stand along the
+top edge of the right arm and engine A's just above the notch, at the inner
+corner, with channels for pin access and hold buffers. The FFT's 32x46
+stands inside the FFT region with taps around it. Pins: smp\_ on the notch's
+vertical edge, bin\_ on the left edge, ring, clock, reset, test and scan pins
+on the top edge.
+
+The grid has M1 and M2 rails, M5 and M6 straps at the platform's pitch, and
+M7, M8 and M9 straps at 21.6 um, with M8 and M9 as the block's supply pins.
+M7 runs vertically under the M9 straps because M8 is parallel to M6. The
+pitches are to be set from the first IR drop run.
+
+3 Constraints
+=============
+
+The sign-off constraints have one top file a mode (``constraints/chan_func.sdc``,
+``chan_mbist.sdc``, ``chan_shift.sdc``) built from files a clock and interface
+(clocks, samples, bins, ring, test, crossings, derates). Times are in ps.
+The flow's own repair reads ``constraints/chan_flow.sdc``, which leaves
+scan_en, test_mode and the collar select free so that hold repair covers the
+shift paths.
+
+The collar select's case analysis sits on the QN pin of
+``u_mbist.bist_select_q``, because the flop stores the inverted select and
+the resizer removes the net's name. ``make ci-flow`` traces the select back
+to that pin through an odd number of inverters, so a change in mapping
+cannot silently invert a mode.
+
+The crossings are the register request (ring to core), the acknowledge and
+core-ready (core to ring), the address, data and status held under them, and
+the two reset synchronizers. Each has set_max_delay -ignore_clock_latency and
+set_false_path -hold in every mode. The ring-domain address reaches the gain
+registers' clock-gate enables through decode logic, which is safe only
+because the address is held while the synchronized request qualifies the
+write; the bound keeps that path within one core period.
+
+4 Known limits of the checks
+============================
+
+OpenSTA's check_setup lists the first stages of the two reset synchronizers
+as unconstrained, although the set_max_delay from each reset pin bounds
+them. The CI check therefore asks each listed endpoint for a bounded path
+before it fails. Shift mode is left out of the CI check for unconstrained
+endpoints, because OpenSTA passes no clock edge through an ICG whose SE is
+held at 1, so registers behind a clock gate are untimed there in the flow.
+Sign-off times them.
+
+The OpenROAD GUI writes no image without a display on this machine, so the
+pictures are drawn with KLayout from a DEF and a density grid.
+
+4.1 Open items
+--------------
+
+* Scan chains are not stitched yet, and check_floorplan says that it skips
+  the chain check.
+* The clock tree, hold repair, routing, IR drop and the full sign-off run come
+  in the next stage; timing at placement uses ideal clocks.
+* pdngen reports PDN-0110 where an M5 strap crosses a corner-turn bank's pin
+  edge; the other straps over the bank connect it, and check_power_grid
+  passes.
