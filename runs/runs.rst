@@ -1,0 +1,21 @@
+.. =============================================================================
+.. runs.rst          Table of runs
+.. =============================================================================
+
+==============
+Table of runs
+==============
+
+The following table lists the flow runs that decided something. Slack is
+setup at the slow corner in func and mbist (they agree in every run so far);
+hold, overflow and DRC are given once the flow reaches those stages.
+
+=====  ===========  ============  =========  ========  ======  ========  =====  ============  =============================
+Run    Commit       Stage         WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Area (um2)    Record
+=====  ===========  ============  =========  ========  ======  ========  =====  ============  =============================
+01     cc47c8b      synthesis     -          -         -       -         -      13,514        r01_synthesis_taps.rst
+02a    f958025      placement     -11.8      -25.8     -       -         -      14,934        r02_first_placement.rst
+02     d1bda5c      placement     +3.6       0         -       -         -      14,940        r02_first_placement.rst
+=====  ===========  ============  =========  ========  ======  ========  =====  ============  =============================
+
+Area is the placed cell and macro area with taps, from report_cell_usage.

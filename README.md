@@ -1,0 +1,66 @@
+# Livingstonite-CHAN
+
+Livingstonite-CHAN is one channelizer slice of a radio-astronomy correlator
+F-engine, built as the hardened block `chan` in ASAP7 at 1.0625 GHz. Four
+interleaved complex streams of 10-bit samples are split by a four-level tree
+of complex half-band filters into 16 subbands each, requantized to 8 bits,
+corner-turned, and transformed by a streaming 64-point FFT into 1,024
+channels of 259 kHz per stream, one 12-bit bin per cycle. A register ring
+holds gains, FFT scaling and the memory BIST, and the block has full scan.
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst).
+
+![Placed layout](runs/chan_placed.png)
+
+The block is **not signed off**. It is placed, not yet routed: the flow ends
+at a placed database on the L-shaped floorplan, and the open items are
+listed in [signoff/pending](signoff/pending).
+
+## Targets
+
+Figures come from commit `COMMIT` and the runs named in the last column.
+
+| Target | Specification | Measured | Status | Run |
+|---|---|---|---|---|
+| Core clock, func and mbist | 941 ps at SS | placed setup WNS +3.6 ps, TNS 0 (ideal clocks) | open (no tree or routing) | r02 |
+| Size | about 50,000 cells placed | 48,786 placed (taps excluded), 46,873 at synthesis | on target so far | r01, r02 |
+| Macros | 16 to 22 (18 at 15 taps) | 18 | met | r02 |
+| Starting utilization | 54% | 53.9% of the L core (121.5 x 243.0 um, notch 72.9 x 54.5 um) | met | r02 |
+| SLVT share | at most 35% of cells | 0% at placement | met so far | r02 |
+| Throughput | one bin per cycle (goal 0.999) | 1.0000 bins per cycle | met | bench `test=workload` |
+| MBIST time | at most 12,000 cycles | 5,365 (port-level upper bound) | met in RTL | bench `test=mbist` |
+| Branch state read to write-back | at most 7 cycles | 2 cycles | met by design | plan 3.4 |
+| Scan | at most 16 chains within 10% | flops swapped, chains not stitched | open | r02 |
+| Static IR drop | at most 2.5% per rail | not measured | open | |
+| Shift mode | 100 MHz | not timed | open | |
+| Sign-off | SIGNOFF PASS in func, mbist, shift | lock, design, bench pass; mutants see below | open | |
+
+## Building and testing
+
+The project needs the machine's `signoff` command, OpenROAD, Yosys (with
+read_slang), Verilator, and Python 3 with NumPy. The test command is
+
+    make ci
+
+which runs the model's self-tests, checks that the committed slot package is
+what `model/sched_table.py` writes, runs `signoff run --only
+lock,design,bench,mutants`, the flow through placement with its checks
+(constraints, macros, supplies, `scripts/check_floorplan.tcl` and its bad
+input), and `signoff run --early` on the placed database. `.ci/run` installs
+what is missing and calls it. The flow's stages are `make synth`,
+`floorplan`, `scan`, `place`, `reports` and `images`
+([doc/integration.rst](doc/integration.rst)).
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module a file; `chan_sched_pkg.sv` is generated |
+| sim/ | simulation models of the three macro types |
+| model/ | bit-exact reference model, slot-table generator and their self-tests |
+| tb/, tests/ | self-checking testbench, case generator and cases |
+| constraints/ | SDC by mode, clock and interface |
+| flow/, scripts/ | Tcl flow library, block files, stages and own checks |
+| signoff/ | sign-off configuration, locked limits and open items |
+| doc/ | plan, interface, design review, integration notes |
+| runs/ | table of runs, run records, layout pictures |
