@@ -2,9 +2,9 @@
 .. plan.rst          Livingstonite-CHAN specification
 .. =============================================================================
 
-=============================================
+===============================================
 Livingstonite-CHAN channelizer slice: the plan
-=============================================
+===============================================
 
 1 Design
 ========
@@ -214,7 +214,7 @@ A half is full when all its 1,024 words are written. The reader starts a full
 half whenever it is idle, reads 4,096 words in 4,096 cycles, and then marks the
 half empty. The FFT receives each subband's 64 samples in consecutive cycles,
 with a start marker on m = 0. With continuous input the reader finishes a half
-before the writer returns to it, and the margin is given in section 11. Gaps
+before the writer returns to it, and the margin is given in section 12. Gaps
 only slow the writer. A read and a write never meet in one bank.
 
 6 FFT
@@ -336,10 +336,43 @@ its macro's depth are zero, registers the read data as it arrives, and keeps a
 sticky fail bit, readable over the ring. Samples are refused and bin_valid is
 low while BIST runs.
 
-11 Sizes and margins
+11 Floorplan and power
+======================
+
+The outline is an L: a rectangle W = 2H less a notch at the lower right of
+0.3W by 0.45H, which holds the slice's digitizer interface and
+down-converter. Data flows from the notch's vertical edge, where the samples
+enter, to the left edge, where the bins leave. The die and core are drawn as
+L polygons. The following table gives the regions (x in units of W, y in
+units of H unless given in um).
+
+=============================  ===========================  ==================================================
+Region                         Place                        Contents
+=============================  ===========================  ==================================================
+Input                          x 0.62 to 0.70, y 0 to 0.45  smp\_ pins on the notch's edge, input registers
+Engines                        x 0.62 to 1.0, y 0.45 to 1   engine B's macros along the top edge, engine A's
+                                                            above the notch, both at the inner corner
+Corner turn                    x 0 to 0.35                  4 banks flush with the top edge, 4 with the bottom,
+                                                            in mirrored facing pairs sharing a pin channel
+FFT                            x 0 to 0.55, y 44 um to      between the bank rows and east of them, its 32x46
+                               H - 44 um                    inside the region, bin\_ pins on the left edge
+Requantizer, registers, BIST   x 0.35 to 0.62               above and below the FFT, next to the engines
+Ring                           top edge, x 0.40 to 0.55     ring, clock and reset pins, ring slave
+=============================  ===========================  ==================================================
+
+Regions guide placement and are not fences. Scan pins spread along the top
+edge. Signals route on M1 to M7. The grid has M1 and M2 rails, M5 vertical
+and M6 horizontal straps over the logic and the macros (whose supply pins are
+M4), M7 vertical straps under the M9 straps (M8 runs parallel to M6 and meets
+the lower grid only through M7), and M8 and M9 straps that are the block's
+supply pins. IR drop is judged on this one level, so the whole 2.5% is the
+block's. At the typical corner the macros draw 8 x 2.0 + 10 x 1.2 = 28 mW
+(estimates), and the strap pitches are to be set from the first drop run.
+
+12 Sizes and margins
 ====================
 
-11.1 Macros and state
+12.1 Macros and state
 ---------------------
 
 The state of a branch is 20 x (3N - 5)/4 bits: 140 at 11 taps, 200 at 15 and
@@ -348,15 +381,19 @@ engine B in ceil(bits/64) macros of 64 words (3, 4, 5), so the block has 16, 18
 or 20 macros. At 15 taps the macro area is 5 x 102.1 + 102.1 + 4 x 234.1 +
 8 x 702.2 = 7,167 um\ :sup:`2`.
 
-11.2 Outline
+12.2 Outline
 ------------
 
 The outline is a rectangle W = 2H less a notch of 0.3W by 0.45H at its lower
 right, so its area is 1.73 H\ :sup:`2`. At the 54% starting utilization (cells
-and macros over the core area) the synthesized area fixes H. The figure is
-recorded in runs/ from the first synthesis and fixed at RTL freeze.
+and macros over the core area) the synthesized area fixes H. The first
+synthesis at 15 taps gave 6,603 um\ :sup:`2` of cells (LEF areas) and
+7,167 um\ :sup:`2` of macros, so H = sqrt(13,770 / (0.54 x 1.73)) = 121.4 um,
+rounded up to a pair of rows: a core of 121.5 x 243.0 um with a notch of
+72.9 x 54.5 um and 25,548 um\ :sup:`2` of L (53.9%). The outline is fixed at
+RTL freeze.
 
-11.3 Schedule and corner-turn margins
+12.3 Schedule and corner-turn margins
 -------------------------------------
 
 The slot tables hold for engine latencies of 1 to 8 ticks (section 3.4). With
@@ -366,16 +403,22 @@ no cycle between frames, so one bin leaves per cycle. With gaps the smallest
 margin seen was 129 cycles. Level-4 words are written in bursts of one every
 two ticks, one word every four ticks on average.
 
-11.4 BIST time
+12.4 BIST time
 --------------
 
 The 256-word banks set the time: 2 x 10 x 256 = 5,120 operations, plus 2 x 16
 cycles of select settling, the collar pipeline and the 64-cycle clear pass,
-about 5,250 cycles against the budget of 12,000.
+5,221 cycles from the start to done, against the budget of 12,000. The
+bench measures 5,365 at the ports, which includes the ring packets.
 
-11.5 Register access time
+12.5 Register access time
 -------------------------
 
 A register access needs one full four-phase handshake, and the previous access
-may still be returning to zero. The pad count of the ring packet is derived in
-the interface document.
+may still be returning to zero. In the worst case (a cut packet, one idle
+cycle, then a read that waits for the earlier access's return to zero) the
+answer is known at byte 8 in simulation, and at byte 11 with one more ring
+cycle of synchronizer delay on each of the three acknowledge edges. The read
+data byte is byte 16 with P = 12 pad bytes, which leaves 4 ring cycles of
+margin; P = 8 would leave none. The core side takes about 4 core cycles
+(3.8 ns), under one ring period.
