@@ -6,12 +6,17 @@
 // views. A write replaces the word (the kit's own model ORs it in). The output
 // is X after every edge that does not read, writes included.
 //
-// Stuck-at fault for the memory test bench:
+// Faults for the memory test bench:
 //   +mbist_fault=TEXT        every instance whose path (%m) contains TEXT is faulty
+//   +mbist_fault_kind=KIND   stuck (default) or bridge
 //   +mbist_fault_addr=N      faulty word, default 0
 //   +mbist_fault_bit=N       faulty bit, default 0
-//   +mbist_fault_value=V     value read from that bit, default 1
-// Example: +mbist_fault=u_corner.g_bank[3] makes exactly that macro fail.
+//   +mbist_fault_value=V     value read from a stuck bit, default 1
+// A bridge joins bits N and N+1 of the faulty word as a wired AND: a write
+// stores the AND of the two written bits in both. Only a background in
+// which neighbouring bits differ, such as a checkerboard, finds it.
+// Example: +mbist_fault=u_corner.g_bank[3] makes exactly that macro fail,
+// and +mbist_fault=u_macro every macro of the block.
 
 module fakeram_256x64 (
   output reg  [63:0] rd_out,
@@ -38,6 +43,9 @@ module fakeram_256x64 (
   integer        fault_addr;
   integer        fault_bit;
   integer        fault_value;
+  reg [63:0]     fault_kind;
+  reg            stuck_on;
+  reg            bridge_on;
 
   function integer text_length(input [TEXT-1:0] text);
     integer n;
@@ -84,8 +92,21 @@ module fakeram_256x64 (
       fault_bit = 0;
     if (!$value$plusargs("mbist_fault_value=%d", fault_value))
       fault_value = 1;
-    if (fault_on)
+    if (!$value$plusargs("mbist_fault_kind=%s", fault_kind))
+      fault_kind = "stuck";
+    stuck_on  = fault_on && fault_kind == "stuck";
+    bridge_on = fault_on && fault_kind == "bridge";
+
+    // A fault that could never act is an error, not a pass.
+    if (fault_on && !stuck_on && !bridge_on)
+      $fatal(1, "%m: unknown fault kind %0s", fault_kind);
+    if (fault_on && (fault_addr < 0 || fault_addr >= DEPTH ||
+                     fault_bit < 0 || fault_bit + bridge_on >= WIDTH))
+      $fatal(1, "%m: fault on word %0d bit %0d lies outside the macro", fault_addr, fault_bit);
+    if (stuck_on)
       $display("%m: stuck-at-%0d on word %0d bit %0d", fault_value, fault_addr, fault_bit);
+    if (bridge_on)
+      $display("%m: wired-AND bridge on word %0d bits %0d and %0d", fault_addr, fault_bit, fault_bit + 1);
   end
 
   // Read value with the stuck bit applied
@@ -93,9 +114,20 @@ module fakeram_256x64 (
   wire [WIDTH-1:0] fault_mask;
   wire [WIDTH-1:0] word;
 
-  assign fault_hit  = fault_on && fault_addr == {24'd0, addr_in};
+  assign fault_hit  = stuck_on && fault_addr == {24'd0, addr_in};
   assign fault_mask = fault_hit ? {{(WIDTH-1){1'b0}}, 1'b1} << fault_bit : {WIDTH{1'b0}};
   assign word       = fault_value[0] ? (mem[addr_in] | fault_mask) : (mem[addr_in] & ~fault_mask);
+
+  // Written word with the bridge applied
+  function [WIDTH-1:0] bridged(input integer address, input [WIDTH-1:0] value);
+    begin
+      bridged = value;
+      if (bridge_on && address == fault_addr) begin
+        bridged[fault_bit]     = value[fault_bit] & value[fault_bit + 1];
+        bridged[fault_bit + 1] = value[fault_bit] & value[fault_bit + 1];
+      end
+    end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Single port
@@ -106,7 +138,7 @@ module fakeram_256x64 (
         mem[i] <= {WIDTH{1'bx}};
       rd_out <= {WIDTH{1'bx}};
     end else if (ce_in && we_in) begin
-      mem[addr_in] <= wd_in;
+      mem[addr_in] <= bridged(addr_in, wd_in);
       rd_out       <= {WIDTH{1'bx}};
     end else if (ce_in) begin
       rd_out <= word;

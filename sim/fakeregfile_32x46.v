@@ -6,12 +6,17 @@
 // views. Both clocks are the core clock in this design, so a read and a write
 // of one word on the same edge are detected at the read clock and give X.
 //
-// Stuck-at fault for the memory test bench:
+// Faults for the memory test bench:
 //   +mbist_fault=TEXT        every instance whose path (%m) contains TEXT is faulty
+//   +mbist_fault_kind=KIND   stuck (default) or bridge
 //   +mbist_fault_addr=N      faulty word, default 0
 //   +mbist_fault_bit=N       faulty bit, default 0
-//   +mbist_fault_value=V     value read from that bit, default 1
-// Example: +mbist_fault=u_engine_a.g_state[2] makes exactly that macro fail.
+//   +mbist_fault_value=V     value read from a stuck bit, default 1
+// A bridge joins bits N and N+1 of the faulty word as a wired AND: a write
+// stores the AND of the two written bits in both. Only a background in
+// which neighbouring bits differ, such as a checkerboard, finds it.
+// Example: +mbist_fault=u_engine_a.g_state[2] makes exactly that macro fail,
+// and +mbist_fault=u_macro every macro of the block.
 
 module fakeregfile_32x46 (
   output reg  [45:0] rdata_out,
@@ -41,6 +46,9 @@ module fakeregfile_32x46 (
   integer        fault_addr;
   integer        fault_bit;
   integer        fault_value;
+  reg [63:0]     fault_kind;
+  reg            stuck_on;
+  reg            bridge_on;
 
   function integer text_length(input [TEXT-1:0] text);
     integer n;
@@ -87,8 +95,21 @@ module fakeregfile_32x46 (
       fault_bit = 0;
     if (!$value$plusargs("mbist_fault_value=%d", fault_value))
       fault_value = 1;
-    if (fault_on)
+    if (!$value$plusargs("mbist_fault_kind=%s", fault_kind))
+      fault_kind = "stuck";
+    stuck_on  = fault_on && fault_kind == "stuck";
+    bridge_on = fault_on && fault_kind == "bridge";
+
+    // A fault that could never act is an error, not a pass.
+    if (fault_on && !stuck_on && !bridge_on)
+      $fatal(1, "%m: unknown fault kind %0s", fault_kind);
+    if (fault_on && (fault_addr < 0 || fault_addr >= DEPTH ||
+                     fault_bit < 0 || fault_bit + bridge_on >= WIDTH))
+      $fatal(1, "%m: fault on word %0d bit %0d lies outside the macro", fault_addr, fault_bit);
+    if (stuck_on)
       $display("%m: stuck-at-%0d on word %0d bit %0d", fault_value, fault_addr, fault_bit);
+    if (bridge_on)
+      $display("%m: wired-AND bridge on word %0d bits %0d and %0d", fault_addr, fault_bit, fault_bit + 1);
   end
 
   // Read value with the stuck bit applied
@@ -96,9 +117,20 @@ module fakeregfile_32x46 (
   wire [WIDTH-1:0] fault_mask;
   wire [WIDTH-1:0] word;
 
-  assign fault_hit  = fault_on && fault_addr == {27'd0, raddr_in};
+  assign fault_hit  = stuck_on && fault_addr == {27'd0, raddr_in};
   assign fault_mask = fault_hit ? {{(WIDTH-1){1'b0}}, 1'b1} << fault_bit : {WIDTH{1'b0}};
   assign word       = fault_value[0] ? (mem[raddr_in] | fault_mask) : (mem[raddr_in] & ~fault_mask);
+
+  // Written word with the bridge applied
+  function [WIDTH-1:0] bridged(input integer address, input [WIDTH-1:0] value);
+    begin
+      bridged = value;
+      if (bridge_on && address == fault_addr) begin
+        bridged[fault_bit]     = value[fault_bit] & value[fault_bit + 1];
+        bridged[fault_bit + 1] = value[fault_bit] & value[fault_bit + 1];
+      end
+    end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Write port
@@ -108,7 +140,7 @@ module fakeregfile_32x46 (
       for (i = 0; i < DEPTH; i = i + 1)
         mem[i] <= {WIDTH{1'bx}};
     end else if (wen_in) begin
-      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      mem[waddr_in] <= bridged(waddr_in, (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in));
     end
   end
 
