@@ -317,7 +317,7 @@ module chan_tb;
   // Watchdog
   // ===========================================================================
   initial begin
-    #120000.0;
+    #170000.0;
     $display("BENCH FAIL watchdog: %s still running at %0t", test, $realtime);
     $finish;
   end
@@ -355,14 +355,14 @@ module chan_tb;
     expect_write(A_FFT_SHIFT, 8'h00, OK, `__LINE__);
     expect_read(A_FFT_SHIFT, 8'h00, 8'h3F, `__LINE__);
 
-    // Every gain written, then read back; and each one written then read
-    // in the next packet (DR-13)
+    // Every gain written, then read back; then its complement written and
+    // read in the next packet (DR-13), so that every bit holds both values
     for (int i = 0; i < 64; i++) begin
       gain_value[i] = 8'(i * 37 + 11);
       expect_write(A_GAIN + 8'(i), gain_value[i], OK, `__LINE__);
     end
     for (int i = 0; i < 64; i++) expect_read(A_GAIN + 8'(i), gain_value[i], 8'hFF, `__LINE__);
-    for (int i = 0; i < 64; i += 9) begin
+    for (int i = 0; i < 64; i++) begin
       gain_value[i] = ~gain_value[i];
       expect_write(A_GAIN + 8'(i), gain_value[i], OK, `__LINE__);
       expect_read(A_GAIN + 8'(i), gain_value[i], 8'hFF, `__LINE__);
