@@ -472,14 +472,23 @@ module chan_tb;
   endtask
 
   // ===========================================================================
-  // mbist: every macro passes, start while running, abort (DR-7, DR-11)
+  // mbist: every macro passes, start while running, abort and the clean
+  // start after it (DR-7, DR-11)
   // ===========================================================================
+  // The select settling and the clear pass take some 80 cycles after an
+  // abort; a run that ignored it would still have over 3,000 to go.
+  localparam int ABORT_ALLOWANCE = 1000;
+
   task automatic test_mbist();
     realtime    command_time;
+    realtime    abort_time;
     realtime    unused;
+    logic [7:0] status;
+    logic [7:0] rdata;
     logic [7:0] value;
     int         cycles;
     int         cycles_again;
+    int         cycles_abort;
 
     power_on();
     expect_write(A_GAIN + 8'd33, 8'h9E, OK, `__LINE__);
@@ -509,18 +518,36 @@ module chan_tb;
     if (cycles_again > cycles + 500)
       fail($sformatf("start while running moved the end from %0d to %0d cycles", cycles, cycles_again));
 
-    // Abort
+    // Abort in mid-run: the run ends at once, aborted. Done is not judged.
     start_bist(8'h00, "mbist abort", command_time);
     core_cycles(1500);
     expect_read(A_BIST_STATUS, 8'h02, 8'hFF, `__LINE__);
-    expect_write(A_BIST_CTRL, 8'h02, OK, `__LINE__);
     u_ring.sync();
-    poll_bist(command_time, 20, "mbist abort", value, cycles);
+    u_ring.access(8'h00, WRITE, A_BIST_CTRL, 8'h02, status, rdata);
+    abort_time = u_ring.last_start_time + 3 * RING_PERIOD;
+    if (status !== OK) fail($sformatf("BIST abort answered %02h", status));
+    poll_bist(abort_time, 20, "mbist abort", value, cycles_abort);
+    $display("mbist: aborted run ended within %0d cycles of the abort, BIST_STATUS %02h", cycles_abort, value);
     if (!value[3] || value[1] || value[2])
-      fail($sformatf("BIST_STATUS after abort is %02h, expected aborted only", value));
+      fail($sformatf("BIST_STATUS after abort is %02h, expected aborted, not running, no fail", value));
+    if (cycles_abort > ABORT_ALLOWANCE)
+      fail($sformatf("BIST ended %0d cycles after the abort, over %0d (a full run takes %0d)", cycles_abort,
+                     ABORT_ALLOWANCE, cycles));
     expect_fail_bits(22'h0, `__LINE__);
     expect_read(A_GAIN + 8'd33, 8'h9E, 8'hFF, `__LINE__);
     u_ring.sync();
+
+    // The clean start ran after the abort: the first frame equals the model
+    // from zero, although the march had filled the state words.
+    expect_write(A_GAIN + 8'd33, 8'h40, OK, `__LINE__);
+    expect_write(A_FFT_SHIFT, 8'h00, OK, `__LINE__);
+    u_ring.sync();
+    u_source.load("tests/cases/base_input.hex", base_ticks);
+    u_bins.load(0, bins_file, base_frames);
+    u_bins.restart(1);
+    u_source.play(0, frame_ticks(1) - 1);
+    wait_frames(1, 2 * FRAME, "first frame after the abort");
+    u_bins.forbid = 1;
 
     // A full run after the abort
     start_bist(8'h00, "mbist after abort", command_time);
