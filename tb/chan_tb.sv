@@ -558,16 +558,20 @@ module chan_tb;
   endtask
 
   // ===========================================================================
-  // mbist_fault: one faulty macro, power-on start by broadcast (DR-7)
+  // mbist_fault: faulty macros, power-on start by broadcast (DR-7)
   // ===========================================================================
   task automatic test_mbist_fault();
-    realtime    command_time;
-    logic [7:0] value;
-    int         cycles;
-    int         macro;
+    realtime     command_time;
+    logic [7:0]  value;
+    logic [21:0] fail_bits;
+    int          cycles;
+    int          macro;
 
-    if (!$value$plusargs("fault_index=%d", macro)) begin
-      fail("no +fault_index");
+    // One faulty macro by +fault_index, or several by +fault_bits (hex)
+    if ($value$plusargs("fault_index=%d", macro)) begin
+      fail_bits = 22'(1) << macro;
+    end else if (!$value$plusargs("fault_bits=%h", fail_bits)) begin
+      fail("no +fault_index or +fault_bits");
       return;
     end
     power_on();
@@ -575,7 +579,7 @@ module chan_tb;
     poll_bist(command_time, 200, "mbist_fault", value, cycles);
     $display("mbist_fault: ended within %0d cycles, BIST_STATUS %02h", cycles, value);
     if (value !== 8'h05) fail($sformatf("BIST_STATUS is %02h, expected 05 (done, fail)", value));
-    expect_fail_bits(22'(1) << macro, `__LINE__);
+    expect_fail_bits(fail_bits, `__LINE__);
     u_ring.sync();
   endtask
 
