@@ -271,6 +271,32 @@ module chan_tb;
       fail($sformatf("%s: %0d of %0d bins after %0d cycles", what, u_bins.index, count, waited));
   endtask
 
+  // Waits until the input is half-way through frame 1, so that a reset or
+  // BIST then finds corner-turn half 1 partly written.
+  task automatic wait_mid_frame(input string what);
+    int tick;
+    tick = frame_ticks(1) + FRAME / 2;
+    wait (u_source.played >= tick);
+    $display("%s at input tick %0d, frame 1 in the corner turn from tick %0d to %0d", what, u_source.played,
+             frame_ticks(1), frame_ticks(2));
+    if (u_source.played > tick + FRAME / 4)
+      fail($sformatf("%s only at input tick %0d, near the end of frame 1", what, u_source.played));
+  endtask
+
+  // A partial frame after a clean start: frame 0 and three quarters of
+  // frame 1. Frame 0 is compared, and nothing may leave after it, because
+  // half 1 is not full. A fill count that kept its value from before the
+  // clean start would read half 1 early.
+  localparam int PARTIAL_TICKS = 3 * FRAME / 4;
+
+  task automatic check_partial_frames(input string what);
+    u_bins.restart(1);
+    u_source.play(0, frame_ticks(1) + PARTIAL_TICKS - 1);
+    wait_frames(1, 2 * FRAME, what);
+    u_bins.forbid = 1;
+    core_cycles(FRAME / 8);
+  endtask
+
   // Polls BIST_STATUS back to back until done or aborted. Returns the last
   // value and the core cycles from the start command to the answer that
   // showed the end, an upper bound on the BIST time.
@@ -820,7 +846,8 @@ module chan_tb;
         if (kind == 2) begin
           u_ring.access(8'h00, READ, A_BIST_STATUS, 8'h00, check_status, value);
           if (status === NOTREADY && value !== 8'h00)
-            fail($sformatf("BIST start answered not ready but BIST_STATUS is %02h after the reset", value));
+            fail($sformatf("BIST start with a reset at byte %0d answered not ready, BIST_STATUS %02h after it",
+                           cuts[c], value));
           @(negedge core_clk);
           core_rst_n = 1'b0;
           core_cycles(16);
@@ -838,6 +865,25 @@ module chan_tb;
         end
       end
     $display("core_reset: %0d resets during accesses", phase_resets);
+
+    // A reset half-way through frame 1, then the input again from tick 0.
+    // The registers are at their reset values again, so frame 0 is compared
+    // until the reset cuts it.
+    u_bins.hold_check = 1;
+    u_bins.restart(1);
+    fork
+      u_source.play(0, base_ticks - 1);
+    join_none
+    wait_mid_frame("second core reset");
+    u_source.halt();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    u_bins.hold_check = 0;
+    core_cycles(20);
+    core_rst_n = 1'b1;
+    wait_ready(10, "after the second core reset");
+    u_bins.hold_check = 1;
+    check_partial_frames("first frame after the second core reset");
   endtask
 
   // ===========================================================================
@@ -1026,6 +1072,7 @@ module chan_tb;
       u_source.play(0, base_ticks - 1);
     join_none
     wait_bins(1000, frame_ticks(1) + 2000, "bist_traffic");
+    wait_mid_frame("BIST start");
 
     // Start in mid-frame; from the answer on no bin may leave.
     start_bist(8'h00, "BIST in traffic", command_time);
@@ -1042,10 +1089,7 @@ module chan_tb;
     // Samples without tag 0 through the clean start, then the input again
     // from tick 0: the output equals the model from zero.
     u_source.noise(300, 0);
-    u_bins.restart(1);
-    u_source.play(0, frame_ticks(1) - 1);
-    wait_frames(1, 2 * FRAME, "first frame after BIST");
-    u_bins.forbid = 1;
+    check_partial_frames("first frame after BIST");
 
     // Broadcast start during a core reset: held, run once the core is ready
     u_bins.hold_check = 0;
