@@ -25,20 +25,12 @@ module chan_fft_twiddle #(
   localparam int PRODUCT_WIDTH = IN_WIDTH + 14;
 
   // ---------------------------------------------------------------------------
-  // Position and twiddle lookup
+  // Position
   // ---------------------------------------------------------------------------
   logic [COUNT_WIDTH-1:0] count_q;
   logic [COUNT_WIDTH-1:0] index;
-  logic [5:0]             table_index;
 
   assign index = in_start ? '0 : count_q;
-
-  // Stage 4 reuses the stage-2 table at four times the exponent
-  if (STAGE == 2) begin : g_index_full
-    assign table_index = index;
-  end else begin : g_index_low
-    assign table_index = {index, 2'b00};
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -48,152 +40,324 @@ module chan_fft_twiddle #(
     end
   end
 
-  // Twiddle w = W64 ^ (r * bitrev2(q)) at position {q, r}, rounded to 10
-  // fraction bits, held as {re(w), im(w) - re(w), re(w) + im(w)}
-  logic [35:0] weight;
-
-  always_comb begin
-    case (table_index)
-      6'd0:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd1:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd2:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd3:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd4:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd5:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd6:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd7:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd8:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd9:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd10: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd11: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd12: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd13: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd14: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd15: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd16: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd17: weight = { 12'sd1004, -12'sd1204,   12'sd804};
-      6'd18: weight = {  12'sd946, -12'sd1338,   12'sd554};
-      6'd19: weight = {  12'sd851, -12'sd1420,   12'sd282};
-      6'd20: weight = {  12'sd724, -12'sd1448,     12'sd0};
-      6'd21: weight = {  12'sd569, -12'sd1420,  -12'sd282};
-      6'd22: weight = {  12'sd392, -12'sd1338,  -12'sd554};
-      6'd23: weight = {  12'sd200, -12'sd1204,  -12'sd804};
-      6'd24: weight = {    12'sd0, -12'sd1024, -12'sd1024};
-      6'd25: weight = { -12'sd200,  -12'sd804, -12'sd1204};
-      6'd26: weight = { -12'sd392,  -12'sd554, -12'sd1338};
-      6'd27: weight = { -12'sd569,  -12'sd282, -12'sd1420};
-      6'd28: weight = { -12'sd724,     12'sd0, -12'sd1448};
-      6'd29: weight = { -12'sd851,   12'sd282, -12'sd1420};
-      6'd30: weight = { -12'sd946,   12'sd554, -12'sd1338};
-      6'd31: weight = {-12'sd1004,   12'sd804, -12'sd1204};
-      6'd32: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd33: weight = { 12'sd1019, -12'sd1119,   12'sd919};
-      6'd34: weight = { 12'sd1004, -12'sd1204,   12'sd804};
-      6'd35: weight = {  12'sd980, -12'sd1277,   12'sd683};
-      6'd36: weight = {  12'sd946, -12'sd1338,   12'sd554};
-      6'd37: weight = {  12'sd903, -12'sd1386,   12'sd420};
-      6'd38: weight = {  12'sd851, -12'sd1420,   12'sd282};
-      6'd39: weight = {  12'sd792, -12'sd1442,   12'sd142};
-      6'd40: weight = {  12'sd724, -12'sd1448,     12'sd0};
-      6'd41: weight = {  12'sd650, -12'sd1442,  -12'sd142};
-      6'd42: weight = {  12'sd569, -12'sd1420,  -12'sd282};
-      6'd43: weight = {  12'sd483, -12'sd1386,  -12'sd420};
-      6'd44: weight = {  12'sd392, -12'sd1338,  -12'sd554};
-      6'd45: weight = {  12'sd297, -12'sd1277,  -12'sd683};
-      6'd46: weight = {  12'sd200, -12'sd1204,  -12'sd804};
-      6'd47: weight = {  12'sd100, -12'sd1119,  -12'sd919};
-      6'd48: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
-      6'd49: weight = {  12'sd980, -12'sd1277,   12'sd683};
-      6'd50: weight = {  12'sd851, -12'sd1420,   12'sd282};
-      6'd51: weight = {  12'sd650, -12'sd1442,  -12'sd142};
-      6'd52: weight = {  12'sd392, -12'sd1338,  -12'sd554};
-      6'd53: weight = {  12'sd100, -12'sd1119,  -12'sd919};
-      6'd54: weight = { -12'sd200,  -12'sd804, -12'sd1204};
-      6'd55: weight = { -12'sd483,  -12'sd420, -12'sd1386};
-      6'd56: weight = { -12'sd724,     12'sd0, -12'sd1448};
-      6'd57: weight = { -12'sd903,   12'sd420, -12'sd1386};
-      6'd58: weight = {-12'sd1004,   12'sd804, -12'sd1204};
-      6'd59: weight = {-12'sd1019,  12'sd1119,  -12'sd919};
-      6'd60: weight = { -12'sd946,  12'sd1338,  -12'sd554};
-      6'd61: weight = { -12'sd792,  12'sd1442,  -12'sd142};
-      6'd62: weight = { -12'sd569,  12'sd1420,   12'sd282};
-      6'd63: weight = { -12'sd297,  12'sd1277,   12'sd683};
-    endcase
-  end
-
-  // ---------------------------------------------------------------------------
-  // Operands
-  // ---------------------------------------------------------------------------
-  // Three products give the complex product:
-  //   re = re(w)(x_re + x_im) - x_im(re(w) + im(w))
-  //   im = re(w)(x_re + x_im) + x_re(im(w) - re(w))
-  logic                       operand_valid_q;
-  logic                       operand_start_q;
-  logic signed [IN_WIDTH-1:0] data_re_q;
-  logic signed [IN_WIDTH-1:0] data_im_q;
-  logic signed [IN_WIDTH:0]   data_sum_q;
-  logic signed [11:0]         weight_re_q;
-  logic signed [11:0]         weight_difference_q;
-  logic signed [11:0]         weight_sum_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      operand_valid_q     <= 1'b0;
-      operand_start_q     <= 1'b0;
-      data_re_q           <= '0;
-      data_im_q           <= '0;
-      data_sum_q          <= '0;
-      weight_re_q         <= '0;
-      weight_difference_q <= '0;
-      weight_sum_q        <= '0;
-    end else begin
-      operand_valid_q     <= in_valid;
-      operand_start_q     <= in_start;
-      data_re_q           <= in_re;
-      data_im_q           <= in_im;
-      data_sum_q          <= (IN_WIDTH+1)'($signed(in_re)) + (IN_WIDTH+1)'($signed(in_im));
-      weight_re_q         <= weight[35:24];
-      weight_difference_q <= weight[23:12];
-      weight_sum_q        <= weight[11:0];
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Products
-  // ---------------------------------------------------------------------------
+  // Operands, products, then the rounded sum in the output register
   logic                            product_valid_q;
   logic                            product_start_q;
-  logic signed [PRODUCT_WIDTH-1:0] common_q;
-  logic signed [PRODUCT_WIDTH-1:0] real_part_q;
-  logic signed [PRODUCT_WIDTH-1:0] imaginary_part_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      product_valid_q  <= 1'b0;
-      product_start_q  <= 1'b0;
-      common_q         <= '0;
-      real_part_q      <= '0;
-      imaginary_part_q <= '0;
-    end else begin
-      product_valid_q  <= operand_valid_q;
-      product_start_q  <= operand_start_q;
-      common_q         <= PRODUCT_WIDTH'(data_sum_q * weight_re_q);
-      real_part_q      <= PRODUCT_WIDTH'(data_im_q * weight_sum_q);
-      imaginary_part_q <= PRODUCT_WIDTH'(data_re_q * weight_difference_q);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Sum and round
-  // ---------------------------------------------------------------------------
-  // A twiddle's magnitude exceeds 1024 by less than 0.06%, so the product
-  // keeps the input's magnitude and OUT_WIDTH holds it without saturation.
   logic signed [PRODUCT_WIDTH-1:0] rounded_re;
   logic signed [PRODUCT_WIDTH-1:0] rounded_im;
 
-  assign rounded_re = (common_q - real_part_q + PRODUCT_WIDTH'(512)) >>> 10;
-  assign rounded_im = (common_q + imaginary_part_q + PRODUCT_WIDTH'(512)) >>> 10;
+  if (STAGE == 2) begin : g_general
 
+    // -------------------------------------------------------------------------
+    // Twiddle lookup
+    // -------------------------------------------------------------------------
+    // Twiddle w = W64 ^ (r * bitrev2(q)) at position {q, r}, rounded to 10
+    // fraction bits, held as {re(w), im(w) - re(w), re(w) + im(w)}
+    logic [35:0] weight;
+
+    always_comb begin
+      case (index)
+        6'd0:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd1:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd2:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd3:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd4:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd5:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd6:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd7:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd8:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd9:  weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd10: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd11: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd12: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd13: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd14: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd15: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd16: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd17: weight = { 12'sd1004, -12'sd1204,   12'sd804};
+        6'd18: weight = {  12'sd946, -12'sd1338,   12'sd554};
+        6'd19: weight = {  12'sd851, -12'sd1420,   12'sd282};
+        6'd20: weight = {  12'sd724, -12'sd1448,     12'sd0};
+        6'd21: weight = {  12'sd569, -12'sd1420,  -12'sd282};
+        6'd22: weight = {  12'sd392, -12'sd1338,  -12'sd554};
+        6'd23: weight = {  12'sd200, -12'sd1204,  -12'sd804};
+        6'd24: weight = {    12'sd0, -12'sd1024, -12'sd1024};
+        6'd25: weight = { -12'sd200,  -12'sd804, -12'sd1204};
+        6'd26: weight = { -12'sd392,  -12'sd554, -12'sd1338};
+        6'd27: weight = { -12'sd569,  -12'sd282, -12'sd1420};
+        6'd28: weight = { -12'sd724,     12'sd0, -12'sd1448};
+        6'd29: weight = { -12'sd851,   12'sd282, -12'sd1420};
+        6'd30: weight = { -12'sd946,   12'sd554, -12'sd1338};
+        6'd31: weight = {-12'sd1004,   12'sd804, -12'sd1204};
+        6'd32: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd33: weight = { 12'sd1019, -12'sd1119,   12'sd919};
+        6'd34: weight = { 12'sd1004, -12'sd1204,   12'sd804};
+        6'd35: weight = {  12'sd980, -12'sd1277,   12'sd683};
+        6'd36: weight = {  12'sd946, -12'sd1338,   12'sd554};
+        6'd37: weight = {  12'sd903, -12'sd1386,   12'sd420};
+        6'd38: weight = {  12'sd851, -12'sd1420,   12'sd282};
+        6'd39: weight = {  12'sd792, -12'sd1442,   12'sd142};
+        6'd40: weight = {  12'sd724, -12'sd1448,     12'sd0};
+        6'd41: weight = {  12'sd650, -12'sd1442,  -12'sd142};
+        6'd42: weight = {  12'sd569, -12'sd1420,  -12'sd282};
+        6'd43: weight = {  12'sd483, -12'sd1386,  -12'sd420};
+        6'd44: weight = {  12'sd392, -12'sd1338,  -12'sd554};
+        6'd45: weight = {  12'sd297, -12'sd1277,  -12'sd683};
+        6'd46: weight = {  12'sd200, -12'sd1204,  -12'sd804};
+        6'd47: weight = {  12'sd100, -12'sd1119,  -12'sd919};
+        6'd48: weight = { 12'sd1024, -12'sd1024,  12'sd1024};
+        6'd49: weight = {  12'sd980, -12'sd1277,   12'sd683};
+        6'd50: weight = {  12'sd851, -12'sd1420,   12'sd282};
+        6'd51: weight = {  12'sd650, -12'sd1442,  -12'sd142};
+        6'd52: weight = {  12'sd392, -12'sd1338,  -12'sd554};
+        6'd53: weight = {  12'sd100, -12'sd1119,  -12'sd919};
+        6'd54: weight = { -12'sd200,  -12'sd804, -12'sd1204};
+        6'd55: weight = { -12'sd483,  -12'sd420, -12'sd1386};
+        6'd56: weight = { -12'sd724,     12'sd0, -12'sd1448};
+        6'd57: weight = { -12'sd903,   12'sd420, -12'sd1386};
+        6'd58: weight = {-12'sd1004,   12'sd804, -12'sd1204};
+        6'd59: weight = {-12'sd1019,  12'sd1119,  -12'sd919};
+        6'd60: weight = { -12'sd946,  12'sd1338,  -12'sd554};
+        6'd61: weight = { -12'sd792,  12'sd1442,  -12'sd142};
+        6'd62: weight = { -12'sd569,  12'sd1420,   12'sd282};
+        6'd63: weight = { -12'sd297,  12'sd1277,   12'sd683};
+      endcase
+    end
+
+    // -------------------------------------------------------------------------
+    // Operands
+    // -------------------------------------------------------------------------
+    // Three products give the complex product:
+    //   re = re(w)(x_re + x_im) - x_im(re(w) + im(w))
+    //   im = re(w)(x_re + x_im) + x_re(im(w) - re(w))
+    logic                       operand_valid_q;
+    logic                       operand_start_q;
+    logic signed [IN_WIDTH-1:0] data_re_q;
+    logic signed [IN_WIDTH-1:0] data_im_q;
+    logic signed [IN_WIDTH:0]   data_sum_q;
+    logic signed [11:0]         weight_re_q;
+    logic signed [11:0]         weight_difference_q;
+    logic signed [11:0]         weight_sum_q;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        operand_valid_q     <= 1'b0;
+        operand_start_q     <= 1'b0;
+        data_re_q           <= '0;
+        data_im_q           <= '0;
+        data_sum_q          <= '0;
+        weight_re_q         <= '0;
+        weight_difference_q <= '0;
+        weight_sum_q        <= '0;
+      end else begin
+        operand_valid_q     <= in_valid;
+        operand_start_q     <= in_start;
+        data_re_q           <= in_re;
+        data_im_q           <= in_im;
+        data_sum_q          <= (IN_WIDTH+1)'($signed(in_re)) + (IN_WIDTH+1)'($signed(in_im));
+        weight_re_q         <= weight[35:24];
+        weight_difference_q <= weight[23:12];
+        weight_sum_q        <= weight[11:0];
+      end
+    end
+
+    // -------------------------------------------------------------------------
+    // Products
+    // -------------------------------------------------------------------------
+    logic signed [PRODUCT_WIDTH-1:0] common_q;
+    logic signed [PRODUCT_WIDTH-1:0] real_part_q;
+    logic signed [PRODUCT_WIDTH-1:0] imaginary_part_q;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        product_valid_q  <= 1'b0;
+        product_start_q  <= 1'b0;
+        common_q         <= '0;
+        real_part_q      <= '0;
+        imaginary_part_q <= '0;
+      end else begin
+        product_valid_q  <= operand_valid_q;
+        product_start_q  <= operand_start_q;
+        common_q         <= PRODUCT_WIDTH'(data_sum_q * weight_re_q);
+        real_part_q      <= PRODUCT_WIDTH'(data_im_q * weight_sum_q);
+        imaginary_part_q <= PRODUCT_WIDTH'(data_re_q * weight_difference_q);
+      end
+    end
+
+    // -------------------------------------------------------------------------
+    // Sum and round
+    // -------------------------------------------------------------------------
+    assign rounded_re = (common_q - real_part_q + PRODUCT_WIDTH'(512)) >>> 10;
+    assign rounded_im = (common_q + imaginary_part_q + PRODUCT_WIDTH'(512)) >>> 10;
+
+  end else begin : g_constant
+
+    // -------------------------------------------------------------------------
+    // Twiddle decomposition
+    // -------------------------------------------------------------------------
+    // At position {q, r} the twiddle is W16 ^ m with m = r * bitrev2(q). Each
+    // whole quarter turn of m is an exact -j applied to the data, and the
+    // rest picks one of four constant pairs (c, s) for w = c - js. Rotating
+    // the data rather than the result keeps the round-half-up of the
+    // definition exact.
+    logic [3:0] angle;
+    logic [1:0] quarter_turns;
+    logic [1:0] step;
+
+    assign angle         = index[1:0] * {index[2], index[3]};
+    assign quarter_turns = angle[3:2];
+    assign step          = angle[1:0];
+
+    // -------------------------------------------------------------------------
+    // Operands
+    // -------------------------------------------------------------------------
+    // (-j)^t swaps the parts for odd t, negates the real part for t = 2, 3
+    // and the imaginary part for t = 1, 2.
+    logic signed [IN_WIDTH:0] turned_re;
+    logic signed [IN_WIDTH:0] turned_im;
+
+    always_comb begin
+      turned_re = quarter_turns[0] ? (IN_WIDTH+1)'($signed(in_im)) : (IN_WIDTH+1)'($signed(in_re));
+      turned_im = quarter_turns[0] ? (IN_WIDTH+1)'($signed(in_re)) : (IN_WIDTH+1)'($signed(in_im));
+      if (quarter_turns[1]) begin
+        turned_re = -turned_re;
+      end
+      if (^quarter_turns) begin
+        turned_im = -turned_im;
+      end
+    end
+
+    logic                     operand_valid_q;
+    logic                     operand_start_q;
+    logic signed [IN_WIDTH:0] data_re_q;
+    logic signed [IN_WIDTH:0] data_im_q;
+    logic [1:0]               step_q;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        operand_valid_q <= 1'b0;
+        operand_start_q <= 1'b0;
+        data_re_q       <= '0;
+        data_im_q       <= '0;
+        step_q          <= '0;
+      end else begin
+        operand_valid_q <= in_valid;
+        operand_start_q <= in_start;
+        data_re_q       <= turned_re;
+        data_im_q       <= turned_im;
+        step_q          <= step;
+      end
+    end
+
+    // -------------------------------------------------------------------------
+    // Constant products
+    // -------------------------------------------------------------------------
+    // The only magnitudes are 1024, 946, 724 and 392, as shift-add sums:
+    //   946 = 1024 - 64 - 16 + 2,  724 = 1024 - 256 - 64 + 16 + 4,
+    //   392 = 512 - 128 + 8
+    // Turned data of IN_WIDTH + 1 bits times c or s, and x_re c + x_im s,
+    // fit IN_WIDTH + 11 bits because c + s is at most 1338.
+    localparam int TERM_WIDTH = IN_WIDTH + 11;
+
+    logic signed [TERM_WIDTH-1:0] real_wide;
+    logic signed [TERM_WIDTH-1:0] imaginary_wide;
+    logic signed [TERM_WIDTH-1:0] real_times_946;
+    logic signed [TERM_WIDTH-1:0] real_times_724;
+    logic signed [TERM_WIDTH-1:0] real_times_392;
+    logic signed [TERM_WIDTH-1:0] imaginary_times_946;
+    logic signed [TERM_WIDTH-1:0] imaginary_times_724;
+    logic signed [TERM_WIDTH-1:0] imaginary_times_392;
+
+    assign real_wide      = TERM_WIDTH'(data_re_q);
+    assign imaginary_wide = TERM_WIDTH'(data_im_q);
+
+    assign real_times_946      = (real_wide <<< 10) - (real_wide <<< 6) - (real_wide <<< 4) + (real_wide <<< 1);
+    assign real_times_724      = (real_wide <<< 10) - (real_wide <<< 8) - (real_wide <<< 6) + (real_wide <<< 4)
+                                 + (real_wide <<< 2);
+    assign real_times_392      = (real_wide <<< 9) - (real_wide <<< 7) + (real_wide <<< 3);
+    assign imaginary_times_946 = (imaginary_wide <<< 10) - (imaginary_wide <<< 6) - (imaginary_wide <<< 4)
+                                 + (imaginary_wide <<< 1);
+    assign imaginary_times_724 = (imaginary_wide <<< 10) - (imaginary_wide <<< 8) - (imaginary_wide <<< 6)
+                                 + (imaginary_wide <<< 4) + (imaginary_wide <<< 2);
+    assign imaginary_times_392 = (imaginary_wide <<< 9) - (imaginary_wide <<< 7) + (imaginary_wide <<< 3);
+
+    // Cosine and sine products of both parts
+    logic signed [TERM_WIDTH-1:0] real_cosine;
+    logic signed [TERM_WIDTH-1:0] real_sine;
+    logic signed [TERM_WIDTH-1:0] imaginary_cosine;
+    logic signed [TERM_WIDTH-1:0] imaginary_sine;
+
+    always_comb begin
+      case (step_q)
+        2'd0: begin
+          real_cosine      = real_wide <<< 10;
+          real_sine        = '0;
+          imaginary_cosine = imaginary_wide <<< 10;
+          imaginary_sine   = '0;
+        end
+        2'd1: begin
+          real_cosine      = real_times_946;
+          real_sine        = real_times_392;
+          imaginary_cosine = imaginary_times_946;
+          imaginary_sine   = imaginary_times_392;
+        end
+        2'd2: begin
+          real_cosine      = real_times_724;
+          real_sine        = real_times_724;
+          imaginary_cosine = imaginary_times_724;
+          imaginary_sine   = imaginary_times_724;
+        end
+        default: begin
+          real_cosine      = real_times_392;
+          real_sine        = real_times_946;
+          imaginary_cosine = imaginary_times_392;
+          imaginary_sine   = imaginary_times_946;
+        end
+      endcase
+    end
+
+    logic signed [TERM_WIDTH-1:0] real_cosine_q;
+    logic signed [TERM_WIDTH-1:0] real_sine_q;
+    logic signed [TERM_WIDTH-1:0] imaginary_cosine_q;
+    logic signed [TERM_WIDTH-1:0] imaginary_sine_q;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        product_valid_q    <= 1'b0;
+        product_start_q    <= 1'b0;
+        real_cosine_q      <= '0;
+        real_sine_q        <= '0;
+        imaginary_cosine_q <= '0;
+        imaginary_sine_q   <= '0;
+      end else begin
+        product_valid_q    <= operand_valid_q;
+        product_start_q    <= operand_start_q;
+        real_cosine_q      <= real_cosine;
+        real_sine_q        <= real_sine;
+        imaginary_cosine_q <= imaginary_cosine;
+        imaginary_sine_q   <= imaginary_sine;
+      end
+    end
+
+    // -------------------------------------------------------------------------
+    // Sum and round
+    // -------------------------------------------------------------------------
+    // (x_re + j x_im)(c - js) = x_re c + x_im s + j(x_im c - x_re s)
+    logic signed [TERM_WIDTH-1:0] sum_re;
+    logic signed [TERM_WIDTH-1:0] sum_im;
+
+    assign sum_re     = real_cosine_q + imaginary_sine_q + TERM_WIDTH'(512);
+    assign sum_im     = imaginary_cosine_q - real_sine_q + TERM_WIDTH'(512);
+    assign rounded_re = PRODUCT_WIDTH'(sum_re >>> 10);
+    assign rounded_im = PRODUCT_WIDTH'(sum_im >>> 10);
+
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output
+  // ---------------------------------------------------------------------------
+  // A twiddle's magnitude exceeds 1024 by less than 0.06%, so the product
+  // keeps the input's magnitude and OUT_WIDTH holds it without saturation.
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
