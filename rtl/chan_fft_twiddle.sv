@@ -130,14 +130,33 @@ module chan_fft_twiddle #(
     // Three products give the complex product:
     //   re = re(w)(x_re + x_im) - x_im(re(w) + im(w))
     //   im = re(w)(x_re + x_im) + x_re(im(w) - re(w))
-    logic                       operand_valid_q;
-    logic                       operand_start_q;
-    logic signed [IN_WIDTH-1:0] data_re_q;
-    logic signed [IN_WIDTH-1:0] data_im_q;
-    logic signed [IN_WIDTH:0]   data_sum_q;
-    logic signed [11:0]         weight_re_q;
-    logic signed [11:0]         weight_difference_q;
-    logic signed [11:0]         weight_sum_q;
+    // Each weight is registered as six radix-4 Booth digits, {negative,
+    // single, double} a digit.
+    localparam int DIGITS = 6;
+
+    function automatic logic [3*DIGITS-1:0] recode(input logic [11:0] value);
+      logic [12:0]       bits;
+      logic [DIGITS-1:0] negative;
+      logic [DIGITS-1:0] single;
+      logic [DIGITS-1:0] double;
+      bits = {value, 1'b0};
+      for (int k = 0; k < DIGITS; k++) begin
+        negative[k] = bits[2*k+2];
+        single[k]   = bits[2*k+1] ^ bits[2*k];
+        double[k]   = (bits[2*k+2] && !bits[2*k+1] && !bits[2*k])
+                      || (!bits[2*k+2] && bits[2*k+1] && bits[2*k]);
+      end
+      return {negative, single, double};
+    endfunction
+
+    logic                     operand_valid_q;
+    logic                     operand_start_q;
+    logic signed [IN_WIDTH:0] data_re_q;
+    logic signed [IN_WIDTH:0] data_im_q;
+    logic signed [IN_WIDTH:0] data_sum_q;
+    logic [3*DIGITS-1:0]      digits_re_q;
+    logic [3*DIGITS-1:0]      digits_difference_q;
+    logic [3*DIGITS-1:0]      digits_sum_q;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -146,49 +165,100 @@ module chan_fft_twiddle #(
         data_re_q           <= '0;
         data_im_q           <= '0;
         data_sum_q          <= '0;
-        weight_re_q         <= '0;
-        weight_difference_q <= '0;
-        weight_sum_q        <= '0;
+        digits_re_q         <= '0;
+        digits_difference_q <= '0;
+        digits_sum_q        <= '0;
       end else begin
         operand_valid_q     <= in_valid;
         operand_start_q     <= in_start;
-        data_re_q           <= in_re;
-        data_im_q           <= in_im;
+        data_re_q           <= (IN_WIDTH+1)'($signed(in_re));
+        data_im_q           <= (IN_WIDTH+1)'($signed(in_im));
         data_sum_q          <= (IN_WIDTH+1)'($signed(in_re)) + (IN_WIDTH+1)'($signed(in_im));
-        weight_re_q         <= weight[35:24];
-        weight_difference_q <= weight[23:12];
-        weight_sum_q        <= weight[11:0];
+        digits_re_q         <= recode(weight[35:24]);
+        digits_difference_q <= recode(weight[23:12]);
+        digits_sum_q        <= recode(weight[11:0]);
       end
     end
 
     // -------------------------------------------------------------------------
-    // Products
+    // Carry-save products
     // -------------------------------------------------------------------------
-    logic signed [PRODUCT_WIDTH-1:0] common_q;
-    logic signed [PRODUCT_WIDTH-1:0] real_part_q;
-    logic signed [PRODUCT_WIDTH-1:0] imaginary_part_q;
+    // The six Booth rows and their negation bits are reduced by full-adder
+    // rows to a sum and a carry word, which are registered. The carry-
+    // propagate add waits for the output cycle, where it also combines the
+    // products and rounds. Words wrap modulo 2^PRODUCT_WIDTH, which holds
+    // every product and sum.
+    function automatic logic [2*PRODUCT_WIDTH-1:0] compress(input logic [PRODUCT_WIDTH-1:0] first,
+                                                            input logic [PRODUCT_WIDTH-1:0] second,
+                                                            input logic [PRODUCT_WIDTH-1:0] third);
+      logic [PRODUCT_WIDTH-1:0] sum;
+      logic [PRODUCT_WIDTH-1:0] carry;
+      sum   = first ^ second ^ third;
+      carry = (first & second) | (first & third) | (second & third);
+      return {sum, carry << 1};
+    endfunction
+
+    function automatic logic [2*PRODUCT_WIDTH-1:0] multiply(input logic signed [IN_WIDTH:0] data,
+                                                            input logic [3*DIGITS-1:0]    digits);
+      logic [PRODUCT_WIDTH-1:0] row [DIGITS+1];
+      logic [PRODUCT_WIDTH-1:0] magnitude;
+      logic [PRODUCT_WIDTH-1:0] level [8];
+      logic [DIGITS-1:0]        negative;
+      logic [DIGITS-1:0]        single;
+      logic [DIGITS-1:0]        double;
+      {negative, single, double} = digits;
+      row[DIGITS] = '0;
+      for (int k = 0; k < DIGITS; k++) begin
+        magnitude = '0;
+        if (single[k]) begin
+          magnitude = PRODUCT_WIDTH'(data);
+        end
+        if (double[k]) begin
+          magnitude = PRODUCT_WIDTH'(data) << 1;
+        end
+        row[k] = (negative[k] ? ~magnitude : magnitude) << (2 * k);
+        row[DIGITS][2*k] = negative[k];
+      end
+      {level[0], level[1]} = compress(row[0], row[1], row[2]);
+      {level[2], level[3]} = compress(row[3], row[4], row[5]);
+      {level[4], level[5]} = compress(level[0], level[1], level[2]);
+      {level[6], level[7]} = compress(level[3], level[4], level[5]);
+      return compress(level[6], level[7], row[DIGITS]);
+    endfunction
+
+    logic [PRODUCT_WIDTH-1:0] common_sum_q;
+    logic [PRODUCT_WIDTH-1:0] common_carry_q;
+    logic [PRODUCT_WIDTH-1:0] real_part_sum_q;
+    logic [PRODUCT_WIDTH-1:0] real_part_carry_q;
+    logic [PRODUCT_WIDTH-1:0] imaginary_part_sum_q;
+    logic [PRODUCT_WIDTH-1:0] imaginary_part_carry_q;
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        product_valid_q  <= 1'b0;
-        product_start_q  <= 1'b0;
-        common_q         <= '0;
-        real_part_q      <= '0;
-        imaginary_part_q <= '0;
+        product_valid_q        <= 1'b0;
+        product_start_q        <= 1'b0;
+        common_sum_q           <= '0;
+        common_carry_q         <= '0;
+        real_part_sum_q        <= '0;
+        real_part_carry_q      <= '0;
+        imaginary_part_sum_q   <= '0;
+        imaginary_part_carry_q <= '0;
       end else begin
-        product_valid_q  <= operand_valid_q;
-        product_start_q  <= operand_start_q;
-        common_q         <= PRODUCT_WIDTH'(data_sum_q * weight_re_q);
-        real_part_q      <= PRODUCT_WIDTH'(data_im_q * weight_sum_q);
-        imaginary_part_q <= PRODUCT_WIDTH'(data_re_q * weight_difference_q);
+        product_valid_q                                <= operand_valid_q;
+        product_start_q                                <= operand_start_q;
+        {common_sum_q, common_carry_q}                 <= multiply(data_sum_q, digits_re_q);
+        {real_part_sum_q, real_part_carry_q}           <= multiply(data_im_q, digits_sum_q);
+        {imaginary_part_sum_q, imaginary_part_carry_q} <= multiply(data_re_q, digits_difference_q);
       end
     end
 
     // -------------------------------------------------------------------------
     // Sum and round
     // -------------------------------------------------------------------------
-    assign rounded_re = (common_q - real_part_q + PRODUCT_WIDTH'(512)) >>> 10;
-    assign rounded_im = (common_q + imaginary_part_q + PRODUCT_WIDTH'(512)) >>> 10;
+    assign rounded_re = $signed(common_sum_q + common_carry_q - real_part_sum_q - real_part_carry_q
+                                + PRODUCT_WIDTH'(512)) >>> 10;
+    assign rounded_im = $signed(common_sum_q + common_carry_q + imaginary_part_sum_q + imaginary_part_carry_q
+                                + PRODUCT_WIDTH'(512)) >>> 10;
 
   end else begin : g_constant
 
