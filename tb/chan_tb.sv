@@ -276,11 +276,14 @@ module chan_tb;
   task automatic wait_mid_frame(input string what);
     int tick;
     tick = frame_ticks(1) + FRAME / 2;
+
+    // A play forked just before has not started yet.
+    wait (u_source.busy);
     wait (u_source.played >= tick);
     $display("%s at input tick %0d, frame 1 in the corner turn from tick %0d to %0d", what, u_source.played,
              frame_ticks(1), frame_ticks(2));
-    if (u_source.played > tick + FRAME / 4)
-      fail($sformatf("%s only at input tick %0d, near the end of frame 1", what, u_source.played));
+    if (u_source.played > tick + FRAME / 8)
+      fail($sformatf("%s only at input tick %0d, late in frame 1", what, u_source.played));
   endtask
 
   // A partial frame after a clean start: frame 0 and three quarters of

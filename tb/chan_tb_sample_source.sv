@@ -63,7 +63,8 @@ module chan_tb_sample_source (
   // Tick t carries tag t mod 4. An inserted wrong-tag sample takes the tags
   // that follow, as a sample lost upstream would leave them.
   task automatic play(input int first, input int last);
-    busy = 1;
+    busy   = 1;
+    played = first;
     @(negedge core_clk);
     for (int t = first; t <= last && !stop; t++) begin
       if (t >= length) begin
