@@ -21,3 +21,8 @@ source constraints/derates.sdc
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 # Hold stays at the launch edge for the relaxed scan_en paths
 set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+# scan_en's input delay counts from core_clk, so into the ring flops it is a
+# crossing, and the crossing bound outranks the multicycle above. A bound
+# from the port itself outranks that one and gives the same ten periods.
+set_max_delay [expr {10 * 941}] -from [get_ports scan_en] -to [get_clocks ring_clk]
