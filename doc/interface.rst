@@ -154,8 +154,10 @@ and acknowledge. The ring side holds address, write data and the write flag
 while the request is high, raises the request only while its synchronized
 core-ready is high and its synchronized acknowledge is low, and drops it when
 the acknowledge arrives or core-ready falls. The core side, after its own
-reset, ignores the request until it has seen it low. It performs each access
-once, holds the read data and the error flag, and raises the acknowledge.
+reset, ignores the request until it has seen it low, and it executes nothing
+while its core-ready is low. It performs each access once, holds the read data
+and the error flag, and raises the acknowledge. An access that is answered
+with not ready has therefore never been executed.
 
 The pad count covers one full handshake, including the previous access's
 return to zero, plus the round trip through the slave. Back-to-back packets to
@@ -215,7 +217,7 @@ gain write during a frame                                     applies from the n
 FFT_SHIFT write during a frame                                applies from the next frame entering stage 1
 access while the previous one is returning to zero            waits, within the pad bytes
 access while an earlier command still waits for its request   busy, nothing executed
-BIST start during the clean start after a core reset          held, runs when the clean start ends
+access during the clean start after a core reset             not ready, nothing executed
 access while the core is in reset                             not ready, nothing executed
 core reset during an access                                   the access completes once or answers not ready
 two packets for one slave in flight on the ring               served in ring order, one handshake each

@@ -121,6 +121,7 @@ module chan
     .clk          (core_clk),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
+    .core_ready   (core_ready),
     .req_async    (ring_req),
     .write        (ring_write),
     .addr         (ring_addr),

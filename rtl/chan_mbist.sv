@@ -66,25 +66,11 @@ module chan_mbist
   // ---------------------------------------------------------------------------
   logic bist_select_q;
   logic running_q;
-  logic start_pending_q;
   logic launch;
   logic abort_now;
 
-  // A start during the clean start after a core reset waits for its end
-  assign launch    = (state_q == RUN) && (bist_start || start_pending_q);
+  assign launch    = (state_q == RUN) && bist_start;
   assign abort_now = bist_abort && bist_select_q;
-
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      start_pending_q <= 1'b0;
-    end else if (launch) begin
-      start_pending_q <= 1'b0;
-    end else if (bist_start && !running_q) begin
-      start_pending_q <= 1'b1;
-    end else if (bist_abort && !running_q) begin
-      start_pending_q <= 1'b0;
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Sequencer

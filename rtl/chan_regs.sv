@@ -9,6 +9,7 @@ module chan_regs
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
+  input  logic                  core_ready,
   input  logic                  req_async,
   input  logic                  write,
   input  logic [7:0]            addr,
@@ -75,7 +76,9 @@ module chan_regs
     end
   end
 
-  assign access = armed_q & req_sync & ~ack_q;
+  // No access runs while the core is not ready, so that an access the ring
+  // side answers with not ready has never been executed.
+  assign access = armed_q & core_ready & req_sync & ~ack_q;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
