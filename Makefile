@@ -142,7 +142,7 @@ model-check:
 	cmp build/model/chan_sched_pkg.sv rtl/chan_sched_pkg.sv
 
 sim-check:
-	signoff run signoff/chan.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/chan.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci: model-check sim-check ci-flow signoff-early
 
