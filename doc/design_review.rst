@@ -45,9 +45,10 @@ plusargs (``test=NAME``), model checks by their script.
    * - DR-3
      - A core reset during a register access repeats or loses it.
      - serious
-     - The core ignores a request after its reset until it has seen it low;
-       the ring side raises it only with core-ready high and the acknowledge
-       low, and answers not ready otherwise; a broadcast start is held.
+     - The core ignores a request after its reset until it has seen it low
+       and executes nothing while core-ready is low; the ring side raises it
+       only with core-ready high and the acknowledge low, and answers not
+       ready otherwise; a broadcast start is held.
      - ``test=core_reset``, ``test=bist_traffic``
    * - DR-4
      - BIST in mid-traffic mislabels the streams and sends pattern data as
@@ -76,7 +77,8 @@ plusargs (``test=NAME``), model checks by their script.
      - serious
      - Each collar qualifies writes and compares by the address bits above
        its depth.
-     - ``test=mbist``, ``test=mbist_fault``
+     - ``test=mbist``; ``test=mbist_fault`` with one faulty macro (twice)
+       and with a bridge fault in every macro
    * - DR-8
      - The FFT region does not fit between the bank rows.
      - serious
@@ -177,3 +179,13 @@ them under the identifiers SR-1 to SR-6.
      - The whole scaling word is captured at stage 1 and travels with the
        frame.
      - ``test=fft_scaling``
+
+3 Findings from simulation
+==========================
+
+Simulation found one more fault of the same kind as DR-3. A register command
+taken on a core-ready still high from before a core reset reached the core
+during the clean start after it, was executed there, and was answered not
+ready. The core side now executes nothing while core-ready is low. A variant
+of ``test=core_reset`` at another clock phase showed the fault and passes
+since the fix, and runs/r03_bench_mutants.rst records it.
