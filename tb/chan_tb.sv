@@ -183,7 +183,7 @@ module chan_tb;
   endfunction
 
   // ===========================================================================
-  // Bench helpers
+  // Bench tasks
   // ===========================================================================
   int    errors;
   string test;
@@ -711,7 +711,7 @@ module chan_tb;
 
   // ===========================================================================
   // core_reset: reset in mid-traffic (DR-2), during accesses (DR-3), and a
-  // four-cycle reset while an access waits (second review case 5)
+  // four-cycle reset while an access waits (SR-5)
   // ===========================================================================
   // Edges from a reset pin to the outputs: two synchronizer stages, the
   // reset register and the output register
@@ -791,7 +791,7 @@ module chan_tb;
     wait_frames(1, 2 * FRAME, "first frame after the core reset");
     u_bins.forbid = 1;
 
-    // Second review case 5: a four-cycle reset while an access waits for
+    // SR-5: a four-cycle reset while an access waits for
     // its acknowledge, at every few cycles after its command byte
     u_bins.hold_check = 0;
     expect_write(A_GAIN + 8'd6, 8'h77, OK, `__LINE__);
@@ -1115,7 +1115,7 @@ module chan_tb;
 
   // ===========================================================================
   // fft_scaling: scaling and saturation corners, gain and FFT_SHIFT writes in
-  // mid-frame (DR-14, second review case 6)
+  // mid-frame (DR-14, SR-6)
   // ===========================================================================
   localparam int SWITCH_ALLOWANCE = 256;
 
