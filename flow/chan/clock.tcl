@@ -1,11 +1,147 @@
 # =============================================================================
-# clock.tcl          Clock tree settings for chan
+# clock.tcl          Clock trees of core_clk and ring_clk
 # =============================================================================
 
-# The clock tree is built in the next stage of the flow, which sources this
-# file after placement. Until then the clocks stay ideal and the file only
-# holds the settings that stage will use.
-
-set clock_buffer      BUFx12_ASAP7_75t_R
-set clock_root_buffer BUFx24_ASAP7_75t_R
+# core_clk enters at the top edge near x 0.58 W and reaches about 10,200
+# flops, 149 clock gates and 18 macros over the whole L. ring_clk enters
+# beside it and reaches the ring slave's 94 flops near the top edge. Both
+# trees use LVT buffers: BUFx12 for the branches and leaf clusters, BUFx24
+# at the root. Wires are estimated on M5 (19 ohm/um) instead of the
+# platform's 51 ohm/um, which otherwise makes the builder insert far more
+# buffers than the routed tree needs.
+set clock_buffers     {BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer  M5
+
+set_wire_rc -clock -layer $clock_wire_layer
+
+# -----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# -----------------------------------------------------------------------------
+
+# The builder gives macros a tree of their own, balanced apart from the
+# flops, which clocks the SRAMs well before the registers that capture their
+# read data and fills their input channels with hold buffers. The macros'
+# clock pins are therefore taken off before the tree is built and hung on
+# the register tree's nearest leaf afterwards.
+set macro_clock_pins {}
+foreach inst [chan_macros] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend macro_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Tree
+# -----------------------------------------------------------------------------
+
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# -----------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# -----------------------------------------------------------------------------
+
+# Nets of the tree below a root net, through the builder's buffers only, so
+# that a macro never lands behind a clock gate.
+proc tree_nets {root} {
+  set nets [list $root]
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# A leaf net drives flops; its driver's place stands for it.
+proc leaf_drivers {nets} {
+  set leaves {}
+  foreach net $nets {
+    set driver ""
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      }
+    }
+    if {$driver ne "" && $flops > 0} {
+      lappend leaves [list $net $driver]
+    }
+  }
+  return $leaves
+}
+
+# Each macro gets a buffer of its own, fed from the net that feeds the
+# nearest leaf buffer, so that it sits at the same depth as the flops. A
+# macro clock pin loads 25 fF, the load of some 40 flops, which would slow
+# a shared leaf and every flop on it.
+set macro_pins {}
+foreach entry $macro_clock_pins {
+  dict lappend macro_pins [[lindex $entry 0] getInst] $entry
+}
+
+set block [ord::get_db_block]
+set hung {}
+dict for {macro entries} $macro_pins {
+  lassign [lindex $entries 0] first_pin root
+  set leaves [leaf_drivers [tree_nets $root]]
+  if {[llength $leaves] == 0} {
+    foreach entry $entries {
+      [lindex $entry 0] connect [lindex $entry 1]
+    }
+    lappend hung "[$macro getName] on [$root getName] (no leaf)"
+    continue
+  }
+  lassign [$first_pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance -1
+  foreach leaf $leaves {
+    set box [[lindex $leaf 1] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [lindex $best 1]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set name "clkbuf_macro_[llength $hung]"
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  lappend hung [format "%s %d pins, fed from %s beside leaf %s (%.1f um)" [$macro getName] \
+    [llength $entries] [$feed getName] [$leaf_buffer getName] [chan_um $best_distance]]
+}
+puts "Macro clock buffers: [llength $hung]"
+foreach line $hung {
+  puts "  $line"
+}
