@@ -390,8 +390,9 @@ and macros over the core area) the synthesized area fixes H. The first
 synthesis at 15 taps gave 6,603 um\ :sup:`2` of cells (LEF areas) and
 7,167 um\ :sup:`2` of macros, so H = sqrt(13,770 / (0.54 x 1.73)) = 121.4 um,
 rounded up to a pair of rows: a core of 121.5 x 243.0 um with a notch of
-72.9 x 54.5 um and 25,548 um\ :sup:`2` of L (53.9%). The outline is fixed at
-RTL freeze.
+72.9 x 54.5 um and 25,548 um\ :sup:`2` of L (53.9%). The outline follows the
+synthesized area until RTL freeze and is fixed then. After the FFT's twiddle
+multipliers were reworked the core is 120.96 x 241.92 um (runs/ record 04).
 
 12.3 Schedule and corner-turn margins
 -------------------------------------

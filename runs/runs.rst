@@ -16,6 +16,8 @@ Run    Commit       Stage         WNS (ps)   TNS (ps)  Hold    Overflow  DRC    
 01     cc47c8b      synthesis     -          -         -       -         -      13,514        r01_synthesis_taps.rst
 02a    f958025      placement     -11.8      -25.8     -       -         -      14,934        r02_first_placement.rst
 02     d1bda5c      placement     +3.6       0         -       -         -      14,940        r02_first_placement.rst
+03     ebc6386      RTL bench     -          -         -       -         -      -             r03_bench_mutants.rst
+04     a7f72cf      placement     +86.8      0         -       -         -      14,724        r04_twiddle_pipeline.rst
 =====  ===========  ============  =========  ========  ======  ========  =====  ============  =============================
 
 Area is the placed cell and macro area with taps, from report_cell_usage.

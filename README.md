@@ -18,22 +18,23 @@ listed in [signoff/pending](signoff/pending).
 
 ## Targets
 
-Figures come from commit `COMMIT` and the runs named in the last column.
+Figures come from commit `a7f72cf` (runs 03 and 04 in [runs/runs.rst](runs/runs.rst)); later commits change only documents, records and scripts of later flow stages.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Core clock, func and mbist | 941 ps at SS | placed setup WNS +3.6 ps, TNS 0 (ideal clocks) | open (no tree or routing) | r02 |
-| Size | about 50,000 cells placed | 48,786 placed (taps excluded), 46,873 at synthesis | on target so far | r01, r02 |
-| Macros | 16 to 22 (18 at 15 taps) | 18 | met | r02 |
-| Starting utilization | 54% | 53.9% of the L core (121.5 x 243.0 um, notch 72.9 x 54.5 um) | met | r02 |
-| SLVT share | at most 35% of cells | 0% at placement | met so far | r02 |
-| Throughput | one bin per cycle (goal 0.999) | 1.0000 bins per cycle | met | bench `test=workload` |
-| MBIST time | at most 12,000 cycles | 5,365 (port-level upper bound) | met in RTL | bench `test=mbist` |
+| Core clock, func and mbist | 941 ps at SS | placed setup WNS +86.8 ps, TNS 0 (ideal clocks, placement parasitics) | open (no tree or routing) | r04 |
+| Size | about 50,000 cells placed | 46,687 placed (taps excluded), 45,124 at synthesis | on target so far | r01, r04 |
+| Macros | 16 to 22 (18 at 15 taps) | 18 | met | r04 |
+| Starting utilization | 54% | 53.6% of the L core (LEF areas; 120.96 x 241.92 um, notch 72.58 x 54.54 um) | met | r04 |
+| SLVT share | at most 35% of cells | 0% at placement | met so far | r04 |
+| Throughput | one bin per cycle (goal 0.999) | 1.0000 bins per cycle | met | r03, `test=workload` |
+| MBIST time | at most 12,000 cycles | 5,365 (port-level upper bound) | met in RTL | r03, `test=mbist` |
 | Branch state read to write-back | at most 7 cycles | 2 cycles | met by design | plan 3.4 |
-| Scan | at most 16 chains within 10% | flops swapped, chains not stitched | open | r02 |
+| Scan | at most 16 chains within 10% | 10,337 scan flops, 10 synchronizer flops left out; chains not stitched | open | r04 |
 | Static IR drop | at most 2.5% per rail | not measured | open | |
 | Shift mode | 100 MHz | not timed | open | |
-| Sign-off | SIGNOFF PASS in func, mbist, shift | lock, design, bench pass; mutants see below | open | |
+| Bench, coverage, mutants | all runs pass; 90%; 85% and 70% | 12 of 12; 100% lines, 99.7% branches; 27 of 30, 17 of 20 | met | r03 |
+| Sign-off | SIGNOFF PASS in func, mbist, shift | not run whole: the flow ends at placement | open | |
 
 ## Building and testing
 
