@@ -175,8 +175,9 @@ The table holds for every latency from 1 to 8 ticks and fails at 9. The limit
 comes from level 2: a level-2 visit must fall between 12 + s + L and 28 + s
 ticks (mod 16) after the pair of level-1 visits it uses, and for L of 9 or more
 no four slots of an aligned eight can hold level 2. The engines therefore have
-exactly L = 8, with no headroom, and the RTL asserts it. This replaces the range
-of 7 to 13 that the plan had asked for, which assumed tick-gated stages.
+exactly L = 8, with no headroom, and the RTL asserts it. Finding DR-1 asked for
+7 to 13, a range that assumed tick-gated engine stages, which this design does
+not have.
 
 The table visits the two level-4 children of one level-3 parent in consecutive
 level-4 slots, and all 32 level-4 visits that produce sample m lie in one window
@@ -270,9 +271,15 @@ ports (64 cycles). The scheduler, the FIFOs, the corner turn (both halves
 empty) and the FFT restart, and the rotation waits for tag 0. The first frame
 after a reset or a BIST run therefore equals the model started from zero.
 
-All flip-flops have a synchronous reset taken from the synchronized reset
-through a reset register in each unit, because the kit's scan flops have no
-asynchronous reset. The following table states what a reset of one domain
+All flip-flops that hold control state have a synchronous reset taken from the
+synchronized reset through a reset register in each unit, because the kit's
+scan flops have no asynchronous reset. Four kinds of data flip-flop have none:
+the sample port registers (no logic may stand ahead of them), the macros'
+read-data registers (no logic may stand between a macro and its register), the
+edge FIFO entries (always written before they are read), and the handshake's
+data registers (read only under the request or acknowledge that qualifies
+them, which a reset on the other side could otherwise clear while it is still
+seen). The following table states what a reset of one domain
 alone does.
 
 ======================  =====================================================================
