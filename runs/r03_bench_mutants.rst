@@ -62,3 +62,12 @@ and answered not ready. chan_regs now executes nothing while core-ready is
 low. The variant passes after the fix and failed before it. It is not one of
 the committed runs (the bench has twelve, the most allowed), which is a known
 gap: the committed core_reset run meets the same code at another phase.
+
+Gate simulation of the synthesized netlist
+==========================================
+
+``signoff run signoff/chan.toml --only gatesim`` on ``build/flow/1_synth.v``
+of commit c52d09f (45,124 cells) passed 12 of 13 items: every bench run,
+MBIST and the fault runs included, from three random starts and from all
+ones. The thirteenth item, the final netlist, cannot run yet because the
+flow ends at placement, and stands in signoff/pending.
