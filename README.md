@@ -34,6 +34,7 @@ Figures come from commit `a7f72cf` (runs 03 and 04 in [runs/runs.rst](runs/runs.
 | Static IR drop | at most 2.5% per rail | not measured | open | |
 | Shift mode | 100 MHz | not timed | open | |
 | Bench, coverage, mutants | all runs pass; 90%; 85% and 70% | 12 of 12; 100% lines, 99.7% branches; 27 of 30, 17 of 20 | met | r03 |
+| Gate simulation | every run on the synthesized and final netlists | synthesized netlist: every run passes from three random starts and all ones; final netlist not built | open | r03 |
 | Sign-off | SIGNOFF PASS in func, mbist, shift | not run whole: the flow ends at placement | open | |
 
 ## Building and testing
