@@ -53,3 +53,11 @@ Not checked
 
 The 11- and 19-tap RTL was not simulated at the top level (the split RTL was
 checked against the model at all three tap counts in unit runs only).
+
+Later figure
+============
+
+The first designed clock tree with hold repair (flow stage 4, commit f94f203,
+placement parasitics) added 4,363 hold cells at 15 taps. By the rule above
+that makes 11 taps the nearer choice, so the tap count is to be set again at
+RTL freeze from a routed run at each candidate, before the outline is fixed.
