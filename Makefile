@@ -148,3 +148,48 @@ ci: model-check sim-check ci-flow signoff-early
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v $(REPORT_DIR) $(LOG_DIR)
+
+# =============================================================================
+# Gate-level runs
+# =============================================================================
+
+VERIFY_DIR      ?= build/verify
+SCAN_ODB        ?= $(BUILD_DIR)/3_chains.odb
+VERIFY_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+
+.PHONY: check-reset-x check-reset-x-fail check-scan check-scan-fail
+
+# Four-state run of the synthesized netlist: no output unknown after reset
+check-reset-x: $(BUILD_DIR)/1_synth.v
+	$(PYTHON) scripts/check_reset_x.py --netlist $< --out $(VERIFY_DIR)/reset_x
+
+# A netlist whose bin_valid flop never resets must fail the run.
+check-reset-x-fail: $(BUILD_DIR)/1_synth.v
+	@mkdir -p $(VERIFY_DIR)/cases
+	$(PYTHON) tests/cases/reset_x_bad_flop.py $< $(VERIFY_DIR)/cases/reset_x_bad_flop.v
+	@if $(PYTHON) scripts/check_reset_x.py --netlist $(VERIFY_DIR)/cases/reset_x_bad_flop.v \
+	    --out $(VERIFY_DIR)/reset_x_bad > $(VERIFY_DIR)/check_reset_x_fail.log 2>&1; then \
+	  echo "check_reset_x passed a netlist with an unreset bin_valid"; exit 1; \
+	elif grep "^FAIL  reset_x  unknown after reset: bin_valid" $(VERIFY_DIR)/check_reset_x_fail.log; then \
+	  echo "check_reset_x failed on the unreset bin_valid, as it must"; \
+	else \
+	  echo "check_reset_x stopped without the expected FAIL line"; exit 1; \
+	fi
+
+# Shift run through all 16 chains of the stitched database
+check-scan: $(SCAN_ODB)
+	$(PYTHON) scripts/check_scan.py --odb $(SCAN_ODB) --out $(VERIFY_DIR)/scan
+
+# A database with one chain link cut must fail the shift run.
+check-scan-fail: $(SCAN_ODB)
+	@mkdir -p $(VERIFY_DIR)/cases
+	CHAN_ODB=$(SCAN_ODB) CHAN_BAD_ODB=$(VERIFY_DIR)/cases/scan_bad_link.odb \
+	  $(VERIFY_OPENROAD) tests/cases/scan_bad_link.tcl
+	@if $(PYTHON) scripts/check_scan.py --odb $(VERIFY_DIR)/cases/scan_bad_link.odb \
+	    --out $(VERIFY_DIR)/scan_bad > $(VERIFY_DIR)/check_scan_fail.log 2>&1; then \
+	  echo "check_scan passed a database with a cut chain"; exit 1; \
+	elif grep "^FAIL  scan  [0-9]* problems, first: chain 5 " $(VERIFY_DIR)/check_scan_fail.log; then \
+	  echo "check_scan failed on the cut chain, as it must"; \
+	else \
+	  echo "check_scan stopped without the expected FAIL line"; exit 1; \
+	fi
