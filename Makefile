@@ -144,7 +144,7 @@ model-check:
 sim-check:
 	signoff run signoff/chan.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-ci: model-check sim-check ci-flow signoff-early
+ci: model-check sim-check ci-flow check-reset-x check-reset-x-fail signoff-early
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v $(REPORT_DIR) $(LOG_DIR)
