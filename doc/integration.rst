@@ -88,7 +88,27 @@ registers' clock-gate enables through decode logic, which is safe only
 because the address is held while the synchronized request qualifies the
 write; the bound keeps that path within one core period.
 
-4 Known limits of the checks
+4 Own checks
+============
+
+The project's own scripts cover what the sign-off command does not. Each
+fails when it cannot run, and each has a bad input that it must fail on.
+
+==========================  ===========================================================  ===========================
+Target                      Check                                                        Bad input
+==========================  ===========================================================  ===========================
+make check-floorplan        outline, utilization, SLVT share, macros, pins, scan flops,  a bank moved into the notch
+                            chains once stitched, routing layers                         and turned
+make check-reset-x          Icarus from all-X flops on the synthesized netlist: every    bin_valid's reset removed
+                            output port known from the 4th edge after reset
+make check-scan             a random pattern shifted through all 16 chains of a          one chain link cut
+                            stitched database (SCAN_ODB), lengths and coverage
+==========================  ===========================================================  ===========================
+
+The ``-fail`` form of each target runs the check on its bad input and passes
+only when the check fails with its own message.
+
+5 Known limits of the checks
 ============================
 
 OpenSTA's check_setup lists the first stages of the two reset synchronizers
@@ -102,7 +122,7 @@ Sign-off times them.
 The OpenROAD GUI writes no image without a display on this machine, so the
 pictures are drawn with KLayout from a DEF and a density grid.
 
-4.1 Open items
+5.1 Open items
 --------------
 
 * Scan chains are not stitched yet, and check_floorplan says that it skips

@@ -18,6 +18,7 @@ Run    Commit       Stage         WNS (ps)   TNS (ps)  Hold    Overflow  DRC    
 02     d1bda5c      placement     +3.6       0         -       -         -      14,940        r02_first_placement.rst
 03     ebc6386      RTL bench     -          -         -       -         -      -             r03_bench_mutants.rst
 04     a7f72cf      placement     +86.8      0         -       -         -      14,724        r04_twiddle_pipeline.rst
+05     c52d09f      own checks    -          -         -       -         -      -             r05_own_checks.rst
 =====  ===========  ============  =========  ========  ======  ========  =====  ============  =============================
 
 Area is the placed cell and macro area with taps, from report_cell_usage.

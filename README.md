@@ -30,7 +30,8 @@ Figures come from commit `a7f72cf` (runs 03 and 04 in [runs/runs.rst](runs/runs.
 | Throughput | one bin per cycle (goal 0.999) | 1.0000 bins per cycle | met | r03, `test=workload` |
 | MBIST time | at most 12,000 cycles | 5,365 (port-level upper bound) | met in RTL | r03, `test=mbist` |
 | Branch state read to write-back | at most 7 cycles | 2 cycles | met by design | plan 3.4 |
-| Scan | at most 16 chains within 10% | 10,337 scan flops, 10 synchronizer flops left out; chains not stitched | open | r04 |
+| Scan | at most 16 chains within 10%, every flop but synchronizers | 16 chains of 642 to 643 flops shift correctly on the first stitched trial database (`make check-scan`); not yet on a final netlist | open | r05 |
+| Known outputs after reset | no output unknown after reset (Icarus, four-state) | every output port known from the 4th edge after reset, on the synthesized netlist | met | r05 |
 | Static IR drop | at most 2.5% per rail | not measured | open | |
 | Shift mode | 100 MHz | not timed | open | |
 | Bench, coverage, mutants | all runs pass; 90%; 85% and 70% | 12 of 12; 100% lines, 99.7% branches; 27 of 30, 17 of 20 | met | r03 |
@@ -48,7 +49,8 @@ which runs the model's self-tests, checks that the committed slot package is
 what `model/sched_table.py` writes, runs `signoff run --only
 lock,design,bench,mutants`, the flow through placement with its checks
 (constraints, macros, supplies, `scripts/check_floorplan.tcl` and its bad
-input), and `signoff run --early` on the placed database. `.ci/run` installs
+input), the four-state reset check and its bad input, and `signoff run --early`
+on the placed database. `.ci/run` installs
 what is missing and calls it. The flow's stages are `make synth`,
 `floorplan`, `scan`, `place`, `reports` and `images`
 ([doc/integration.rst](doc/integration.rst)).
