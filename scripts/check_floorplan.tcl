@@ -303,17 +303,15 @@ if {$stitched == 0} {
   puts "NOTE  chains         not stitched yet: no scan_in port drives a scan flop"
 } else {
   # Chains run from scan_in[i] to scan_out[i] through SI and QN, with
-  # buffers, inverters and lockup latches between them.
-  set lengths {}
-  set seen 0
-  foreach term [lsort -dictionary [$block getBTerms]] {
-    if {![string match scan_in* [$term getName]]} {
-      continue
-    }
-    set length 0
-    set net [$term getNet]
-    for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
-      set next "NULL"
+  # buffers, inverters and lockup latches between them. A QN net also feeds
+  # the function, often through repair buffers, so the next link is the one
+  # scan input (SI or a lockup latch's D) reached through buffers alone.
+  proc next_link {net} {
+    set found {}
+    set queue [list $net]
+    for {set visited 0} {[llength $queue] > 0 && $visited < 512} {incr visited} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
           continue
@@ -322,17 +320,38 @@ if {$stitched == 0} {
         set master_name [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
         if {[string match SDFH* $master_name] && $pin eq "SI"} {
-          incr length
-          set next [[$inst findITerm QN] getNet]
-        } elseif {[regexp {^(BUF|INV|DLL|HB)} $master_name]} {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal]} {
-              set next [$out getNet]
-            }
-          }
+          lappend found [list flop [[$inst findITerm QN] getNet]]
+        } elseif {[string match DLL* $master_name] && $pin eq "D"} {
+          lappend found [list latch [[$inst findITerm Q] getNet]]
+        } elseif {[regexp {^(BUF|INV|HB)} $master_name] && [[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend queue [[$inst findITerm Y] getNet]
         }
       }
-      set net $next
+    }
+    return $found
+  }
+  set lengths {}
+  set seen 0
+  set link_faults 0
+  foreach term [lsort -dictionary [$block getBTerms]] {
+    if {![string match scan_in* [$term getName]]} {
+      continue
+    }
+    set length 0
+    set net [$term getNet]
+    for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+      set links [next_link $net]
+      if {[llength $links] > 1} {
+        incr link_faults
+        puts "      [$net getName] leads to [llength $links] scan inputs"
+      }
+      if {[llength $links] == 0} {
+        break
+      }
+      lassign [lindex $links 0] kind net
+      if {$kind eq "flop"} {
+        incr length
+      }
     }
     lappend lengths $length
     incr seen $length
@@ -340,7 +359,7 @@ if {$stitched == 0} {
   set longest  [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
   set ok [expr {[llength $lengths] <= 16 && $seen == [llength $scan_flops] &&
-                $longest <= 1.10 * $shortest}]
+                $longest <= 1.10 * $shortest && $link_faults == 0}]
   result chains $ok "[llength $lengths] chains of $shortest to $longest flops, $seen of [llength $scan_flops] flops on a chain"
 }
 
