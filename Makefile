@@ -34,8 +34,9 @@ define run_stage
 	@$(2) > $(LOG_DIR)/$(1).log 2>&1 || (tail -30 $(LOG_DIR)/$(1).log; echo "$(1) failed, log in $(LOG_DIR)/$(1).log"; exit 1)
 endef
 
-.PHONY: all synth floorplan scan place reports images ci-flow check-floorplan \
-        check-floorplan-fail signoff-early clean-flow model-check sim-check ci FORCE
+.PHONY: all synth floorplan scan place reports chains cts grt route final gds images \
+        images-routed timing ci-flow check-floorplan check-floorplan-fail check-chains \
+        check-chains-fail signoff-early clean-flow model-check sim-check ci FORCE
 
 all: place reports
 
@@ -78,11 +79,88 @@ $(REPORT_DIR)/3_place_timing.txt: $(REPORT_DIR)/3_place_summary_func.txt $(REPOR
 	cat $^ > $@
 	@cat $@
 
+# Chains are stitched on the placed database, so that CI's placement stays
+# as it is and the clock tree sees the lockup latches.
+$(STAMP_DIR)/3_chains.hash: $(STAMP_DIR)/3_place.hash FORCE
+	@$(STAMP) $@ "$(SETTINGS)" $< $(SETUP_FILES) $(FLOW_SDC_FILES) flow/stages/3_chains.tcl
+
+$(BUILD_DIR)/3_chains.odb: $(STAMP_DIR)/3_chains.hash $(BUILD_DIR)/3_place.odb
+	$(call run_stage,3_chains,$(OPENROAD) flow/stages/3_chains.tcl)
+	@cat $(REPORT_DIR)/scan_summary.txt
+
+$(STAMP_DIR)/4_cts.hash: $(STAMP_DIR)/3_chains.hash FORCE
+	@$(STAMP) $@ "$(SETTINGS)" $< $(SETUP_FILES) $(FLOW_SDC_FILES) flow/chan/clock.tcl flow/stages/4_cts.tcl flow/stages/clock_latency.tcl
+
+$(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.hash $(BUILD_DIR)/3_chains.odb
+	$(call run_stage,4_cts,$(OPENROAD) flow/stages/4_cts.tcl)
+	@cat $(REPORT_DIR)/4_cts_clock.txt
+
+$(STAMP_DIR)/5_1_grt.hash: $(STAMP_DIR)/4_cts.hash FORCE
+	@$(STAMP) $@ "$(SETTINGS)" $< $(SETUP_FILES) $(FLOW_SDC_FILES) flow/stages/5_1_grt.tcl
+
+$(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/5_1_grt.hash $(BUILD_DIR)/4_cts.odb
+	$(call run_stage,5_1_grt,$(OPENROAD) flow/stages/5_1_grt.tcl)
+	@grep -E "^Total|overflow" $(LOG_DIR)/5_1_grt.log | tail -4
+	@head -4 $(REPORT_DIR)/5_1_grt_timing.txt
+
+$(STAMP_DIR)/5_2_route.hash: $(STAMP_DIR)/5_1_grt.hash FORCE
+	@$(STAMP) $@ "$(SETTINGS)" $< $(SETUP_FILES) flow/stages/5_2_route.tcl
+
+$(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/5_2_route.hash $(BUILD_DIR)/5_1_grt.odb
+	$(call run_stage,5_2_route,$(OPENROAD) flow/stages/5_2_route.tcl)
+	@grep -E "Total wire length|Total number of vias|Number of violations" $(LOG_DIR)/5_2_route.log | tail -3
+
+$(STAMP_DIR)/6_final.hash: $(STAMP_DIR)/5_2_route.hash FORCE
+	@$(STAMP) $@ "$(SETTINGS)" $< $(SETUP_FILES) flow/stages/6_final.tcl
+
+$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/6_final.hash $(BUILD_DIR)/5_2_route.odb
+	$(call run_stage,6_final,$(OPENROAD) flow/stages/6_final.tcl)
+
+# Setup and hold of one stage's database by mode and corner, one session each
+TIMING_STAGE ?= 6_final
+TIMING_RUNS  := $(foreach mode,func mbist shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+
+$(REPORT_DIR)/timing_$(TIMING_STAGE)_%.summary: $(BUILD_DIR)/$(TIMING_STAGE).odb flow/stages/timing.tcl $(CONSTRAINT_FILES)
+	$(call run_stage,timing_$(TIMING_STAGE)_$*,CHAN_STAGE=$(TIMING_STAGE) CHAN_MODE=$(word 1,$(subst _, ,$*)) \
+	  CHAN_CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/stages/timing.tcl)
+
+timing: $(foreach run,$(TIMING_RUNS),$(REPORT_DIR)/timing_$(TIMING_STAGE)_$(run).summary)
+	@cat $^
+
+# =============================================================================
+# GDS
+# =============================================================================
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach macro,fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The kit ships no layout for its fake SRAMs, so their cells stay empty in
+# the stream and the merge is told to allow exactly those.
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(LOG_DIR)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/klayout.lyt \
+	  --lef-files $(GDS_LEFS) --reference-dir $(BUILD_DIR)
+	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=chan \
+	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+	@grep -E "ERROR|ignored|No orphan" $(LOG_DIR)/6_gds.log | sort | uniq -c
+
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan:      $(BUILD_DIR)/2_scan.odb
 place:     $(BUILD_DIR)/3_place.odb
 reports:   $(REPORT_DIR)/3_place_timing.txt
+chains:    $(BUILD_DIR)/3_chains.odb
+cts:       $(BUILD_DIR)/4_cts.odb
+grt:       $(BUILD_DIR)/5_1_grt.odb
+route:     $(BUILD_DIR)/5_2_route.odb
+final:     $(BUILD_DIR)/6_final.odb
+gds:       $(BUILD_DIR)/6_final.gds
 
 # =============================================================================
 # Pictures
@@ -92,6 +170,10 @@ images: $(BUILD_DIR)/3_place.odb flow/stages/images.tcl flow/stages/images.py
 	$(call run_stage,images,$(OPENROAD) flow/stages/images.tcl && $(PYTHON_EXE) flow/stages/images.py $(BUILD_DIR))
 	@mkdir -p runs
 	cp $(BUILD_DIR)/images/chan_placed.png $(BUILD_DIR)/images/chan_density.png runs/
+
+images-routed: $(BUILD_DIR)/6_final.gds flow/stages/images_routed.py
+	$(call run_stage,images_routed,$(PYTHON_EXE) flow/stages/images_routed.py $(BUILD_DIR))
+	cp $(BUILD_DIR)/images/chan_routed.png runs/
 
 # =============================================================================
 # Checks
@@ -124,6 +206,22 @@ check-floorplan-fail: $(BUILD_DIR)/3_place.odb
 	  echo "check_floorplan stopped without a FAIL line"; exit 1; \
 	fi
 
+# The stitched chains, and a database with one chain forked, which must fail.
+check-chains: $(BUILD_DIR)/3_chains.odb
+	CHAN_ODB=$(BUILD_DIR)/3_chains.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-chains-fail: $(BUILD_DIR)/3_chains.odb
+	@mkdir -p $(BUILD_DIR)/cases $(LOG_DIR)
+	$(OPENROAD) tests/cases/chains_bad_link.tcl
+	@if CHAN_ODB=$(BUILD_DIR)/cases/chains_bad_link.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(LOG_DIR)/check_chains_fail.log 2>&1; then \
+	  echo "check_floorplan passed a database with a forked chain"; exit 1; \
+	elif grep "^FAIL  chains" $(LOG_DIR)/check_chains_fail.log; then \
+	  echo "check_floorplan failed on the forked chain, as it must"; \
+	else \
+	  echo "check_floorplan stopped without a chain FAIL line"; exit 1; \
+	fi
+
 signoff-early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/chan.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff-early
 
@@ -147,7 +245,8 @@ sim-check:
 ci: model-check sim-check ci-flow check-reset-x check-reset-x-fail signoff-early
 
 clean-flow:
-	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v $(REPORT_DIR) $(LOG_DIR)
+	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.* \
+	  $(REPORT_DIR) $(LOG_DIR)
 
 # =============================================================================
 # Gate-level runs

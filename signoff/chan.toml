@@ -5,10 +5,14 @@
 include = "signoff/chan.limits.toml"
 design  = "design.json"
 
+# The flow's build folder, which a run in another folder names by -D flow=...
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -53,6 +57,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch (DLLx1) where a scan chain passes from the core_clk tree to the ring_clk tree"
 
 # -----------------------------------------------------------------------------
 # Clock-domain crossings

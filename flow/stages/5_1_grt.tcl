@@ -1,0 +1,74 @@
+# =============================================================================
+# 5_1_grt.tcl          Global routing and repair on its parasitics
+# =============================================================================
+
+source flow/chan/setup.tcl
+source flow/lib/chan_flow.tcl
+file mkdir $report_dir
+set_thread_count $num_threads
+chan_load_db $build_dir/4_cts.odb
+chan_set_rc
+chan_dont_use
+set ::clock_tree_built 1
+chan_read_sdc_strict $flow_sdc
+
+# -----------------------------------------------------------------------------
+# Global routing
+# -----------------------------------------------------------------------------
+
+# Signals stay on M2 to M7 and clocks on M4 to M7 (chan_set_rc), because M8
+# and M9 carry the supply. A quarter of each layer's tracks is held back
+# for the detailed router's pin access and vias.
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+
+global_route \
+  -congestion_iterations 50 \
+  -congestion_report_file $report_dir/5_1_congestion.rpt \
+  -verbose
+
+# -----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+chan_write_report 5_1_grt_before_repair.txt {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+set_placement_padding -global -left 0 -right 0
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+
+# The kit's technology LEF states no antenna rule, so the check finds
+# nothing and no diode is placed. It stays here so that a rule would show.
+check_antennas -report_file $report_dir/5_1_antennas.txt
+
+write_db $build_dir/5_1_grt.odb
+
+estimate_parasitics -global_routing
+chan_write_report 5_1_grt_timing.txt {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+puts [exec cat $report_dir/5_1_grt_timing.txt]
