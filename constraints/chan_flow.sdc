@@ -26,3 +26,9 @@ set_multicycle_path -hold 9 -from [get_ports scan_en]
 # crossing, and the crossing bound outranks the multicycle above. A bound
 # from the port itself outranks that one and gives the same ten periods.
 set_max_delay [expr {10 * 941}] -from [get_ports scan_en] -to [get_clocks ring_clk]
+
+# In shift the reset pins come from the tester and are hold checked against
+# the tree (chan_shift.sdc), so the flow gives them the same minimum input
+# delay and hold repair pads those paths too.
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]

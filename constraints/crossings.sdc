@@ -25,11 +25,17 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 if {$::chan_mode ne "shift"} {
   # Core reset pin into its synchronizer, asynchronous to core_clk
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_core_reset.reset_meta_q*/D]
-  # Core reset pin: no hold check into the synchronizer's first stage
-  set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset.reset_meta_q*/D]
+  if {$::chan_mode ne "flow"} {
+    # Core reset pin: no hold check into the synchronizer's first stage.
+    # The flow keeps the check, because in shift the pin is timed.
+    set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset.reset_meta_q*/D]
+  }
 
   # Ring reset pin into its synchronizer, asynchronous to ring_clk
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_ring_reset.reset_meta_q*/D]
-  # Ring reset pin: no hold check into the synchronizer's first stage
-  set_false_path -hold -from [get_ports ring_rst_n] -to [get_pins u_ring_reset.reset_meta_q*/D]
+  if {$::chan_mode ne "flow"} {
+    # Ring reset pin: no hold check into the synchronizer's first stage.
+    # The flow keeps the check, because in shift the pin is timed.
+    set_false_path -hold -from [get_ports ring_rst_n] -to [get_pins u_ring_reset.reset_meta_q*/D]
+  }
 }

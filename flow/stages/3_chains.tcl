@@ -90,13 +90,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend sizes [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
 }
 
-# The ring flops stay together at the end of the chain whose strip holds
-# their centroid, so that one lockup latch serves the whole ring section.
+# The ring flops stay together as one section of the chain whose strip
+# holds their centroid. The section sits inside the chain, entered and left
+# through a lockup latch, so that both chain ends stay on core_clk flops:
+# a scan port on a ring_clk flop would be a crossing in every mode.
 set ring_x 0
+set ring_y 0
 foreach flop $ring_flops {
   set ring_x [expr {$ring_x + [lindex $flop 2]}]
+  set ring_y [expr {$ring_y + [lindex $flop 3]}]
 }
 set ring_x [expr {$ring_x / max(1, [llength $ring_flops])}]
+set ring_y [expr {$ring_y / max(1, [llength $ring_flops])}]
 set ring_chain 0
 set seen 0
 foreach flop [lsort -integer -index 2 $flops] {
@@ -155,8 +160,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [serpentine [lrange $sorted_core $start [expr {$start + $count - 1}]]]
   incr start $count
   if {$chain == $ring_chain} {
-    lassign [lrange [lindex $order end] 2 3] x y
-    set order [concat $order [nearest_order $ring_flops $x $y]]
+    set split 1
+    set best_distance -1
+    for {set index 1} {$index < [llength $order] - 1} {incr index} {
+      lassign [lrange [lindex $order $index] 2 3] x y
+      set distance [expr {abs($x - $ring_x) + abs($y - $ring_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set split $index
+        set best_distance $distance
+      }
+    }
+    lassign [lrange [lindex $order $split] 2 3] x y
+    set order [concat [lrange $order 0 $split] [nearest_order $ring_flops $x $y] \
+      [lrange $order [expr {$split + 1}] end]]
   }
   lappend chains $order
 }
@@ -252,6 +268,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[chan_is_synchronizer $last]} {
     error "chain $chain ends on the synchronizer stage $last"
   }
+  if {[lindex $order 0 1] ne "core_clk" || [lindex $order end 1] ne "core_clk"} {
+    error "chain $chain does not start and end on core_clk flops"
+  }
 
   # Every flop inverts (SDFH has QN only) and a latch does not.
   lappend summary [list $chain $flop_count $latch_count [expr {$flop_count % 2}] [chan_um $length]]
@@ -305,7 +324,7 @@ foreach row $summary {
   puts $handle [format "%-6s %7d %8d %10s %12.1f" {*}$row]
 }
 puts $handle "Scan flops on chains     $stitched of $total, lengths $shortest to $longest"
-puts $handle "Ring flops               [llength $ring_flops], at the end of chain $ring_chain"
+puts $handle "Ring flops               [llength $ring_flops], one section inside chain $ring_chain"
 puts $handle "Lockup latches           $lockups"
 puts $handle "Synchronizer stages left out [llength $excluded]: [lsort $excluded]"
 close $handle
