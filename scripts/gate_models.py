@@ -89,7 +89,8 @@ def build_cells(out_dir):
 
 
 def macro_models():
-    paths = [os.path.join(REPO, "sim", f"{macro}.v") for macro in MACROS]
+    shared = ["chan_sim_fault", "chan_sim_regfile"]
+    paths = [os.path.join(REPO, "sim", f"{name}.v") for name in shared + list(MACROS)]
     for path in paths:
         if not os.path.isfile(path):
             raise CheckError(f"no macro model {path}")

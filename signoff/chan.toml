@@ -38,15 +38,15 @@ sdc  = ["constraints/chan_shift.sdc"]
 # writes, so the project's own models stand in.
 [[macro]]
 name  = "fakeregfile_32x46"
-model = ["sim/fakeregfile_32x46.v"]
+model = ["sim/chan_sim_fault.v", "sim/chan_sim_regfile.v", "sim/fakeregfile_32x46.v"]
 
 [[macro]]
 name  = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.v"]
+model = ["sim/chan_sim_fault.v", "sim/chan_sim_regfile.v", "sim/fakeregfile_64x64.v"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
+model = ["sim/chan_sim_fault.v", "sim/fakeram_256x64.v"]
 
 # -----------------------------------------------------------------------------
 # Test logic added in the layout flow
