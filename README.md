@@ -18,7 +18,7 @@ listed in [signoff/pending](signoff/pending).
 
 ## Targets
 
-Figures come from commit `a7f72cf` (runs 03 and 04 in [runs/runs.rst](runs/runs.rst)); later commits change only documents, records and scripts of later flow stages.
+Figures come from commit `a7f72cf` (runs 03 and 04 in [runs/runs.rst](runs/runs.rst)); a clean-clone CI run of `9015d4b` gave the same placement and timing.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
