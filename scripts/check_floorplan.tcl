@@ -258,7 +258,7 @@ foreach inst [$block getInsts] {
 }
 
 # The enable reaches every scan flop from the scan_en port, through buffers
-# at most.
+# (hold repair may use the HB delay cells) at most.
 proc driver_root {net} {
   for {set depth 0} {$depth < 1000} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -270,7 +270,7 @@ proc driver_root {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
