@@ -17,9 +17,13 @@ chan_read_sdc_strict $flow_sdc
 # -----------------------------------------------------------------------------
 
 # Signals stay on M2 to M7 and clocks on M4 to M7 (chan_set_rc), because M8
-# and M9 carry the supply. A quarter of each layer's tracks is held back
-# for the detailed router's pin access and vias.
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+# and M9 carry the supply. M2 carries the rails and every pin access, and
+# with a flat quarter held back on each layer the detailed router's first
+# pass left 13,264 violations, most of them on M2. M2 and M3 are therefore
+# held back more, which moves a third of the M2 demand to M4 and M5.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-$max_signal_layer 0.2
 
 global_route \
   -congestion_iterations 50 \
