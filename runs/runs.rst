@@ -19,6 +19,7 @@ Run    Commit       Stage         WNS (ps)   TNS (ps)  Hold    Overflow  DRC    
 03     ebc6386      RTL bench     -          -         -       -         -      -             r03_bench_mutants.rst
 04     a7f72cf      placement     +86.8      0         -       -         -      14,724        r04_twiddle_pipeline.rst
 05     c52d09f      own checks    -          -         -       -         -      -             r05_own_checks.rst
+06     f94f203      global route  -1.3       -3.0      +10.0   0         -      15,889        r06_first_tree_and_route.rst
 =====  ===========  ============  =========  ========  ======  ========  =====  ============  =============================
 
 Area is the placed cell and macro area with taps, from report_cell_usage.
