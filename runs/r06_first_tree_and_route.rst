@@ -35,16 +35,19 @@ Timing at the tree database
 ===========================
 
 Sign-off SDC of each mode, one corner a session, placement parasitics. The
-following excerpt gives the summaries.
+following excerpt gives the summaries of mbist and shift. The func summary
+lines of this run read 0.0 for every figure, while the func reports
+themselves give setup +3.3 ps and hold +21.3 ps at SS, the same as mbist; the
+summary line is not trusted for func in this run.
 
 .. code-block:: text
 
-   4_cts    func   slow  setup WNS      3.3 TNS        0.0  hold WNS     21.3 TNS        0.0 ps
-   4_cts    func   fast  setup WNS    346.3 TNS        0.0  hold WNS      8.4 TNS        0.0 ps
-   4_cts    shift  slow  setup WNS  -3214.1 TNS    -3214.1  hold WNS    -51.9 TNS      -90.6 ps
+   4_cts    mbist  fast  setup WNS    346.3 TNS        0.0  hold WNS      8.4 TNS        0.0 ps
+   4_cts    mbist  slow  setup WNS      3.3 TNS        0.0  hold WNS     21.3 TNS        0.0 ps
    4_cts    shift  fast  setup WNS  -3151.4 TNS    -3151.4  hold WNS    -33.0 TNS      -63.9 ps
+   4_cts    shift  slow  setup WNS  -3214.1 TNS    -3214.1  hold WNS    -51.9 TNS      -90.6 ps
 
-(mbist reads as func.) The shift misses had two causes. Chain 2 ended on a
+The shift misses had two causes. Chain 2 ended on a
 ring_clk flop, so scan_out[2] became a ring-to-core crossing bounded to one
 core period against a 4 ns output delay; the ring section now sits inside a
 chain between two lockup latches, and a test database then read +38.8 ps of
