@@ -32,6 +32,7 @@ Figures come from commit `a7f72cf` (runs 03 and 04 in [runs/runs.rst](runs/runs.
 | Branch state read to write-back | at most 7 cycles | 2 cycles | met by design | plan 3.4 |
 | Scan | at most 16 chains within 10%, every flop but synchronizers | 16 chains of 642 to 643 flops shift correctly on the first stitched trial database (`make check-scan`); not yet on a final netlist | open | r05 |
 | Known outputs after reset | no output unknown after reset (Icarus, four-state) | every output port known from the 4th edge after reset, on the synthesized netlist | met | r05 |
+| Clock tree and routing | trees built, routed on M1 to M7 | first trial on older RTL: core flops at 311 to 375 ps, 4,363 hold cells, global route without overflow, setup -1.3 ps and hold +10.0 ps after repair; detailed routing not finished | open | r06 |
 | Static IR drop | at most 2.5% per rail | not measured | open | |
 | Shift mode | 100 MHz | not timed | open | |
 | Bench, coverage, mutants | all runs pass; 90%; 85% and 70% | 12 of 12; 100% lines, 99.7% branches; 27 of 30, 17 of 20 | met | r03 |
