@@ -29,16 +29,26 @@ make reports               placed timing in func and mbist at the slow corner
 make images                runs/chan_placed.png and runs/chan_density.png
 make ci-flow               the constraint, macro and supply checks and check_floorplan
 make signoff-early         ``signoff run --early`` on the placed database
+make chains                3_chains.odb: 16 scan chains stitched by location
+make cts                   4_cts.odb: clock trees, setup repair, hold repair
+make grt                   5_1_grt.odb: global routing on M2 to M7 and repair
+make route                 5_2_route.odb: detailed routing and antenna check
+make final, make gds       6_final.odb, .def, .v with fill; the streamed GDS
+make timing                one report a mode and corner (TIMING_STAGE=...)
 make ci                    the continuous-integration run (see the README)
 =========================  ==========================================================
+
+The stages after placement are not part of CI. The first trial of them is
+recorded in runs/ (record 06): detailed routing has not converged yet.
 
 Synthesis is flat, keeps every flop's name, maps for delay with LVT and RVT
 cells, and leaves DFFHQx4 unused because it has no scan twin. Clock gates
 come from the RTL's ``chan_clock_gate``. The scan stage swaps every DFFHQN
 for SDFHx1 by an odb script. Both store the inverted data, so the swap keeps
 the function. The chains are stitched by location after global placement in
-the next stage of the flow, and until then each SI is tied to its own
-flop's D.
+the chains stage (16 chains of equal length, a lockup latch on each side of
+the ring_clk section so that every chain starts and ends on core_clk), and
+until then each SI is tied to its own flop's D.
 
 2 Outline and floorplan
 =======================
