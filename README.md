@@ -12,9 +12,10 @@ are in [doc/interface.rst](doc/interface.rst).
 
 ![Placed layout](runs/chan_placed.png)
 
-The block is **not signed off**. It is placed, not yet routed: the flow ends
-at a placed database on the L-shaped floorplan, and the open items are
-listed in [signoff/pending](signoff/pending).
+The block is **not signed off**. It is placed on the L-shaped floorplan;
+CI's flow ends there, and the later stages (scan chains, clock trees,
+routing) have had one trial that stopped in detailed routing. The open items
+are listed in [signoff/pending](signoff/pending).
 
 ## Targets
 
@@ -34,7 +35,7 @@ Figures come from commit `a7f72cf` (runs 03 and 04 in [runs/runs.rst](runs/runs.
 | Known outputs after reset | no output unknown after reset (Icarus, four-state) | every output port known from the 4th edge after reset, on the synthesized netlist | met | r05 |
 | Clock tree and routing | trees built, routed on M1 to M7 | first trial on older RTL: core flops at 311 to 375 ps, 4,363 hold cells, global route without overflow, setup -1.3 ps and hold +10.0 ps after repair; detailed routing not finished | open | r06 |
 | Static IR drop | at most 2.5% per rail | not measured | open | |
-| Shift mode | 100 MHz | not timed | open | |
+| Shift mode | 100 MHz | first tree trial missed (scan_out[2] on a ring_clk flop, reset synchronizer hold -52 ps); after the flow's fixes a test database reads +38.8 ps setup and +28.8 ps hold at SS, not yet routed | open | r06 |
 | Bench, coverage, mutants | all runs pass; 90%; 85% and 70% | 12 of 12; 100% lines, 99.7% branches; 27 of 30, 17 of 20 | met | r03 |
 | Gate simulation | every run on the synthesized and final netlists | synthesized netlist: every run passes from three random starts and all ones; final netlist not built | open | r03 |
 | Sign-off | SIGNOFF PASS in func, mbist, shift | not run whole: the flow ends at placement | open | |
@@ -42,7 +43,7 @@ Figures come from commit `a7f72cf` (runs 03 and 04 in [runs/runs.rst](runs/runs.
 ## Building and testing
 
 The project needs the machine's `signoff` command, OpenROAD, Yosys (with
-read_slang), Verilator, and Python 3 with NumPy. The test command is
+read_slang), Verilator, Icarus Verilog, and Python 3 with NumPy. The test command is
 
     make ci
 
