@@ -275,6 +275,26 @@ check-reset-x-fail: $(BUILD_DIR)/1_synth.v
 	  echo "check_reset_x stopped without the expected FAIL line"; exit 1; \
 	fi
 
+.PHONY: check-state-latency check-state-latency-fail
+
+# Icarus run of the elaborated RTL: state read to write-back in every macro
+check-state-latency:
+	$(PYTHON) scripts/check_state_latency.py --out $(VERIFY_DIR)/state_latency
+
+# An RTL copy whose state write-back lands 6 cycles late must fail the run.
+check-state-latency-fail:
+	@mkdir -p $(VERIFY_DIR)/cases
+	$(PYTHON) tests/cases/state_latency_bad.py $(VERIFY_DIR)/cases/state_latency_bad
+	@if $(PYTHON) scripts/check_state_latency.py --source $(VERIFY_DIR)/cases/state_latency_bad \
+	    --out $(VERIFY_DIR)/state_latency_bad > $(VERIFY_DIR)/check_state_latency_fail.log 2>&1; then \
+	  echo "check_state_latency passed an RTL copy with a late write-back"; exit 1; \
+	elif grep "^FAIL  state_latency  largest 8 cycles (engine A 8, engine B 8) over the limit of 7" \
+	    $(VERIFY_DIR)/check_state_latency_fail.log; then \
+	  echo "check_state_latency failed on the late write-back, as it must"; \
+	else \
+	  echo "check_state_latency stopped without the expected FAIL line"; exit 1; \
+	fi
+
 # Shift run through all 16 chains of the stitched database
 check-scan: $(SCAN_ODB)
 	$(PYTHON) scripts/check_scan.py --odb $(SCAN_ODB) --out $(VERIFY_DIR)/scan
