@@ -36,7 +36,8 @@ endef
 
 .PHONY: all synth floorplan scan place reports chains cts grt route final gds images \
         images-routed timing ci-flow check-floorplan check-floorplan-fail check-chains \
-        check-chains-fail signoff-early clean-flow model-check sim-check ci FORCE
+        check-chains-fail signoff-early signoff own-checks check-final clean-flow model-check \
+        sim-check ci FORCE
 
 all: place reports
 
@@ -103,11 +104,16 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/5_1_grt.hash $(BUILD_DIR)/4_cts.odb
 	@grep -E "^Total|overflow" $(LOG_DIR)/5_1_grt.log | tail -4
 	@head -4 $(REPORT_DIR)/5_1_grt_timing.txt
 
+# Detailed routing takes most of the run's time, so it gets more threads. The
+# count is pinned and part of the stage's stamp, so that a rebuild repeats it.
+ROUTE_THREADS ?= 12
+
 $(STAMP_DIR)/5_2_route.hash: $(STAMP_DIR)/5_1_grt.hash FORCE
-	@$(STAMP) $@ "$(SETTINGS)" $< $(SETUP_FILES) flow/stages/5_2_route.tcl
+	@$(STAMP) $@ "$(SETTINGS) route_threads=$(ROUTE_THREADS)" $< $(SETUP_FILES) flow/stages/5_2_route.tcl
 
 $(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/5_2_route.hash $(BUILD_DIR)/5_1_grt.odb
-	$(call run_stage,5_2_route,$(OPENROAD) flow/stages/5_2_route.tcl)
+	$(call run_stage,5_2_route,NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit \
+	  -threads $(ROUTE_THREADS) flow/stages/5_2_route.tcl)
 	@grep -E "Total wire length|Total number of vias|Number of violations" $(LOG_DIR)/5_2_route.log | tail -3
 
 $(STAMP_DIR)/6_final.hash: $(STAMP_DIR)/5_2_route.hash FORCE
@@ -222,6 +228,22 @@ check-chains-fail: $(BUILD_DIR)/3_chains.odb
 	  echo "check_floorplan stopped without a chain FAIL line"; exit 1; \
 	fi
 
+# Full sign-off from a clean checkout: the flow to GDS, the routed picture,
+# the sign-off command in every mode, then the project's own checks on the
+# final database. Every own check runs even when one before it fails.
+SIGNOFF_OUT ?= build/signoff/chan
+
+signoff: $(BUILD_DIR)/6_final.gds
+	$(MAKE) --no-print-directory images-routed
+	signoff run signoff/chan.toml --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory -k own-checks SCAN_ODB=$(BUILD_DIR)/6_final.odb
+
+own-checks: check-final check-scan check-scan-fail check-reset-x check-reset-x-fail \
+            check-state-latency check-state-latency-fail
+
+check-final: $(BUILD_DIR)/6_final.odb
+	CHAN_ODB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
 signoff-early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/chan.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff-early
 
@@ -242,7 +264,8 @@ model-check:
 sim-check:
 	signoff run signoff/chan.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-ci: model-check sim-check ci-flow check-reset-x check-reset-x-fail signoff-early
+ci: model-check sim-check ci-flow check-reset-x check-reset-x-fail check-state-latency \
+    check-state-latency-fail signoff-early
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.* \
