@@ -169,6 +169,34 @@ final:     $(BUILD_DIR)/6_final.odb
 gds:       $(BUILD_DIR)/6_final.gds
 
 # =============================================================================
+# Hand-off views
+# =============================================================================
+
+VIEW_DIR     := $(BUILD_DIR)/views
+VIEW_MODES   := func mbist shift
+VIEW_CORNERS := slow fast
+VIEW_FILES   := $(VIEW_DIR)/chan.lef $(VIEW_DIR)/chan.v \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/chan_$(corner).spef $(VIEW_DIR)/chan_$(corner).lib) \
+                $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/chan_$(mode).sdc)
+
+.PHONY: views
+
+$(VIEW_DIR)/chan.lef $(VIEW_DIR)/chan.v $(VIEW_DIR)/chan_slow.spef $(VIEW_DIR)/chan_fast.spef &: \
+    $(BUILD_DIR)/6_final.odb flow/stages/7_views.tcl $(SETUP_FILES)
+	$(call run_stage,7_views,$(OPENROAD) flow/stages/7_views.tcl)
+
+# The port delays count from a register chosen by its extracted latency.
+$(VIEW_DIR)/chan_%.sdc: $(VIEW_DIR)/chan_slow.spef $(VIEW_DIR)/chan_fast.spef flow/stages/7_views.tcl \
+    $(CONSTRAINT_FILES)
+	$(call run_stage,7_views_$*,CHAN_MODE=$* $(OPENROAD) flow/stages/7_views.tcl)
+
+$(VIEW_DIR)/chan_%.lib: $(VIEW_DIR)/chan_func.sdc $(VIEW_DIR)/chan_%.spef flow/stages/7_timing_model.tcl
+	$(call run_stage,7_timing_model_$*,CHAN_CORNER=$* $(OPENROAD) flow/stages/7_timing_model.tcl)
+
+views: $(BUILD_DIR)/6_final.gds $(VIEW_FILES)
+	@ls -l $^
+
+# =============================================================================
 # Pictures
 # =============================================================================
 
