@@ -50,6 +50,53 @@ the chains stage (16 chains of equal length, a lockup latch on each side of
 the ring_clk section so that every chain starts and ends on core_clk), and
 until then each SI is tied to its own flop's D.
 
+1.1 Hand-off views
+------------------
+
+The block is handed to chip integration as a hard macro. ``make views``
+writes its views from ``build/flow/6_final.odb`` into ``build/flow/views``,
+next to the GDS that ``make gds`` streams. Each Liberty model and each SDC is
+written in an OpenROAD session of its own. The following table lists the
+files.
+
+==================  ============================================================  ==============================================
+File                Contents                                                      Made by
+==================  ============================================================  ==============================================
+6_final.gds         the layout, with empty cells for the kit's fake SRAMs          KLayout's def2stream, ``make gds``
+chan.lef            size, signal pins (M4 on the left and notch edges, M5 on       ``write_abstract_lef -bloat_occupied_layers``,
+                    the top edge), VDD and VSS on M8 and M9, and an obstruction    its obstructions cut from the bounding box
+                    on every occupied layer over the L (the notch is free)         to the die's L
+chan.v              the final netlist without taps, fillers and decaps, and        ``write_verilog -remove_cells``
+                    without supply pins
+chan_slow.spef,     parasitics of every signal net                                 ``extract_parasitics`` with the platform's
+chan_fast.spef                                                                     rcx_patterns.rules
+chan_func.sdc,      the mode's constraints with propagated clocks, flattened to    ``write_sdc`` after ``read_sdc`` of
+chan_mbist.sdc,     the netlist's names; port delays count from the register      ``constraints/chan_MODE.sdc`` on the SPEF
+chan_shift.sdc      nearest the mean clock arrival (``-reference_pin``)
+chan_slow.lib,      functional mode: clock tree paths of core_clk and ring_clk,   ``write_timing_model`` with one corner loaded,
+chan_fast.lib       setup and hold of each input, clock to each output by load    the SPEF and chan_func.sdc without drivers
+==================  ============================================================  ==============================================
+
+The kit has one set of extraction rules, so the two SPEF files hold the same
+extraction. The timing models are written from chan_func.sdc with its
+set_driving_cell lines dropped, because write_timing_model counts a port's
+driving cell into every arc. On a globally routed trial database the BUFx2
+driver added 78 ps to core_clk's longest clock tree path at the slow corner
+(317 ps without it). The models keep the block's derates (5% on cells and
+nets, 15% on the SRAMs), so a derate at the top should leave the ``chan``
+cell out. scan_en and test_mode have no arcs, because the functional mode
+holds them at 0. The mbist and shift modes are not modelled.
+
+The views have been made only from a globally routed trial database, on
+which extraction cannot run, so the SDC and Liberty files there were written
+with parasitics estimated from global routing. The extraction step has not
+run yet. The LEF and both Liberty models were read back into OpenROAD from
+that trial. Neither view has been used at a top level, and the models have
+not been compared with flat timing of the block. OpenROAD's placers take a
+macro as its bounding box, so a top that puts the neighbouring logic into the
+notch must allow for that. The kit's technology LEF defines no OVERLAP layer
+that could carry the L.
+
 2 Outline and floorplan
 =======================
 
