@@ -35,11 +35,15 @@ make grt                   5_1_grt.odb: global routing on M2 to M7 and repair
 make route                 5_2_route.odb: detailed routing and antenna check
 make final, make gds       6_final.odb, .def, .v with fill; the streamed GDS
 make timing                one report a mode and corner (TIMING_STAGE=...)
+make views                 the hand-off views (section 1.1)
 make ci                    the continuous-integration run (see the README)
+make signoff               every stage to GDS, the routed picture, ``signoff run`` in
+                           all modes, then ``make own-checks`` on the final database
 =========================  ==========================================================
 
-The stages after placement are not part of CI. The first trial of them is
-recorded in runs/ (record 06): detailed routing has not converged yet.
+The stages after placement are not part of CI. Detailed routing runs on 12
+threads (ROUTE_THREADS), a count pinned in its stamp, because it takes most
+of a full run's time.
 
 Synthesis is flat, keeps every flop's name, maps for delay with LVT and RVT
 cells, and leaves DFFHQx4 unused because it has no scan twin. Clock gates
@@ -160,10 +164,16 @@ make check-reset-x          Icarus from all-X flops on the synthesized netlist: 
                             output port known from the 4th edge after reset
 make check-scan             a random pattern shifted through all 16 chains of a          one chain link cut
                             stitched database (SCAN_ODB), lengths and coverage
+make check-state-latency    Icarus on the elaborated RTL: cycles from each branch-state  write-back delayed by six
+                            read to the write-back of that word, in all nine state       register stages
+                            macros, against the limit of 7
+make check-final            check-floorplan on the final database                        as check-floorplan
 ==========================  ===========================================================  ===========================
 
 The ``-fail`` form of each target runs the check on its bad input and passes
-only when the check fails with its own message.
+only when the check fails with its own message. ``make own-checks`` runs all
+of them, with check-scan on the final database, and is the last step of
+``make signoff``.
 
 5 Known limits of the checks
 ============================
@@ -182,10 +192,10 @@ pictures are drawn with KLayout from a DEF and a density grid.
 5.1 Open items
 --------------
 
-* Scan chains are not stitched yet, and check_floorplan says that it skips
-  the chain check.
-* The clock tree, hold repair, routing, IR drop and the full sign-off run come
-  in the next stage; timing at placement uses ideal clocks.
+* The state-latency check times the wrapper's functional port on the
+  elaborated RTL with one seed and no reset or BIST run in mid-traffic. It
+  pairs reads and writes by address only, so a write-back of wrong data to
+  the right word would pass it.
 * pdngen reports PDN-0110 where an M5 strap crosses a corner-turn bank's pin
   edge; the other straps over the bank connect it, and check_power_grid
   passes.
