@@ -267,7 +267,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) --no-print-directory -k own-checks SCAN_ODB=$(BUILD_DIR)/6_final.odb
 
 own-checks: check-final check-scan check-scan-fail check-reset-x check-reset-x-fail \
-            check-state-latency check-state-latency-fail
+            check-state-latency check-state-latency-fail check-ir check-ir-fail
 
 check-final: $(BUILD_DIR)/6_final.odb
 	CHAN_ODB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -344,6 +344,32 @@ check-state-latency-fail:
 	  echo "check_state_latency failed on the late write-back, as it must"; \
 	else \
 	  echo "check_state_latency stopped without the expected FAIL line"; exit 1; \
+	fi
+
+# Static IR drop of the final database at the specified macro powers, with
+# the cells' power from the sign-off run's workload
+IR_ODB   ?= $(BUILD_DIR)/6_final.odb
+IR_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
+
+.PHONY: check-ir check-ir-fail
+
+check-ir: $(IR_ODB)
+	@mkdir -p $(VERIFY_DIR)
+	CHAN_ODB=$(IR_ODB) CHAN_POWER=$(IR_POWER) CHAN_OUT=$(VERIFY_DIR)/ir \
+	  $(VERIFY_OPENROAD) scripts/check_ir.tcl > $(VERIFY_DIR)/check_ir.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|      )" $(VERIFY_DIR)/check_ir.log; exit $$status
+
+# Cells at three times the workload's power must fail the check.
+check-ir-fail: $(IR_ODB)
+	@mkdir -p $(VERIFY_DIR)/cases
+	$(PYTHON) tests/cases/ir_bad_power.py $(IR_POWER) $(VERIFY_DIR)/cases/ir_bad_power.tsv
+	@if CHAN_ODB=$(IR_ODB) CHAN_POWER=$(VERIFY_DIR)/cases/ir_bad_power.tsv CHAN_OUT=$(VERIFY_DIR)/ir_bad \
+	    $(VERIFY_OPENROAD) scripts/check_ir.tcl > $(VERIFY_DIR)/check_ir_fail.log 2>&1; then \
+	  echo "check_ir passed cells at three times their power"; exit 1; \
+	elif grep "^FAIL  ir  VDD" $(VERIFY_DIR)/check_ir_fail.log; then \
+	  echo "check_ir failed on the tripled power, as it must"; \
+	else \
+	  echo "check_ir stopped without the expected FAIL line"; exit 1; \
 	fi
 
 # Shift run through all 16 chains of the stitched database

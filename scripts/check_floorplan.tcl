@@ -385,7 +385,7 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[set op [$decoder next]] ne "END_DECODE"} {
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
       set layer [$decoder getLayer]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $layer_limit} {
         incr wire_faults

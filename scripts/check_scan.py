@@ -85,7 +85,7 @@ def trace(instances, assigns):
             elif master.startswith("DLL"):
                 elements.append(("latch", name, clock_of(name)))
                 pin = "D"
-            elif master.startswith("BUF"):
+            elif master.startswith(("BUF", "HB")):
                 pin = "A"
             elif master.startswith("INV"):
                 inversions += 1
