@@ -201,6 +201,7 @@ proc port_net {port} {
 # A lockup latch is clocked by the flop ahead of it and open while that
 # clock is low, so the next tree samples the bit half a period later.
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set lockups 0
 set summary {}
 set listing [open $report_dir/scan_chains.txt w]
@@ -262,7 +263,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $tie_net
     }
   }
-  $scan_out_term connect $net
+
+  # The last flop's output also feeds logic, so the port gets a buffer of
+  # its own, beside the port on the top edge.
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  set pin_box [[lindex [$scan_out_term getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {[[$block getCoreArea] yMax] - 2 * [chan_dbu $row_height]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out_term connect $port_net
 
   set last [lindex [split [lindex $elements end]] 0]
   if {[chan_is_synchronizer $last]} {
