@@ -23,10 +23,13 @@ foreach inst [$block getInsts] {
 # up to whole rail pairs so that the M1 and M2 rails repeat evenly.
 set l_factor      [expr {2.0 - 2.0 * $notch_width_ratio * $notch_height_ratio}]
 set height_exact  [expr {sqrt(($std_area + $macro_area) / ($target_utilization * $l_factor))}]
+set height_rows   [expr {ceil($height_exact / (2 * $row_height)) * 2 * $row_height}]
+
+# The outline was fixed at RTL freeze, so a later netlist no longer moves it.
 if {[info exists ::env(CORE_HEIGHT)]} {
   set core_height $::env(CORE_HEIGHT)
 } else {
-  set core_height [expr {ceil($height_exact / (2 * $row_height)) * 2 * $row_height}]
+  set core_height $frozen_core_height
 }
 set core_width    [expr {2.0 * $core_height}]
 set notch_x       [chan_snap [expr {(1.0 - $notch_width_ratio) * $core_width}] $site_width]
@@ -42,6 +45,7 @@ puts [format "  L core area          (2 - 2 x %.2f x %.2f) H^2 = %.2f H^2" \
 puts [format "  H at %.0f%%            sqrt(%.1f / (%.2f x %.2f)) = %.2f um" \
   [expr {100 * $target_utilization}] [expr {$std_area + $macro_area}] \
   $target_utilization $l_factor $height_exact]
+puts [format "  H in whole rows      %.3f um (frozen at %.3f um)" $height_rows $frozen_core_height]
 puts [format "  core H x W           %.3f x %.3f um, notch from x %.3f, below y %.3f" \
   $core_height $core_width $notch_x $notch_y]
 puts [format "  core L area          %10.1f um2" $core_l_area]
