@@ -168,6 +168,9 @@ make check-state-latency    Icarus on the elaborated RTL: cycles from each branc
                             read to the write-back of that word, in all nine state       register stages
                             macros, against the limit of 7
 make check-final            check-floorplan on the final database                        as check-floorplan
+make check-ir               analyze_power_grid on the final database, cells at the       every cell at three times
+                            sign-off workload's power, macros at the specified 2.0 and   its power
+                            1.2 mW, against 2.5% per rail
 ==========================  ===========================================================  ===========================
 
 The ``-fail`` form of each target runs the check on its bad input and passes

@@ -375,6 +375,10 @@ the lower grid only through M7), and M8 and M9 straps that are the block's
 supply pins. IR drop is judged on this one level, so the whole 2.5% is the
 block's. At the typical corner the macros draw 8 x 2.0 + 10 x 1.2 = 28 mW
 (estimates), and the strap pitches are to be set from the first drop run.
+That run (runs/ record 07) read 2.31% on VDD and 1.92% on VSS at the
+specified macro powers, worst at engine A's macros above the notch, where
+the nearest M8 strap is 18 um away. The margin is small, so a denser M7 and
+M8 over engine A is the next change to the grid.
 
 12 Sizes and margins
 ====================
@@ -401,7 +405,31 @@ rounded up to a pair of rows: a core of 121.5 x 243.0 um with a notch of
 synthesized area until RTL freeze and is fixed then. After the FFT's twiddle
 multipliers were reworked the core is 120.96 x 241.92 um (runs/ record 04).
 
-12.3 Schedule and corner-turn margins
+12.3 RTL freeze
+---------------
+
+The RTL is frozen at commit ebc6386, after the first routed block and full
+sign-off run (runs/ record 07) called for no RTL change. The frozen RTL
+synthesizes to 45,106 cells, 6,406 um\ :sup:`2` of cells (LEF areas) and
+7,167 um\ :sup:`2` of macros. At 54% this gives H = 120.54 um, and whole
+rail pairs give the outline, which the flow now builds from the fixed
+height (``frozen_core_height``). The following table gives the outline.
+
+===================  ==========================================================
+Item                 Value
+===================  ==========================================================
+Core                 241.92 x 120.96 um, origin (1.08, 1.08) um
+Notch                72.58 x 54.54 um at the lower right, from x = 170.424 um
+Core L area          25,304 um\ :sup:`2`
+Die polygon          (0, 0), (0, 123.12), (244.08, 123.12), (244.08, 54.54),
+                     (171.504, 54.54), (171.504, 0) um
+Die area             30,051 um\ :sup:`2`
+===================  ==========================================================
+
+A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
+
+12.4 Schedule and corner-turn margins
 -------------------------------------
 
 The slot tables hold for engine latencies of 1 to 8 ticks (section 3.4). With
@@ -411,7 +439,7 @@ no cycle between frames, so one bin leaves per cycle. With gaps the smallest
 margin seen was 129 cycles. Level-4 words are written in bursts of one every
 two ticks, one word every four ticks on average.
 
-12.4 BIST time
+12.5 BIST time
 --------------
 
 The 256-word banks set the time: 2 x 10 x 256 = 5,120 operations, plus 2 x 16
@@ -419,7 +447,7 @@ cycles of select settling, the collar pipeline and the 64-cycle clear pass,
 5,221 cycles from the start to done, against the budget of 12,000. The
 bench measures 5,365 at the ports, which includes the ring packets.
 
-12.5 Register access time
+12.6 Register access time
 -------------------------
 
 A register access needs one full four-phase handshake, and the previous access
