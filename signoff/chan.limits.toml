@@ -113,3 +113,11 @@ min    = 0.999
 [[goal]]
 figure = "bench_mbist_cycles"
 max    = 12000
+
+# Outline fixed at RTL freeze: 45,106 cells (6,406 um2) and 18 macros
+# (7,167 um2) at the 54% starting utilization of the L core, rounded up to
+# whole rail pairs. The figure is the die's bounding box, W x H with W = 2H;
+# the margin above 30,051 um2 covers grid snapping only, not another row pair.
+[[goal]]
+figure = "die_area_um2"
+max    = 30060
