@@ -395,35 +395,47 @@ or 20 macros. At 15 taps the macro area is 5 x 102.1 + 102.1 + 4 x 234.1 +
 12.2 Outline
 ------------
 
-The outline is a rectangle W = 2H less a notch of 0.3W by 0.45H at its lower
-right, so its area is 1.73 H\ :sup:`2`. At the 54% starting utilization (cells
-and macros over the core area) the synthesized area fixes H. The first
-synthesis at 15 taps gave 6,603 um\ :sup:`2` of cells (LEF areas) and
-7,167 um\ :sup:`2` of macros, so H = sqrt(13,770 / (0.54 x 1.73)) = 121.4 um,
-rounded up to a pair of rows: a core of 121.5 x 243.0 um with a notch of
-72.9 x 54.5 um and 25,548 um\ :sup:`2` of L (53.9%). The outline follows the
-synthesized area until RTL freeze and is fixed then. After the FFT's twiddle
-multipliers were reworked the core is 120.96 x 241.92 um (runs/ record 04).
+The outline handed to chip integration is the die, so the proportions hold
+for the die and not for the core. The die is a rectangle with W = 2H exactly,
+less a notch at its lower right of at least 0.30 W by 0.45 H. The notch is
+snapped outward, to the site (0.054 um) in width and to a rail pair (0.54 um)
+in height, so that a neighbour sized to the specification's notch fits in it.
+The core is the die less a margin of 1.08 um on every side, so the notch of
+the core's L has the same size as the die's. H is the smallest whole number
+of rail pairs at which the synthesized cells and macros (LEF footprints) fill
+at most 54% of the core's L.
+
+The first outlines applied the proportions to the core, and the die was the
+core grown by the margin. At the run 07 outline (core 241.92 x 120.96 um,
+die 244.08 x 123.12 um) the die had W = 1.98 H and a notch of 72.58 x 54.54
+um, 29.7% x 44.3% of the die. A block sized to the specification's notch of
+that die (73.22 x 55.40 um) would have overlapped the slice by 0.65 x 0.86
+um. The outline was therefore derived again from the die, with the same
+frozen netlist (section 12.3).
 
 12.3 RTL freeze
 ---------------
 
 The RTL is frozen at commit ebc6386, after the first routed block and full
 sign-off run (runs/ record 07) called for no RTL change. The frozen RTL
-synthesizes to 45,106 cells, 6,406 um\ :sup:`2` of cells (LEF areas) and
-7,167 um\ :sup:`2` of macros. At 54% this gives H = 120.54 um, and whole
-rail pairs give the outline, which the flow now builds from the fixed
-height (``frozen_core_height``). The following table gives the outline.
+synthesizes to 45,106 cells, 6,406.1 um\ :sup:`2` of cells (LEF footprints)
+and 7,167.1 um\ :sup:`2` of macros, 13,573.2 um\ :sup:`2` in all. At H =
+122.58 um (227 rail pairs) the core's L holds 25,171.3 um\ :sup:`2`, a
+starting utilization of 53.9%. One rail pair lower (H = 122.04 um) it holds
+24,968.2 um\ :sup:`2`, which would be 54.4%. The flow builds the outline from
+the frozen die height (``frozen_die_height`` in the flow's setup), and the
+floorplan stage prints this derivation. The following table gives the outline.
 
 ===================  ==========================================================
 Item                 Value
 ===================  ==========================================================
-Core                 241.92 x 120.96 um, origin (1.08, 1.08) um
-Notch                72.58 x 54.54 um at the lower right, from x = 170.424 um
-Core L area          25,304 um\ :sup:`2`
-Die polygon          (0, 0), (0, 123.12), (244.08, 123.12), (244.08, 54.54),
-                     (171.504, 54.54), (171.504, 0) um
-Die area             30,051 um\ :sup:`2`
+Die                  245.16 x 122.58 um (W = 2H), bounding box 30,051.7 um\ :sup:`2`
+Notch                73.548 x 55.62 um at the lower right (30.0% x 45.4% of the die)
+Die polygon          (0, 0), (0, 122.58), (245.16, 122.58), (245.16, 55.62),
+                     (171.612, 55.62), (171.612, 0) um
+Core                 243.00 x 120.42 um, origin (1.08, 1.08) um
+Core notch corner    (170.532, 56.70) um
+Core L area          25,171.3 um\ :sup:`2`
 ===================  ==========================================================
 
 A later RTL change needs a reason from a report, a review or a failing

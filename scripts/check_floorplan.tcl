@@ -32,40 +32,86 @@ proc um {value} {
 # Outline
 # -----------------------------------------------------------------------------
 
-set core        [$block getCoreArea]
-set core_width  [um [$core dx]]
-set core_height [um [$core dy]]
-set die_corners [chan_die_corners]
+# The die is the outline handed over: W = 2H exactly, whole rail pairs high,
+# and a notch of at least 0.30 W by 0.45 H, no more than one grid step over.
+# The core is the die less the margin on every side.
+set die          [$block getDieArea]
+set die_width    [um [$die dx]]
+set die_height   [um [$die dy]]
+set die_corners  [chan_die_corners]
+set core         [$block getCoreArea]
+set core_width   [um [$core dx]]
+set core_height  [um [$core dy]]
+set rail_pair    [expr {2 * $row_height}]
+set margin       [chan_dbu $die_margin]
 lassign [chan_notch_corner] notch_x notch_y
-set notch_width  [expr {[um [$core xMax]] - [um $notch_x]}]
-set notch_height [expr {[um $notch_y] - [um [$core yMin]]}]
+set notch_width  [expr {[um [$die xMax]] - [um $notch_x] - $die_margin}]
+set notch_height [expr {[um $notch_y] - $die_margin - [um [$die yMin]]}]
 set l_area [expr {$core_width * $core_height - $notch_width * $notch_height}]
 
-set outline_ok [expr {[llength $die_corners] == 6 &&
-  abs($core_width - 2 * $core_height) <= $site_width &&
-  abs($notch_width / $core_width - $notch_width_ratio) < 0.01 &&
-  abs($notch_height / $core_height - $notch_height_ratio) < 0.01}]
-result outline $outline_ok [format "core %.2f x %.2f um, notch %.2f x %.2f um, die polygon of %d corners" \
-  $core_width $core_height $notch_width $notch_height [llength $die_corners]]
+set min_notch_width  [expr {$notch_width_ratio * $die_width}]
+set min_notch_height [expr {$notch_height_ratio * $die_height}]
+set pairs [expr {$die_height / $rail_pair}]
+set outline_faults {}
+if {[llength $die_corners] != 6} {
+  lappend outline_faults "die polygon of [llength $die_corners] corners"
+}
+if {[$die dx] != 2 * [$die dy]} {
+  lappend outline_faults [format "die W %.3f is not 2 H (%.3f)" $die_width [expr {2 * $die_height}]]
+}
+if {abs($pairs - round($pairs)) > 1e-6} {
+  lappend outline_faults [format "die H %.3f is not whole rail pairs" $die_height]
+}
+if {$notch_width < $min_notch_width - 1e-6 || $notch_width >= $min_notch_width + $site_width} {
+  lappend outline_faults [format "notch W %.3f is not 0.30 W (%.3f) snapped up to a site" \
+    $notch_width $min_notch_width]
+}
+if {$notch_height < $min_notch_height - 1e-6 || $notch_height >= $min_notch_height + $rail_pair} {
+  lappend outline_faults [format "notch H %.3f is not 0.45 H (%.3f) snapped up to a rail pair" \
+    $notch_height $min_notch_height]
+}
+if {[$core xMin] - [$die xMin] != $margin || [$core yMin] - [$die yMin] != $margin ||
+    [$die xMax] - [$core xMax] != $margin || [$die yMax] - [$core yMax] != $margin} {
+  lappend outline_faults "core not inset by [format %.3f $die_margin] um on every side"
+}
+result outline [expr {[llength $outline_faults] == 0}] [format \
+  "die %.3f x %.3f um (%.1f um2), notch %.3f x %.3f um (%.1f%% x %.1f%%), core %.3f x %.3f um%s" \
+  $die_width $die_height [expr {$die_width * $die_height}] $notch_width $notch_height \
+  [expr {100 * $notch_width / $die_width}] [expr {100 * $notch_height / $die_height}] \
+  $core_width $core_height [expr {[llength $outline_faults] ? ": [join $outline_faults {, }]" : ""}]]
 
 # -----------------------------------------------------------------------------
 # Utilization
 # -----------------------------------------------------------------------------
 
-set stat_file [file join $report_dir synth_stat.txt]
-if {![file exists $stat_file]} {
-  error "no synthesis statistics at $stat_file"
+# Footprints of the synthesized cells and macros, as the floorplan counted
+# them from the LEF (Liberty areas are smaller on this kit).
+set area_file [file join $report_dir 2_floorplan_area.txt]
+if {![file exists $area_file]} {
+  error "no floorplan area report at $area_file"
 }
-set handle [open $stat_file]
-set stat_text [read $handle]
+set handle [open $area_file]
+set area_text [read $handle]
 close $handle
-if {![regexp -line {^area um2 \(with macros\)\s+([0-9.]+)} $stat_text -> synth_area]} {
-  error "no area line in $stat_file"
+if {![regexp -line {^footprint um2 \(standard cells\)\s+([0-9.]+)$} $area_text -> std_footprint] ||
+    ![regexp -line {^footprint um2 \(macros\)\s+([0-9.]+)$} $area_text -> macro_footprint]} {
+  error "unparsed area report $area_file"
 }
+set synth_area [expr {$std_footprint + $macro_footprint}]
 set start_utilization [expr {$synth_area / $l_area}]
-result utilization [expr {abs($start_utilization - $target_utilization) <= 0.02}] \
-  [format "synthesized cells and macros %.1f um2 over the L's %.1f um2: %.1f%% (target %.0f%%)" \
-    $synth_area $l_area [expr {100 * $start_utilization}] [expr {100 * $target_utilization}]]
+
+# One rail pair lower must overfill the L, so that H is the smallest.
+set lower_height [expr {$die_height - $rail_pair}]
+set lower_width  [expr {2 * $lower_height}]
+set lower_notch  [expr {[chan_snap_up [expr {$notch_width_ratio * $lower_width}] $site_width] *
+                        [chan_snap_up [expr {$notch_height_ratio * $lower_height}] $rail_pair]}]
+set lower_area   [expr {($lower_width - 2 * $die_margin) * ($lower_height - 2 * $die_margin) - $lower_notch}]
+set lower_utilization [expr {$synth_area / $lower_area}]
+result utilization [expr {$start_utilization <= $target_utilization &&
+                          $lower_utilization > $target_utilization}] \
+  [format "synthesized cells and macros %.1f um2 over the L's %.1f um2: %.1f%%, one rail pair lower %.1f%% (target %.0f%%)" \
+    $synth_area $l_area [expr {100 * $start_utilization}] [expr {100 * $lower_utilization}] \
+    [expr {100 * $target_utilization}]]
 
 set placed_area 0.0
 set slvt 0

@@ -19,37 +19,62 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The L's core area is W*H less the notch, 1.73 H^2 for W = 2H. H is rounded
-# up to whole rail pairs so that the M1 and M2 rails repeat evenly.
-set l_factor      [expr {2.0 - 2.0 * $notch_width_ratio * $notch_height_ratio}]
-set height_exact  [expr {sqrt(($std_area + $macro_area) / ($target_utilization * $l_factor))}]
-set height_rows   [expr {ceil($height_exact / (2 * $row_height)) * 2 * $row_height}]
+# The die is the outline handed to chip integration, so the proportions hold
+# for it: W = 2H exactly, and a notch of at least 0.30 W by 0.45 H, snapped
+# outward to the site and rail-pair grids. The core is the die less the
+# margin, and H is the smallest whole number of rail pairs at which the L
+# core's starting utilization stays within the target.
+set rail_pair  [expr {2 * $row_height}]
+
+proc die_outline {die_height} {
+  set die_width    [expr {2.0 * $die_height}]
+  set core_height  [expr {$die_height - 2 * $::die_margin}]
+  set core_width   [expr {$die_width - 2 * $::die_margin}]
+  set notch_width  [chan_snap_up [expr {$::notch_width_ratio * $die_width}] $::site_width]
+  set notch_height [chan_snap_up [expr {$::notch_height_ratio * $die_height}] $::rail_pair]
+  set l_area [expr {$core_width * $core_height - $notch_width * $notch_height}]
+  return [list $die_width $core_width $core_height $notch_width $notch_height $l_area]
+}
+
+set cell_area  [expr {$std_area + $macro_area}]
+# The bounding box 2H^2 is more than the L core, so this start lies below H.
+set pairs      [expr {int(floor(sqrt($cell_area / ($target_utilization * 2.0)) / $rail_pair))}]
+while {[lindex [die_outline [expr {$pairs * $rail_pair}]] end] * $target_utilization < $cell_area} {
+  incr pairs
+}
+set derived_die_height [expr {$pairs * $rail_pair}]
 
 # The outline was fixed at RTL freeze, so a later netlist no longer moves it.
-if {[info exists ::env(CORE_HEIGHT)]} {
-  set core_height $::env(CORE_HEIGHT)
+if {[info exists ::env(DIE_HEIGHT)]} {
+  set die_height $::env(DIE_HEIGHT)
 } else {
-  set core_height $frozen_core_height
+  set die_height $frozen_die_height
 }
-set core_width    [expr {2.0 * $core_height}]
-set notch_x       [chan_snap [expr {(1.0 - $notch_width_ratio) * $core_width}] $site_width]
-set notch_y       [chan_snap [expr {$notch_height_ratio * $core_height}] [expr {2 * $row_height}]]
-set core_l_area   [expr {$core_width * $core_height - ($core_width - $notch_x) * $notch_y}]
-set utilization   [expr {($std_area + $macro_area) / $core_l_area}]
+lassign [die_outline $die_height] die_width core_width core_height notch_width notch_height core_l_area
+set notch_x     [expr {$core_width - $notch_width}]
+set notch_y     $notch_height
+set utilization [expr {$cell_area / $core_l_area}]
 
 puts "Outline derivation"
 puts [format "  standard cell area   %10.1f um2" $std_area]
 puts [format "  macro area           %10.1f um2" $macro_area]
-puts [format "  L core area          (2 - 2 x %.2f x %.2f) H^2 = %.2f H^2" \
-  $notch_width_ratio $notch_height_ratio $l_factor]
-puts [format "  H at %.0f%%            sqrt(%.1f / (%.2f x %.2f)) = %.2f um" \
-  [expr {100 * $target_utilization}] [expr {$std_area + $macro_area}] \
-  $target_utilization $l_factor $height_exact]
-puts [format "  H in whole rows      %.3f um (frozen at %.3f um)" $height_rows $frozen_core_height]
-puts [format "  core H x W           %.3f x %.3f um, notch from x %.3f, below y %.3f" \
-  $core_height $core_width $notch_x $notch_y]
+puts [format "  die H at %.0f%%        %.3f um (%d rail pairs), frozen at %.3f um" \
+  [expr {100 * $target_utilization}] $derived_die_height $pairs $frozen_die_height]
+puts [format "  die W x H            %.3f x %.3f um, bounding box %.1f um2" \
+  $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "  notch W x H          %.3f x %.3f um (%.1f%% x %.1f%% of the die)" \
+  $notch_width $notch_height [expr {100 * $notch_width / $die_width}] \
+  [expr {100 * $notch_height / $die_height}]]
+puts [format "  core W x H           %.3f x %.3f um, notch from x %.3f, below y %.3f" \
+  $core_width $core_height $notch_x $notch_y]
 puts [format "  core L area          %10.1f um2" $core_l_area]
 puts [format "  utilization          %10.1f %%" [expr {100 * $utilization}]]
+
+file mkdir $report_dir
+set handle [open $report_dir/2_floorplan_area.txt w]
+puts $handle [format "footprint um2 (standard cells) %.3f" $std_area]
+puts $handle [format "footprint um2 (macros)         %.3f" $macro_area]
+close $handle
 
 # Core coordinates below are relative to the core origin. The die is the same
 # L grown by the margin on every side.

@@ -13,8 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 
 # M8 and M9 are the block's supply pins. M8 runs parallel to M6 and meets the
-# lower grid only through M7, so sparse M7 straps stand under the M9 straps.
-set top_pitch        21.600
+# lower grid only through M7, so M7 straps stand under the M9 straps.
+# At a 21.6 um pitch the worst drop sat on engine A's macros just above the
+# notch, 18 um from the nearest M8 strap, so M7 to M9 use half that pitch.
+# Routing uses about 1% of M7, and M8 and M9 carry no signals.
+set top_pitch        10.800
 set top_offset        5.000
 set top_width         1.600
 set top_spacing       2.400

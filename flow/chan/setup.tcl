@@ -68,7 +68,7 @@ set clock_gate_cell  ICGx1_ASAP7_75t_R
 # -----------------------------------------------------------------------------
 
 set target_utilization  0.54
-set frozen_core_height  120.960
+set frozen_die_height   122.580
 set notch_width_ratio   0.30
 set notch_height_ratio  0.45
 set row_height          0.270

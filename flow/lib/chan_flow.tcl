@@ -97,6 +97,10 @@ proc chan_snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
+proc chan_snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
