@@ -13,15 +13,15 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 RTL_INCS  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["inc"] or []))')
 
 export NUM_THREADS BUILD_DIR RTL_FILES RTL_INCS
-ifdef CORE_HEIGHT
-export CORE_HEIGHT
+ifdef DIE_HEIGHT
+export DIE_HEIGHT
 endif
 
 PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 YOSYS    := yosys
 STAMP    := flow/lib/stamp.sh
-SETTINGS := threads=$(NUM_THREADS) core_height=$(CORE_HEIGHT) design=$(DESIGN_JSON)
+SETTINGS := threads=$(NUM_THREADS) die_height=$(DIE_HEIGHT) design=$(DESIGN_JSON)
 
 SETUP_FILES      := flow/chan/setup.tcl flow/lib/chan_flow.tcl
 CONSTRAINT_FILES := $(wildcard constraints/*.sdc)
@@ -36,7 +36,7 @@ endef
 
 .PHONY: all synth floorplan scan place reports chains cts grt route final gds images \
         images-routed timing ci-flow check-floorplan check-floorplan-fail check-chains \
-        check-chains-fail signoff-early signoff own-checks check-final clean-flow model-check \
+        check-chains-fail check-outline-fail signoff-early signoff own-checks check-final clean-flow model-check \
         sim-check ci FORCE
 
 all: place reports
@@ -207,6 +207,8 @@ images: $(BUILD_DIR)/3_place.odb flow/stages/images.tcl flow/stages/images.py
 
 images-routed: $(BUILD_DIR)/6_final.gds flow/stages/images_routed.py
 	$(call run_stage,images_routed,$(PYTHON_EXE) flow/stages/images_routed.py $(BUILD_DIR))
+	@grep "^chan_routed" $(LOG_DIR)/images_routed.log
+	@mkdir -p runs
 	cp $(BUILD_DIR)/images/chan_routed.png runs/
 
 # =============================================================================
@@ -222,7 +224,7 @@ ci-flow: $(BUILD_DIR)/3_place.odb
 	@grep "^CI" $(LOG_DIR)/ci_checks_func.log
 	$(call run_stage,ci_checks_mbist,CHAN_MODE=mbist $(OPENROAD) flow/stages/ci_checks.tcl)
 	@grep "^CI" $(LOG_DIR)/ci_checks_mbist.log
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-fail
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fail check-outline-fail
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	CHAN_ODB=$(BUILD_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -238,6 +240,19 @@ check-floorplan-fail: $(BUILD_DIR)/3_place.odb
 	  echo "check_floorplan failed on the bad macro, as it must"; \
 	else \
 	  echo "check_floorplan stopped without a FAIL line"; exit 1; \
+	fi
+
+# A database with the earlier outline (W = 1.98 H, notch too small) must fail.
+check-outline-fail: $(BUILD_DIR)/3_place.odb
+	@mkdir -p $(BUILD_DIR)/cases $(LOG_DIR)
+	$(OPENROAD) tests/cases/floorplan_bad_outline.tcl
+	@if CHAN_ODB=$(BUILD_DIR)/cases/floorplan_bad_outline.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(LOG_DIR)/check_outline_fail.log 2>&1; then \
+	  echo "check_floorplan passed a database with a bad outline"; exit 1; \
+	elif grep "^FAIL  outline" $(LOG_DIR)/check_outline_fail.log; then \
+	  echo "check_floorplan failed on the bad outline, as it must"; \
+	else \
+	  echo "check_floorplan stopped without an outline FAIL line"; exit 1; \
 	fi
 
 # The stitched chains, and a database with one chain forked, which must fail.
