@@ -29,7 +29,8 @@ make reports               placed timing in func and mbist at the slow corner
 make images                runs/chan_placed.png and runs/chan_density.png
 make ci-flow               the constraint, macro and supply checks and check_floorplan
 make signoff-early         ``signoff run --early`` on the placed database
-make chains                3_chains.odb: 16 scan chains stitched by location
+make chains                3_chains.odb: 16 scan chains stitched by location, and a
+                           buffer on every scan_out port
 make cts                   4_cts.odb: clock trees, setup repair, hold repair
 make grt                   5_1_grt.odb: global routing on M2 to M7 and repair
 make route                 5_2_route.odb: detailed routing and antenna check
@@ -43,7 +44,7 @@ make signoff               every stage to GDS, the routed picture, ``signoff run
 
 The stages after placement are not part of CI. Detailed routing runs on 12
 threads (ROUTE_THREADS), a count pinned in its stamp, because it takes most
-of a full run's time.
+of a full run's time (197 minutes from global routing to the GDS in run 07).
 
 Synthesis is flat, keeps every flop's name, maps for delay with LVT and RVT
 cells, and leaves DFFHQx4 unused because it has no scan twin. Clock gates
@@ -52,78 +53,244 @@ for SDFHx1 by an odb script. Both store the inverted data, so the swap keeps
 the function. The chains are stitched by location after global placement in
 the chains stage (16 chains of equal length, a lockup latch on each side of
 the ring_clk section so that every chain starts and ends on core_clk), and
-until then each SI is tied to its own flop's D.
+until then each SI is tied to its own flop's D. The chains stage also places
+a BUFx2 beside each scan_out pin and drives the port from it alone. The
+chains, the shift procedure and the memory BIST are described in the
+document "Livingstonite-CHAN scan and memory BIST".
 
 1.1 Hand-off views
 ------------------
 
 The block is handed to chip integration as a hard macro. ``make views``
 writes its views from ``build/flow/6_final.odb`` into ``build/flow/views``,
-next to the GDS that ``make gds`` streams. Each Liberty model and each SDC is
-written in an OpenROAD session of its own. The following table lists the
-files.
+next to the GDS that ``make gds`` streams, and lists them with their sizes in
+``chan_views.txt``. Each Liberty model and each SDC is written in an OpenROAD
+session of its own. The following table lists the files.
 
-==================  ============================================================  ==============================================
-File                Contents                                                      Made by
-==================  ============================================================  ==============================================
-6_final.gds         the layout, with empty cells for the kit's fake SRAMs          KLayout's def2stream, ``make gds``
-chan.lef            size, signal pins (M4 on the left and notch edges, M5 on       ``write_abstract_lef -bloat_occupied_layers``,
-                    the top edge), VDD and VSS on M8 and M9, and an obstruction    its obstructions cut from the bounding box
-                    on every occupied layer over the L (the notch is free)         to the die's L
-chan.v              the final netlist without taps, fillers and decaps, and        ``write_verilog -remove_cells``
-                    without supply pins
-chan_slow.spef,     parasitics of every signal net                                 ``extract_parasitics`` with the platform's
-chan_fast.spef                                                                     rcx_patterns.rules
-chan_func.sdc,      the mode's constraints with propagated clocks, flattened to    ``write_sdc`` after ``read_sdc`` of
-chan_mbist.sdc,     the netlist's names; port delays count from the register      ``constraints/chan_MODE.sdc`` on the SPEF
-chan_shift.sdc      nearest the mean clock arrival (``-reference_pin``)
-chan_slow.lib,      functional mode: clock tree paths of core_clk and ring_clk,   ``write_timing_model`` with one corner loaded,
-chan_fast.lib       setup and hold of each input, clock to each output by load    the SPEF and chan_func.sdc without drivers
-==================  ============================================================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
 
-The kit has one set of extraction rules, so the two SPEF files hold the same
-extraction. The timing models are written from chan_func.sdc with its
-set_driving_cell lines dropped, because write_timing_model counts a port's
-driving cell into every arc. On a globally routed trial database the BUFx2
-driver added 78 ps to core_clk's longest clock tree path at the slow corner
-(317 ps without it). The models keep the block's derates (5% on cells and
-nets, 15% on the SRAMs), so a derate at the top should leave the ``chan``
-cell out. scan_en and test_mode have no arcs, because the functional mode
-holds them at 0. The mbist and shift modes are not modelled.
+   * - File
+     - Contents
+     - Made by
+   * - 6_final.gds
+     - the layout, with empty cells for the kit's fake SRAMs
+     - KLayout's def2stream, ``make gds``
+   * - chan.lef
+     - size, signal pins (M4 on the left and notch edges, M5 on the top
+       edge), VDD and VSS on M8 and M9, and an obstruction on every signal
+       layer over the L (the notch is free)
+     - ``write_abstract_lef -bloat_occupied_layers``, its obstructions
+       rebuilt on the signal layers and cut to the die's L
+   * - chan.v
+     - the final netlist without taps, fillers and decaps, and without
+       supply pins
+     - ``write_verilog -remove_cells``
+   * - chan_scan_chains.txt
+     - every scan chain in shift order from scan_in, with each flop's and
+       latch's clock, and each chain's polarity
+     - traced back from each scan_out port in the routed database
+   * - chan_slow.spef, chan_typical.spef, chan_fast.spef
+     - parasitics of every signal net
+     - ``extract_parasitics`` with the platform's rcx_patterns.rules
+   * - chan_func.sdc, chan_mbist.sdc, chan_shift.sdc
+     - the mode's constraints with propagated clocks, flattened to the
+       netlist's names; port delays count from the register nearest the
+       mean clock arrival (``-reference_pin``)
+     - ``write_sdc`` after ``read_sdc`` of ``constraints/chan_MODE.sdc`` on
+       the SPEF
+   * - model/chan_MODE.sdc
+     - the same without set_driving_cell
+     - the same session
+   * - chan_func_CORNER.lib, chan_shift_CORNER.lib
+     - Liberty model of the mode at the slow, typical and fast corner: clock
+       tree paths, setup and hold of each input, clock to each output by load
+     - ``write_timing_model`` with one corner loaded, the SPEF and
+       model/chan_MODE.sdc
 
-The views were made from the routed database of runs/ record 07 (``make
-views`` with that build folder, 9 minutes on 4 threads). The extraction
-wrote 75 MB of SPEF for each corner, and the slow model's two
-max_clock_tree_path tables for core_clk read 289 and 316 ps. Neither view
-has been used at a top level, and the models have not been compared with
-flat timing of the block. OpenROAD's placers take a macro as its bounding
-box, so a top that puts the neighbouring logic into the notch must allow for
-that. The kit's technology LEF defines no OVERLAP layer that could carry the
-L.
+The kit has one set of extraction rules, so the three SPEF files hold the
+same extraction. The timing models are written without the SDC's driving
+cells, because write_timing_model counts a port's driving cell into every
+arc. On a globally routed trial database the BUFx2 driver added 78 ps to
+core_clk's longest clock tree path at the slow corner (317 ps without it).
+The models keep the block's derates (5% on cells and nets, 15% on the
+SRAMs), so a derate at the top should leave the ``chan`` cell out. The mbist
+mode has no model of its own, because none of its port paths meets a collar,
+so its ports time as in func. ``make check-timing-model`` holds the func and
+shift models against the block's own timing on the routed database, port
+group by port group, at the slow and fast corners.
+
+The views of run 07 were made from its routed database (``make views`` with
+that build folder, 9 minutes on 4 threads) before the set above. They hold
+the func models chan_slow.lib and chan_fast.lib, two SPEF files of 75 MB
+each, and no chain listing. They have the earlier outline of section 2.1
+and no scan_out buffers, so they serve trials only, and the views of run 08
+replace them. No view has been used at a top level. OpenROAD's placers take
+a macro as its bounding box, so a top that puts the neighbouring logic into
+the notch must allow for that. The kit's technology LEF defines no OVERLAP
+layer that could carry the L.
+
+1.2 Timing model and clock latency
+----------------------------------
+
+A top reads the slow model (SS, 0.63 V, 100 C) for setup and the fast model
+(FF) for hold, the func models in the functional and mbist modes and the
+shift models in scan shift. scan_en and test_mode have no arcs in the func
+models, because that mode holds them at 0. Each arc counts from the block's
+clock pin and holds the block's own clock tree. The tree itself stands in
+the models as clock tree paths. The following table gives them from run 07's
+func models (rising and falling edge).
+
+=========  ======  ====================  ====================
+Clock      Model   Min tree path (ps)    Max tree path (ps)
+=========  ======  ====================  ====================
+core_clk   slow    204.6, 224.2          288.9, 315.6
+core_clk   fast    128.7, 132.2          185.3, 192.0
+ring_clk   slow    56.9, 64.2            62.6, 69.7
+ring_clk   fast    37.8, 38.8            42.1, 43.4
+=========  ======  ====================  ====================
+
+The specification's port budgets (smp\_ input delay 360 ps, bin\_ output
+delay 470 ps, ring ports 3.6 ns each way) count from the clock edge at the
+block's port registers, not at its clock pin. The following table gives the
+mean latency of the port registers from sign-off of run 07, with extracted
+parasitics and 5% OCV. The skew is the largest distance of a port register
+from that mean, and sign-off's limit for it is 47.05 ps at core_clk.
+
+=========  ======  ==============  ===========  ==============
+Clock      Corner  Latency (ps)    Skew (ps)    Port registers
+=========  ======  ==============  ===========  ==============
+core_clk   SS      300.4           22.4         92
+core_clk   TT      220.6           18.7         92
+core_clk   FF      176.3           16.3         92
+ring_clk   SS      86.8            0.5          18
+ring_clk   TT      63.7            0.6          18
+ring_clk   FF      51.0            0.7          18
+=========  ======  ==============  ===========  ==============
+
+The core_clk port registers are those of the samples, the bins and the scan
+chain ends, and the ring_clk port registers those of the ring ports. The
+neighbouring registers that launch samples into the block and take its bins
+must be clocked at this latency behind the edge at chan's core_clk pin, or
+the difference must be taken from the budgets. A top's clock tree should
+treat the core_clk pin of each chan as a sink with the model's tree path as
+its insertion delay. The ring clock is asynchronous to the core clock, and
+only the ring neighbours need to be balanced against ring_clk.
+
+Run 07's hold margin is +2.7 ps at FF (a corner-turn write-data register into
+a bank's wd_in pin), which is thin once the block sits in a top. Hold inside
+the block must therefore be checked flat, with chan.v and its SPEF read under
+the instance's path, as well as through the model.
 
 2 Outline and floorplan
 =======================
 
-The die and core are L-shaped polygons. The core height H is derived from
-the synthesized cell area (LEF areas) plus the macro area at the 54%
-starting utilization of the L's core area, 1.73 H\ :sup:`2`, and rounded up
-to a pair of rows. The die is the core grown by 1.08 um on every side.
-``CORE_HEIGHT`` fixes H once the outline is frozen.
+2.1 Outline
+-----------
+
+The die and core are L-shaped polygons. The die is derived first: a
+rectangle with W = 2H exactly, less a notch at the lower right of at least
+0.30 W by 0.45 H, snapped outward to the site (0.054 um) in width and to a
+rail pair (0.54 um) in height. H is the smallest whole number of rail pairs
+at which the frozen netlist's cells and macros (LEF footprints) fill at most
+54% of the core's L. The core is the die less 1.08 um on every side, so its
+notch has the die's size. The flow builds the outline from the frozen die
+height (``frozen_die_height`` in the block's setup, or ``DIE_HEIGHT`` on
+make's command line), and the floorplan stage prints the derivation. The
+following table gives the outline.
+
+======================  ============================================================
+Item                    Value
+======================  ============================================================
+Die                     245.160 x 122.580 um (227 rail pairs of 0.54 um)
+Bounding box            30,051.7 um\ :sup:`2`, within the specification's 30,060
+Die polygon             (0, 0), (0, 122.58), (245.16, 122.58), (245.16, 55.62),
+                        (171.612, 55.62), (171.612, 0) um
+Notch                   73.548 x 55.620 um at the lower right (30.0% x 45.4% of the
+                        die)
+Core                    243.000 x 120.420 um at (1.08, 1.08) um
+Core notch corner       (170.532, 56.700) um
+Core L area             25,171.3 um\ :sup:`2`
+Starting utilization    53.9% (6,406.1 um\ :sup:`2` of cells and 7,167.1 um\ :sup:`2`
+                        of macros)
+======================  ============================================================
+
+The notch holds the slice's digitizer interface and down-converter. No pin,
+metal or obstruction of chan lies in it.
+
+Run 07, and the views made from it, had the earlier outline of 244.08 x
+123.12 um with a notch of 72.58 x 54.54 um (W = 1.98 H), because the
+proportions were then applied to the core. A neighbour sized to the
+specification's notch of that die would overlap the block by 0.65 x 0.86 um.
+Run 08 is the first full run on the outline above.
+
+2.2 Pins
+--------
+
+The following table gives the pin edges as the floorplan stage places them on
+this outline. Signal pins are 0.024 um wide and 0.200 um deep, with their
+centres on the 0.048 um track grid, and each group is spread evenly over its
+stretch in the order of the port's bits.
+
+===============================================  ================================  ======  ======================
+Pins                                             Edge                              Layer   Stretch (um)
+===============================================  ================================  ======  ======================
+smp_data[19:0], smp_tag[1:0], smp_valid          notch's vertical edge, x 171.612  M4      y 3.1 to 52.5
+bin_re, bin_im, bin_chan, bin_valid              left edge, x 0                    M4      y 45.5 to 77.1
+scan_in and scan_out of chains 0 to 7, paired    top edge, y 122.58                M5      x 6.0 to 92.9
+ring_clk, ring_rst_n, ring_in_*, ring_out_*      top edge                          M5      x 99.2 to 133.8
+core_clk, core_rst_n, test_mode, scan_en         top edge                          M5      x 139.0 to 149.9
+scan_in and scan_out of chains 8 to 15, paired   top edge                          M5      x 156.9 to 239.3
+VDD, VSS                                         straps over the whole L           M8, M9  pitch 10.8
+===============================================  ================================  ======  ======================
+
+2.3 Macros
+----------
 
 Macros are placed by script from queries on their masters and instance
-names, as section 6 of the plan sets out. The corner-turn banks stand in two
+names, as section 11 of the plan sets out. The corner-turn banks stand in two
 rows flush with the top and bottom edges of the left part, in mirrored
 facing pairs that share one pin channel. Engine B's macros stand along the
 top edge of the right arm and engine A's just above the notch, at the inner
 corner, with channels for pin access and hold buffers. The FFT's 32x46
-stands inside the FFT region with taps around it. Pins: smp\_ on the notch's
-vertical edge, bin\_ on the left edge, ring, clock, reset, test and scan pins
-on the top edge.
+stands inside the FFT region with taps around it.
 
-The grid has M1 and M2 rails, M5 and M6 straps at the platform's pitch, and
-M7, M8 and M9 straps at 21.6 um, with M8 and M9 as the block's supply pins.
-M7 runs vertically under the M9 straps because M8 is parallel to M6. The
-pitches are to be set from the first IR drop run.
+2.4 Power grid and IR drop
+--------------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7, M8
+and M9 straps, with M8 and M9 as the block's supply pins. M7 runs vertically
+under the M9 straps because M8 is parallel to M6. The macros' M4 supply
+stripes are reached by the M5 straps. Run 07 had the M7 to M9 straps at a
+21.6 um pitch. The grid is being tightened to a 10.8 um pitch on M7 to M9,
+because run 07's worst drop sat on engine A's macros above the notch, 18 um
+from the nearest M8 strap.
+
+The block's static drop is measured from its M9 pins, taken as ideal
+supplies at 0.70 V. The chip grid's own drop down to those pins adds to it at
+every cell of chan. The specification gives the block 2.5% per rail for its
+own drop, so the chip's budget at a cell of chan must hold the chip grid's
+drop at chan's pins plus that share. The project's own check (``make
+check-ir``), with the cells at the sign-off workload's power and each macro
+at the specification's figure, read the following in run 07 at the 21.6 um
+pitch.
+
+=====  ================  ========================================================
+Rail   Drop              Worst point
+=====  ================  ========================================================
+VDD    2.31% (16.1 mV)   engine A's macro 2 (u_engine_a.g_state[2]), at (194.79,
+                         64.18) um
+VSS    1.92% (13.4 mV)   clkbuf_macro_16, at (233.01, 119.88) um
+=====  ================  ========================================================
+
+This leaves 0.19% (1.3 mV) of the block's share on VDD. The figure at the
+10.8 um pitch comes with run 08. The power behind these figures is 55.6 mW
+(about 79 mA at 0.70 V), of which 28.0 mW are the macros at the
+specification's figures. Sign-off's own drop check adds the kit's macro power
+to the specification's and read VDD 11.70% and VSS 9.42% in run 07, at
+138.2 mW (about 197 mA). The document "Livingstonite-CHAN SRAM power
+estimates" gives the split.
 
 3 Constraints
 =============
@@ -159,7 +326,10 @@ fails when it cannot run, and each has a bad input that it must fail on.
 Target                      Check                                                        Bad input
 ==========================  ===========================================================  ===========================
 make check-floorplan        outline, utilization, SLVT share, macros, pins, scan flops,  a bank moved into the notch
-                            chains once stitched, routing layers                         and turned
+                            chains once stitched, routing layers                         and turned, and the run 07
+                                                                                         outline (``make
+                                                                                         check-outline-fail``)
+make check-chains           check-floorplan on the stitched chains                       one chain forked
 make check-reset-x          Icarus from all-X flops on the synthesized netlist: every    bin_valid's reset removed
                             output port known from the 4th edge after reset
 make check-scan             a random pattern shifted through all 16 chains of a          one chain link cut
@@ -195,6 +365,34 @@ pictures are drawn with KLayout from a DEF and a density grid.
 5.1 Open items
 --------------
 
+* The block is not signed off. Run 07 ended SIGNOFF OPEN with two open
+  checks. ``electrical`` found the 16 scan_out ports driven by a flop whose
+  net also feeds logic, and the port buffers that fix it come with run 08.
+  ``ir`` is a 'tool:' row, because sign-off adds the kit's macro power to the
+  specified power, and the own check stands in for it (section 2.4).
+* Run 07's routed block, GDS and views have the earlier outline. Run 08 is
+  the first full run on the outline of section 2.1, with the port buffers
+  and the 10.8 um grid. Every figure here that names run 07 (chains, pins,
+  clock latency, IR drop, timing) is to be brought to run 08, and run 08's
+  views replace run 07's.
+* The static drop at the 10.8 um pitch has not been measured yet.
+* No view has been used at a top level, and no flat timing of a top with
+  chan has been run. ``make check-timing-model`` compares the models with
+  the block's own timing, not with a top.
+* Hold at FF is +2.7 ps in run 07 (section 1.2).
+* The SRAMs are the kit's fake views, with Liberty at TT only (timed with a
+  15% derate) and empty layouts. DRC and LVS take them as their LEF pins.
+  Their power and the drop that rests on it are estimates. Real macros must
+  replace them in the chip's GDS, and timing, power and drop must be judged
+  again then.
+* DRC ran on 65 of the die's 325 windows in run 07, and 29,285 markers in 15
+  rules that stock blocks break too were not judged. The kit has no LVS deck,
+  so LVS traced the metal and vias to the cells' pins and extracted no
+  device. The kit has no antenna rules.
+* No scan test patterns have been generated and no fault coverage is known.
+  Capture cycles are not a signed-off mode. Equivalence was checked with
+  scan_en and test_mode at 0 only, and without the scan_out ports. The power
+  of a BIST run has not been estimated.
 * The state-latency check times the wrapper's functional port on the
   elaborated RTL with one seed and no reset or BIST run in mid-traffic. It
   pairs reads and writes by address only, so a write-back of wrong data to
