@@ -145,3 +145,35 @@ puts "Macro clock buffers: [llength $hung]"
 foreach line $hung {
   puts "  $line"
 }
+
+# -----------------------------------------------------------------------------
+# Non-default rule off the gated branches
+# -----------------------------------------------------------------------------
+
+# The builder gives each clock gate's output and the root of the branch below
+# it double spacing. Those are some 300 short nets among dense logic, whose
+# pins sit on M1 and M2, and in run 07 the detailed router's last markers
+# were all at such nets. The rule stays on the trunks from the clock ports.
+set relaxed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  if {[$output getNet] eq "NULL"} {
+    continue
+  }
+  foreach net [tree_nets [$output getNet]] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr relaxed
+    }
+  }
+}
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr kept
+  }
+}
+puts "Clock nets with double spacing: $relaxed taken off below the clock gates, $kept kept"

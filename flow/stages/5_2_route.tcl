@@ -16,7 +16,7 @@ if {![grt::have_routes]} {
 # Signals stay on M2 to M7 as set by chan_set_rc; M1 serves pin access.
 detailed_route \
   -output_drc $report_dir/5_2_route_drc.rpt \
-  -drc_report_iter_step 5 \
+  -drc_report_iter_step 1 \
   -verbose 1
 
 check_antennas -report_file $report_dir/5_2_antennas.txt
