@@ -14,6 +14,7 @@ import gate_models
 from gate_models import CheckError
 
 PORTS = ("bin_valid", "bin_re", "bin_im", "bin_chan", "ring_out_valid", "ring_out_data", "scan_out")
+BINS_WANTED = 64
 
 
 def main():
@@ -56,22 +57,48 @@ def main():
     result = [line for line in lines if line.startswith("RESETX result ")]
     if len(run_line) != 1 or len(result) != 1:
         raise CheckError(f"no run summary in {log}")
+
+    # Traffic and the register accesses during it
+    traffic = [re.match(r"RESETX traffic from (\d+) samples (\d+) bins (\d+) first_bin (-?\d+) packets (\d+)$", line)
+               for line in lines if line.startswith("RESETX traffic ")]
+    ring = [re.match(r"RESETX ring id (\w\w) (\w\w) write (\w\w) read (\w\w) (\w\w)$", line)
+            for line in lines if line.startswith("RESETX ring ")]
+    if len(traffic) != 1 or not traffic[0] or len(ring) != 1 or not ring[0]:
+        raise CheckError(f"no traffic summary in {log}")
+    samples, bins = int(traffic[0].group(2)), int(traffic[0].group(3))
+    id_status, id_data, write_status, read_status, read_data = (value.lower() for value in ring[0].groups())
+    missing = []
+    if samples == 0:
+        missing.append("no sample was sent")
+    if bins < BINS_WANTED:
+        missing.append(f"{bins} bins left the block, {BINS_WANTED} wanted")
+    if (id_status, id_data) != ("01", "c4"):
+        missing.append(f"ID read answered status {id_status} data {id_data}")
+    if (write_status, read_status, read_data) != ("01", "01", "99"):
+        missing.append(f"gain write answered {write_status}, read back {read_status} {read_data}")
+
     unknown = []
     for port in PORTS:
         rows = [line for line in lines if re.match(rf"RESETX port {port} ", line)]
         if len(rows) != 1:
             raise CheckError(f"no result for {port} in {log}")
-        match = re.match(r"RESETX port \w+ early \d+ checked (\d+) unknown (\d+) first (-?\d+) last (-?\d+)$", rows[0])
+        match = re.match(r"RESETX port \w+ early \d+ checked (\d+) busy (\d+) unknown (\d+) first (-?\d+) "
+                         r"last (-?\d+)$", rows[0])
         if not match:
             raise CheckError(f"unparsed line: {rows[0]}")
-        checked, count = int(match.group(1)), int(match.group(2))
+        checked, busy, count = (int(value) for value in match.group(1, 2, 3))
         if checked == 0:
             raise CheckError(f"{port} was never sampled")
+        if busy == 0:
+            raise CheckError(f"{port} was never sampled during traffic")
         if count:
             unknown.append(f"{port} ({count} of {checked} samples)")
     if unknown or result[0] != "RESETX result PASS":
         gate_models.fail(f"reset_x  unknown after reset: {', '.join(unknown) or 'see ' + log}")
-    print("PASS  reset_x  every output defined from the 4th edge after reset on")
+    if missing:
+        gate_models.fail(f"reset_x  traffic incomplete: {', '.join(missing)}")
+    print(f"PASS  reset_x  every output known from the 4th edge after reset, through {samples} samples, "
+          f"{bins} bins and {int(traffic[0].group(5))} ring packets")
 
 
 if __name__ == "__main__":
