@@ -75,7 +75,7 @@
       "+test=mbist",
       "+test=mbist_fault +mbist_fault=u_corner.g_bank[3] +fault_index=12",
       "+test=mbist_fault +mbist_fault=u_engine_a.g_state[4] +mbist_fault_addr=31 +mbist_fault_bit=45 +mbist_fault_value=0 +fault_index=4",
-      "+test=mbist_fault +mbist_fault=u_macro +mbist_fault_kind=bridge +mbist_fault_addr=16 +mbist_fault_bit=20 +fault_bits=3ffff",
+      "+test=mbist_fault +mbist_fault=u_macro +mbist_fault_kind=bridge +mbist_fault_addr=16 +mbist_fault_odd=u_engine_a +mbist_fault_addr_odd=17 +mbist_fault_bit=20 +fault_bits=3ffff",
       "+test=bist_traffic",
       "+test=fft_scaling"
     ]

@@ -11,6 +11,8 @@
 //   +mbist_fault_addr=N      faulty word, default 0
 //   +mbist_fault_bit=N       faulty bit, default 0
 //   +mbist_fault_value=V     value read from a stuck bit, default 1
+//   +mbist_fault_odd=TEXT    instances whose path contains TEXT take the fault
+//                            on word +mbist_fault_addr_odd=N instead
 // A bridge joins bits N and N+1 of the faulty word as a wired AND: a write
 // stores the AND of the two written bits in both. Only a background in
 // which neighbouring bits differ, such as a checkerboard, finds it.
@@ -34,6 +36,8 @@ module chan_sim_fault #(
   reg [TEXT-1:0] path_text;
   reg            fault_on;
   reg [63:0]     fault_kind;
+  reg [TEXT-1:0] odd_text;
+  integer        odd_addr;
 
   function integer text_length(input [TEXT-1:0] text);
     integer n;
@@ -76,6 +80,14 @@ module chan_sim_fault #(
     fault_on = $value$plusargs("mbist_fault=%s", fault_text) && contains(path_text, fault_text);
     if (!$value$plusargs("mbist_fault_addr=%d", fault_addr))
       fault_addr = 0;
+
+    // A second word lets one run place the fault on words of both parities.
+    odd_text = {TEXT{1'b0}};
+    if ($value$plusargs("mbist_fault_odd=%s", odd_text) && contains(path_text, odd_text)) begin
+      if (!$value$plusargs("mbist_fault_addr_odd=%d", odd_addr))
+        $fatal(1, "%m: +mbist_fault_odd without +mbist_fault_addr_odd");
+      fault_addr = odd_addr;
+    end
     if (!$value$plusargs("mbist_fault_bit=%d", fault_bit))
       fault_bit = 0;
     if (!$value$plusargs("mbist_fault_value=%d", fault_value))
