@@ -37,7 +37,7 @@ endef
 .PHONY: all synth floorplan scan place reports chains cts grt route final gds images \
         images-routed timing ci-flow check-floorplan check-floorplan-fail check-chains \
         check-chains-fail check-outline-fail signoff-early signoff own-checks check-final clean-flow model-check \
-        sim-check ci FORCE
+        sim-check ci views check-timing-model check-timing-model-fail FORCE
 
 all: place reports
 
@@ -174,27 +174,67 @@ gds:       $(BUILD_DIR)/6_final.gds
 
 VIEW_DIR     := $(BUILD_DIR)/views
 VIEW_MODES   := func mbist shift
-VIEW_CORNERS := slow fast
-VIEW_FILES   := $(VIEW_DIR)/chan.lef $(VIEW_DIR)/chan.v \
-                $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/chan_$(corner).spef $(VIEW_DIR)/chan_$(corner).lib) \
-                $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/chan_$(mode).sdc)
+VIEW_CORNERS := slow typical fast
+VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/chan_$(corner).spef)
+VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/chan_$(mode).sdc)
+MODEL_SDCS   := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/model/chan_$(mode).sdc)
 
-.PHONY: views
+# mbist gets no model of its own, because no port path meets a collar and
+# its ports time as in func. The check holds the func models against mbist.
+# Each model has an early twin with the earliest clock-to-output times, for
+# read_liberty -min at a top.
+MODEL_MODES  := func shift
+VIEW_MODELS  := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/chan_$(mode)_$(corner).lib))
+EARLY_MODELS := $(VIEW_MODELS:.lib=_early.lib)
+VIEW_FILES   := $(VIEW_DIR)/chan.lef $(VIEW_DIR)/chan.v $(VIEW_DIR)/chan_scan_chains.txt $(VIEW_SPEFS) \
+                $(VIEW_SDCS) $(MODEL_SDCS) $(VIEW_MODELS) $(EARLY_MODELS)
 
-$(VIEW_DIR)/chan.lef $(VIEW_DIR)/chan.v $(VIEW_DIR)/chan_slow.spef $(VIEW_DIR)/chan_fast.spef &: \
+$(VIEW_DIR)/chan.lef $(VIEW_DIR)/chan.v $(VIEW_DIR)/chan_scan_chains.txt $(VIEW_SPEFS) &: \
     $(BUILD_DIR)/6_final.odb flow/stages/7_views.tcl $(SETUP_FILES)
 	$(call run_stage,7_views,$(OPENROAD) flow/stages/7_views.tcl)
+	@grep "^Views" $(LOG_DIR)/7_views.log
 
 # The port delays count from a register chosen by its extracted latency.
-$(VIEW_DIR)/chan_%.sdc: $(VIEW_DIR)/chan_slow.spef $(VIEW_DIR)/chan_fast.spef flow/stages/7_views.tcl \
-    $(CONSTRAINT_FILES)
+$(VIEW_DIR)/chan_%.sdc $(VIEW_DIR)/model/chan_%.sdc: $(VIEW_DIR)/chan_slow.spef $(VIEW_DIR)/chan_fast.spef \
+    flow/stages/7_views.tcl $(CONSTRAINT_FILES)
 	$(call run_stage,7_views_$*,CHAN_MODE=$* $(OPENROAD) flow/stages/7_views.tcl)
 
-$(VIEW_DIR)/chan_%.lib: $(VIEW_DIR)/chan_func.sdc $(VIEW_DIR)/chan_%.spef flow/stages/7_timing_model.tcl
-	$(call run_stage,7_timing_model_$*,CHAN_CORNER=$* $(OPENROAD) flow/stages/7_timing_model.tcl)
+# One mode and corner a session, named chan_MODE_CORNER.lib, which also
+# writes the early twin
+$(VIEW_DIR)/chan_%.lib: $(MODEL_SDCS) $(VIEW_SPEFS) flow/stages/7_timing_model.tcl $(SETUP_FILES)
+	$(call run_stage,7_timing_model_$*,CHAN_MODE=$(word 1,$(subst _, ,$*)) \
+	  CHAN_CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/stages/7_timing_model.tcl)
 
-views: $(BUILD_DIR)/6_final.gds $(VIEW_FILES)
-	@ls -l $^
+$(EARLY_MODELS): $(VIEW_DIR)/chan_%_early.lib: $(VIEW_DIR)/chan_%.lib ;
+
+$(VIEW_DIR)/chan_views.txt: $(BUILD_DIR)/6_final.gds $(VIEW_FILES)
+	$(call run_stage,7_views_listing,CHAN_VIEW=listing $(OPENROAD) flow/stages/7_views.tcl)
+
+views: $(VIEW_DIR)/chan_views.txt
+	@cat $<
+
+# The models against the block's own timing on the routed database, port
+# group by port group, at the slow and fast corners
+TIMING_MODEL_OUT  := $(BUILD_DIR)/check_timing_model
+TIMING_MODEL_LIBS := $(filter-out %_typical.lib %_typical_early.lib,$(VIEW_MODELS) $(EARLY_MODELS))
+
+check-timing-model: $(TIMING_MODEL_LIBS) $(MODEL_SDCS) $(VIEW_SPEFS) $(BUILD_DIR)/6_final.odb
+	$(PYTHON) scripts/check_timing_model.py --build $(BUILD_DIR) --out $(TIMING_MODEL_OUT)
+
+# A fast func model whose smp_valid hold arc is 10 ps short must fail.
+check-timing-model-fail: $(VIEW_DIR)/chan_func_fast.lib $(VIEW_DIR)/chan_func_fast_early.lib $(MODEL_SDCS) \
+    $(VIEW_SPEFS) $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(BUILD_DIR)/cases $(LOG_DIR)
+	$(PYTHON) tests/cases/timing_model_bad.py $(VIEW_DIR)/chan_func_fast.lib $(BUILD_DIR)/cases/chan_func_fast_bad.lib
+	@if $(PYTHON) scripts/check_timing_model.py --build $(BUILD_DIR) --runs func_fast \
+	    --model func_fast=$(BUILD_DIR)/cases/chan_func_fast_bad.lib --out $(TIMING_MODEL_OUT)_bad \
+	    > $(LOG_DIR)/check_timing_model_fail.log 2>&1; then \
+	  echo "check_timing_model passed a model with a changed arc"; exit 1; \
+	elif grep "^FAIL  timing_model  func   fast  smp_" $(LOG_DIR)/check_timing_model_fail.log; then \
+	  echo "check_timing_model failed on the changed arc, as it must"; \
+	else \
+	  echo "check_timing_model stopped without the expected FAIL line"; exit 1; \
+	fi
 
 # =============================================================================
 # Pictures
@@ -324,12 +364,14 @@ VERIFY_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 
 .PHONY: check-reset-x check-reset-x-fail check-scan check-scan-fail
 
-# Four-state run of the synthesized netlist: no output unknown after reset
-check-reset-x: $(BUILD_DIR)/1_synth.v
+# Four-state run of the synthesized netlist: no output unknown after reset,
+# nor through samples, bins and ring accesses after it. RESET_X_NETLIST
+# points both targets at a copy of the netlist instead of the flow's.
+check-reset-x: $(or $(RESET_X_NETLIST),$(BUILD_DIR)/1_synth.v)
 	$(PYTHON) scripts/check_reset_x.py --netlist $< --out $(VERIFY_DIR)/reset_x
 
 # A netlist whose bin_valid flop never resets must fail the run.
-check-reset-x-fail: $(BUILD_DIR)/1_synth.v
+check-reset-x-fail: $(or $(RESET_X_NETLIST),$(BUILD_DIR)/1_synth.v)
 	@mkdir -p $(VERIFY_DIR)/cases
 	$(PYTHON) tests/cases/reset_x_bad_flop.py $< $(VERIFY_DIR)/cases/reset_x_bad_flop.v
 	@if $(PYTHON) scripts/check_reset_x.py --netlist $(VERIFY_DIR)/cases/reset_x_bad_flop.v \
@@ -343,20 +385,37 @@ check-reset-x-fail: $(BUILD_DIR)/1_synth.v
 
 .PHONY: check-state-latency check-state-latency-fail
 
-# Icarus run of the elaborated RTL: state read to write-back in every macro
+# Icarus runs of the elaborated RTL, four seeds with a core reset and a BIST
+# run in mid-traffic: state read to write-back in every macro
 check-state-latency:
-	$(PYTHON) scripts/check_state_latency.py --out $(VERIFY_DIR)/state_latency
+	$(PYTHON) scripts/check_state_latency.py --out $(VERIFY_DIR)/state_latency --seeds 4 --jobs 4
 
-# An RTL copy whose state write-back lands 6 cycles late must fail the run.
+# An RTL copy whose state write-back lands 6 cycles late must fail the run
+# on the latency alone, with every write-back paired to its own read. A copy
+# that writes back the previous visit's state at the right time must fail on
+# the data.
 check-state-latency-fail:
 	@mkdir -p $(VERIFY_DIR)/cases
 	$(PYTHON) tests/cases/state_latency_bad.py $(VERIFY_DIR)/cases/state_latency_bad
-	@if $(PYTHON) scripts/check_state_latency.py --source $(VERIFY_DIR)/cases/state_latency_bad \
+	@if $(PYTHON) scripts/check_state_latency.py --source $(VERIFY_DIR)/cases/state_latency_bad --seeds 1 \
 	    --out $(VERIFY_DIR)/state_latency_bad > $(VERIFY_DIR)/check_state_latency_fail.log 2>&1; then \
 	  echo "check_state_latency passed an RTL copy with a late write-back"; exit 1; \
-	elif grep "^FAIL  state_latency  largest 8 cycles (engine A 8, engine B 8) over the limit of 7" \
+	elif ! grep "^FAIL  state_latency  largest 8 cycles (engine A 8, engine B 8) over the limit of 7" \
 	    $(VERIFY_DIR)/check_state_latency_fail.log; then \
+	  echo "check_state_latency stopped without the expected FAIL line"; exit 1; \
+	elif grep -E "^FAIL .*(never written back|with no read|fits no open read)" \
+	    $(VERIFY_DIR)/check_state_latency_fail.log; then \
+	  echo "check_state_latency lost the pairing of the late write-backs"; exit 1; \
+	else \
 	  echo "check_state_latency failed on the late write-back, as it must"; \
+	fi
+	$(PYTHON) tests/cases/state_latency_bad_data.py $(VERIFY_DIR)/cases/state_latency_bad_data
+	@if $(PYTHON) scripts/check_state_latency.py --source $(VERIFY_DIR)/cases/state_latency_bad_data --seeds 1 \
+	    --out $(VERIFY_DIR)/state_latency_bad_data > $(VERIFY_DIR)/check_state_latency_data_fail.log 2>&1; then \
+	  echo "check_state_latency passed an RTL copy that writes back the previous visit's state"; exit 1; \
+	elif grep "^FAIL  state_latency  .*write-backs whose data fits no open read" \
+	    $(VERIFY_DIR)/check_state_latency_data_fail.log; then \
+	  echo "check_state_latency failed on the misplaced write-back data, as it must"; \
 	else \
 	  echo "check_state_latency stopped without the expected FAIL line"; exit 1; \
 	fi
