@@ -21,9 +21,12 @@ Run    Commit       Stage         WNS (ps)   TNS (ps)  Hold    Overflow  DRC    
 05     c52d09f      own checks    -          -         -       -         -      -             r05_own_checks.rst
 06     f94f203      global route  -1.3       -3.0      +10.0   0         -      15,889        r06_first_tree_and_route.rst
 07     1ca7e03      sign-off      +61.9      0         +2.7    0         0      15,554        r07_first_full_signoff.rst
+08     01fbf55      sign-off      +85.5      0         +3.3    0         0      15,374        r08_die_outline_and_closure.rst
 =====  ===========  ============  =========  ========  ======  ========  =====  ============  =============================
 
 Area is the placed cell and macro area with taps, from report_cell_usage;
-for run 07 it is sign-off's routed cell area (taps, tree and repair cells,
-no fill) plus the macros. Run 07's slack is sign-off's, from extracted
-parasitics: setup at SS, hold the worst of every mode and corner (FF).
+for runs 07 and 08 it is sign-off's routed cell area (taps, tree and repair
+cells, no fill) plus the macros. Their slack is sign-off's, from extracted
+parasitics: setup at SS, hold the worst of every mode and corner (FF). Run
+08's flow was built at 01fbf55 and signed off at a later commit with the same
+flow inputs (its record says which).
