@@ -313,15 +313,17 @@ check-chains-fail: $(BUILD_DIR)/3_chains.odb
 
 # Full sign-off from a clean checkout: the flow to GDS, the routed picture,
 # the sign-off command in every mode, then the project's own checks on the
-# final database. Every own check runs even when one before it fails.
+# final database. Every own check runs even when the sign-off run or another
+# check before it fails, and the target fails if any of them did.
 SIGNOFF_OUT ?= build/signoff/chan
 
 signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) --no-print-directory images-routed
-	signoff run signoff/chan.toml --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory -k own-checks SCAN_ODB=$(BUILD_DIR)/6_final.odb
+	signoff run signoff/chan.toml --out $(SIGNOFF_OUT); verdict=$$?; \
+	  $(MAKE) --no-print-directory -k own-checks SCAN_ODB=$(BUILD_DIR)/6_final.odb; checks=$$?; \
+	  echo "sign-off exit $$verdict, own checks exit $$checks"; test $$verdict -eq 0 -a $$checks -eq 0
 
-own-checks: check-final check-scan check-scan-fail check-reset-x check-reset-x-fail \
+own-checks: check-final check-outline-fail check-scan check-scan-fail check-reset-x check-reset-x-fail \
             check-state-latency check-state-latency-fail check-ir check-ir-fail
 
 check-final: $(BUILD_DIR)/6_final.odb

@@ -31,7 +31,8 @@ while {$flops < 100} {
   switch -glob $master {
     SDFH*   { incr flops; set pin SI }
     DLL*    { set pin D }
-    BUF*    { set pin A }
+    BUF*    -
+    HB*     { set pin A }
     default { error "chain 5 passes through $master [$inst getName]" }
   }
   if {$flops == 100} {
