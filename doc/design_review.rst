@@ -189,3 +189,63 @@ during the clean start after it, was executed there, and was answered not
 ready. The core side now executes nothing while core-ready is low. A variant
 of ``test=core_reset`` at another clock phase showed the fault and passes
 since the fix, and runs/r03_bench_mutants.rst records it.
+
+4 Findings from the first routed block
+======================================
+
+Reading run 07's layout, reports and scripts found five more faults. The
+following table gives each with its severity, fix and cover, in the form of
+section 1. The run that shows each fix is recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - LR-1
+     - The proportions were applied to the core, so the die handed over was
+       244.08 x 123.12 um (W = 1.98 H) with a notch of 29.7% x 44.3%. A block
+       sized to the specification's notch of that die overlaps the slice by
+       0.65 x 0.86 um.
+     - serious
+     - The die is derived first (W = 2H, notch at least 0.30 W by 0.45 H
+       snapped outward, H the smallest whole number of rail pairs at 54%),
+       and the core is the die less the margin (plan section 12.2).
+     - check_floorplan outline and utilization items on every database;
+       ``make check-outline-fail`` with the run 07 outline
+   * - LR-2
+     - The 16 scan_out ports were driven by a chain flop whose net also feeds
+       logic, so the port load sits on a functional path.
+     - minor
+     - The chains stage places a BUFx2 beside each scan_out port.
+     - sign-off electrical item; ``make check-scan`` on the final netlist
+   * - LR-3
+     - The worst static drop (VDD 2.31% against 2.5%, own check at the
+       specified macro powers) sat on engine A's macros above the notch, 18 um
+       from the nearest M8 strap, so an error in the macro power estimate
+       could break the limit.
+     - serious
+     - The M7, M8 and M9 straps are at half the pitch (10.8 um); routing uses
+       about 1% of M7.
+     - ``make check-ir`` on the final database, drop per rail before and
+       after in the record of run 08
+   * - LR-4
+     - Detailed routing took 3 h 10 min at 12 threads, with 11,088 markers
+       after the first pass, which makes every closure round slow.
+     - minor
+     - The last markers of run 07 all sat at the short nets below clock
+       gates, which the tree builder gives double spacing. The rule is taken
+       off those 298 nets after the tree, and kept on the 13 trunk nets.
+     - run 08: first pass 9,988 markers, 0 after 5 iterations, 42 min
+       (run 07: 11,088, 7 iterations, about 3 h 10 min)
+   * - LR-5
+     - Hold at FF was +2.7 ps on the corner-turn write data into a bank, a
+       thin margin that a different extraction at the top could use up.
+     - minor
+     - None; in run 08 the worst hold at FF moved to another path (engine A
+       result into a schedule entry) at +3.3 ps.
+     - sign-off hold at FF in every mode

@@ -79,8 +79,8 @@ session of its own. The following table lists the files.
      - KLayout's def2stream, ``make gds``
    * - chan.lef
      - size, signal pins (M4 on the left and notch edges, M5 on the top
-       edge), VDD and VSS on M8 and M9, and an obstruction on every signal
-       layer over the L (the notch is free)
+       edge), VDD and VSS on M8 and M9, and obstructions on M1 to M7 over
+       the L (the notch is free)
      - ``write_abstract_lef -bloat_occupied_layers``, its obstructions
        rebuilt on the signal layers and cut to the die's L
    * - chan.v
@@ -107,19 +107,55 @@ session of its own. The following table lists the files.
      - Liberty model of the mode at the slow, typical and fast corner: clock
        tree paths, setup and hold of each input, clock to each output by load
      - ``write_timing_model`` with one corner loaded, the SPEF and
-       model/chan_MODE.sdc
+       model/chan_MODE.sdc, its arcs replaced by the block's own derated
+       timing; an ``_early`` twin holds the earliest clock to output
 
 The kit has one set of extraction rules, so the three SPEF files hold the
-same extraction. The timing models are written without the SDC's driving
-cells, because write_timing_model counts a port's driving cell into every
-arc. On a globally routed trial database the BUFx2 driver added 78 ps to
-core_clk's longest clock tree path at the slow corner (317 ps without it).
-The models keep the block's derates (5% on cells and nets, 15% on the
-SRAMs), so a derate at the top should leave the ``chan`` cell out. The mbist
-mode has no model of its own, because none of its port paths meets a collar,
-so its ports time as in func. ``make check-timing-model`` holds the func and
-shift models against the block's own timing on the routed database, port
-group by port group, at the slow and fast corners.
+same extraction. The timing models are written from ``model/chan_MODE.sdc``,
+the hand-off SDC without set_driving_cell, because write_timing_model counts
+a port's driving cell into every arc. On a globally routed trial database the
+BUFx2 driver added 78 ps to core_clk's longest clock tree path at the slow
+corner (317 ps without it).
+
+OpenROAD's write_timing_model also leaves out set_timing_derate, keys each
+clock-to-output table to the port net's whole load inside the block, and
+keeps only the late arrival. On run 07 its model at SS differed from the
+block's own timing by 7.6 to 21.8 ps on the input arcs and by up to 76.5 ps
+on the clock-to-output arcs. Every setup and hold arc is therefore taken from
+the block's own path ends with the derates, the largest over the port's
+endpoints. Each clock-to-output table is moved so that at the SDC's load
+(10 fF) it gives the block's latest arrival, or its earliest one in the
+``_early`` model. The arcs hold the clock tree latency to the port registers
+and the block's derates, so a top must not derate the chan cell again. The
+clock tree path arcs stay nominal. A top in OpenSTA reads each pair with
+read_liberty -max and -min. A top that reads only the late model times hold
+at the outputs' receivers up to 34.7 ps late at FF (59.1 ps at SS, run 07).
+
+The mbist mode has no model, because no port path meets a collar. In shift,
+OpenSTA passes no clock edge through an ICG whose SE is held at 1, which left
+11 of the 16 scan_in and 12 of the 16 scan_out ports without arcs. The model
+copy of chan_shift.sdc therefore holds the scan flops' SE pins at 1 in place
+of scan_en, which gives scan_en arcs of its own in shift. test_mode has no
+arcs in any model and scan_en none in func, so a top must hold them static
+there. In func the resets are bounded by set_max_delay -ignore_clock_latency
+into their synchronizers, which Liberty cannot hold, so a top keeps that
+bound itself.
+
+``make check-timing-model`` times the routed database in one session a mode
+and corner with the same SDC, loads and SPEF, and compares the models port
+group by port group at SS and FF in func, mbist (against the func models) and
+shift. A setup or hold arc must give the block's own slack for the same port
+arrival and uncertainty, and a clock-to-output table read at the SDC's load
+must give the block's latest or earliest arrival. A group fails on a
+difference above 1 ps, on a block path without an arc or an arc without a
+path, on a port with a delay but no timed path, or on any input that cannot be
+parsed. The models carry the block's own numbers, so a good model differs by
+rounding alone. The smallest real error seen, the nominal model's missing
+derate on a reset arc at FF, is 4.3 ps. ``make check-timing-model-fail``
+shortens the rising hold arc of smp_valid at FF by 10 ps and must fail. The
+typical models are not checked. Both sides of the check come from OpenSTA on
+the same database, so the check shows that the model carries the block's own
+timing, not that OpenSTA is right.
 
 The views of run 07 were made from its routed database (``make views`` with
 that build folder, 9 minutes on 4 threads) before the set above. They hold

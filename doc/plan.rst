@@ -372,13 +372,13 @@ edge. Signals route on M1 to M7. The grid has M1 and M2 rails, M5 vertical
 and M6 horizontal straps over the logic and the macros (whose supply pins are
 M4), M7 vertical straps under the M9 straps (M8 runs parallel to M6 and meets
 the lower grid only through M7), and M8 and M9 straps that are the block's
-supply pins. IR drop is judged on this one level, so the whole 2.5% is the
-block's. At the typical corner the macros draw 8 x 2.0 + 10 x 1.2 = 28 mW
-(estimates), and the strap pitches are to be set from the first drop run.
-That run (runs/ record 07) read 2.31% on VDD and 1.92% on VSS at the
-specified macro powers, worst at engine A's macros above the notch, where
-the nearest M8 strap is 18 um away. The margin is small, so a denser M7 and
-M8 over engine A is the next change to the grid.
+supply pins. IR drop is judged on this one level, and at the top the chip
+grid's own drop adds to the block's. At the typical corner the macros draw
+8 x 2.0 + 10 x 1.2 = 28 mW (estimates). The first drop run (run 07) read
+2.31% on VDD and 1.92% on VSS at the specified macro powers with M7 to M9 at
+a 21.6 um pitch, worst at engine A's macros above the notch, where the
+nearest M8 strap was 18 um away. M7, M8 and M9 therefore run at a 10.8 um
+pitch. Routing uses about 1% of M7, and M8 and M9 carry no signals.
 
 12 Sizes and margins
 ====================
@@ -417,7 +417,7 @@ frozen netlist (section 12.3).
 ---------------
 
 The RTL is frozen at commit ebc6386, after the first routed block and full
-sign-off run (runs/ record 07) called for no RTL change. The frozen RTL
+sign-off run (run 07) called for no RTL change. The frozen RTL
 synthesizes to 45,106 cells, 6,406.1 um\ :sup:`2` of cells (LEF footprints)
 and 7,167.1 um\ :sup:`2` of macros, 13,573.2 um\ :sup:`2` in all. At H =
 122.58 um (227 rail pairs) the core's L holds 25,171.3 um\ :sup:`2`, a

@@ -20,7 +20,7 @@ where its scan_in and scan_out pins stand side by side.
 1.1 Chains
 ----------
 
-The following table gives the chains of run 07, as the scan shift run traced
+The following table gives the chains of run 08, as the scan shift run traced
 them on its final netlist. The 10,337 scan flops give lengths of 646 and 647,
 within 0.2% of each other against the limit of 10%.
 
@@ -32,8 +32,8 @@ Chain  Scan input    Scan output    Length (flops)  Clock domains       Lockup l
 2      scan_in[2]    scan_out[2]    646             core_clk            0
 3      scan_in[3]    scan_out[3]    646             core_clk            0
 4      scan_in[4]    scan_out[4]    646             core_clk            0
-5      scan_in[5]    scan_out[5]    646             core_clk, ring_clk  2
-6      scan_in[6]    scan_out[6]    646             core_clk            0
+5      scan_in[5]    scan_out[5]    646             core_clk            0
+6      scan_in[6]    scan_out[6]    646             core_clk, ring_clk  2
 7      scan_in[7]    scan_out[7]    646             core_clk            0
 8      scan_in[8]    scan_out[8]    646             core_clk            0
 9      scan_in[9]    scan_out[9]    646             core_clk            0
@@ -46,14 +46,14 @@ Chain  Scan input    Scan output    Length (flops)  Clock domains       Lockup l
 =====  ============  =============  ==============  ==================  ==============
 
 The 94 ring_clk flops form one section inside the chain whose strip holds
-their centroid, chain 5 in run 07. The section is entered through lockup
-latch scan_lockup_5_0, clocked by the core_clk flop ahead of it, and left
-through scan_lockup_5_1, clocked by ring_clk. Each latch (DLLx1) is open
+their centroid, chain 6 in run 08. The section is entered through lockup
+latch scan_lockup_6_0, clocked by the core_clk flop ahead of it, and left
+through scan_lockup_6_1, clocked by ring_clk. Each latch (DLLx1) is open
 while its clock is low, so the next tree samples the bit half a period
 later. Every chain therefore starts and ends on a core_clk flop.
 
 Every flop inverts and a latch does not, so a chain of odd length delivers
-its data inverted. In run 07 that is chain 0. The lengths follow from the
+its data inverted. In run 08 that is chain 0. The lengths follow from the
 flop count, which the frozen RTL fixes. The membership and order of every
 chain, and the chain that carries the ring_clk section, follow the placement
 and are stitched again in run 08 on the new outline.
@@ -79,7 +79,7 @@ other inputs            no effect on the chains (held at 0 in the shift run)
 
 The scan port times count from the rising edge at the block's port
 registers, which follows the edge at the clock pins by the tree delay (about
-300 ps at SS in run 07).
+301 ps at SS in run 08).
 
 test_mode and scan_en are constants in every signed-off mode, so their
 transitions are not timed. They must change only while both clocks are
@@ -124,9 +124,8 @@ chain N), which the chains stage places beside the port, two rows below the
 top edge of the core. The buffer takes the last flop of the chain, whose
 output also feeds logic, so the port load stays off the functional path. In
 run 07 the ports were driven by the last flops directly, and sign-off's
-electrical check failed on all 16 ports. The buffers were stitched and
-checked on run 07's placed database and come with run 08. Run 07's routed
-block and its views do not have them.
+electrical check failed on all 16 ports. Run 08 has the buffers, and its
+sign-off finds no port without one.
 
 ``make views`` writes the order of every chain to
 ``views/chan_scan_chains.txt`` under the build folder. It lists each chain
@@ -203,7 +202,7 @@ The select settling holds every macro enable low for 16 cycles after each
 change of the collar select, because the select is not timed at the core
 clock.
 
-The testbench (``test=mbist``) measured 5,365 core cycles in run 07, on the
+The testbench (``test=mbist``) measured 5,365 core cycles in runs 07 and 08, on the
 RTL and on the final netlist, against the budget of 12,000. The count runs
 from the slave taking byte 3 of the start packet to the answer of the poll
 that showed done, so it includes the ring handshake and up to one poll
@@ -239,10 +238,13 @@ Index  Instance                                    Macro               Fail bit
 =====  ==========================================  ==================  =================
 
 BIST_FAIL2 bits 2 to 7 read 0. The fault runs of the testbench
-(``test=mbist_fault``) passed in run 07 on the RTL and the final netlist. A
+(``test=mbist_fault``) passed in runs 07 and 08 on the RTL and the final netlist. A
 stuck bit in bank 3 set bit 12 alone, a bit stuck at 0 in word 31 of
 engine A's macro 4 set bit 4 alone, and a bridge at word 16 in every macro
-set bits 0 to 17.
+set bits 0 to 17. The bridge run now places the bridge at word 17 in
+engine A's five macros and at word 16 in the others, so that words of both
+parities are tested in one run. An RTL copy whose checkerboard ignores the
+word's parity passed the word-16 run and fails this one.
 
 2.4 Ring packets
 ----------------
