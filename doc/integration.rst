@@ -44,7 +44,7 @@ make signoff               every stage to GDS, the routed picture, ``signoff run
 
 The stages after placement are not part of CI. Detailed routing runs on 12
 threads (ROUTE_THREADS), a count pinned in its stamp, because it takes most
-of a full run's time (197 minutes from global routing to the GDS in run 07).
+of a full run's time (48 minutes in run 08, about 3 h 10 min in run 07).
 
 Synthesis is flat, keeps every flop's name, maps for delay with LVT and RVT
 cells, and leaves DFFHQx4 unused because it has no scan twin. Clock gates
@@ -157,15 +157,13 @@ typical models are not checked. Both sides of the check come from OpenSTA on
 the same database, so the check shows that the model carries the block's own
 timing, not that OpenSTA is right.
 
-The views of run 07 were made from its routed database (``make views`` with
-that build folder, 9 minutes on 4 threads) before the set above. They hold
-the func models chan_slow.lib and chan_fast.lib, two SPEF files of 75 MB
-each, and no chain listing. They have the earlier outline of section 2.1
-and no scan_out buffers, so they serve trials only, and the views of run 08
-replace them. No view has been used at a top level. OpenROAD's placers take
-a macro as its bounding box, so a top that puts the neighbouring logic into
-the notch must allow for that. The kit's technology LEF defines no OVERLAP
-layer that could carry the L.
+The views of release 1.0 were made from run 08's routed database (``make
+views``, 11.6 minutes on 8 threads), and ``make check-timing-model`` found
+every group of every mode within 1 ps at SS and FF (6.4 minutes with its bad
+case, which failed as it must). No view has been used at a top level.
+OpenROAD's placers take a macro as its bounding box, so a top that puts the
+neighbouring logic into the notch must allow for that. The kit's technology
+LEF defines no OVERLAP layer that could carry the L.
 
 1.2 Timing model and clock latency
 ----------------------------------
@@ -175,34 +173,34 @@ A top reads the slow model (SS, 0.63 V, 100 C) for setup and the fast model
 shift models in scan shift. scan_en and test_mode have no arcs in the func
 models, because that mode holds them at 0. Each arc counts from the block's
 clock pin and holds the block's own clock tree. The tree itself stands in
-the models as clock tree paths. The following table gives them from run 07's
-func models (rising and falling edge).
+the models as clock tree paths. The following table gives their range in
+run 08's func models, rising and falling edges together.
 
-=========  ======  ====================  ====================
-Clock      Model   Min tree path (ps)    Max tree path (ps)
-=========  ======  ====================  ====================
-core_clk   slow    204.6, 224.2          288.9, 315.6
-core_clk   fast    128.7, 132.2          185.3, 192.0
-ring_clk   slow    56.9, 64.2            62.6, 69.7
-ring_clk   fast    37.8, 38.8            42.1, 43.4
-=========  ======  ====================  ====================
+=========  ======  ====================
+Clock      Model   Tree path (ps)
+=========  ======  ====================
+core_clk   slow    208.2 to 288.7
+core_clk   fast    132.2 to 184.8
+ring_clk   slow    56.6 to 62.7
+ring_clk   fast    37.4 to 42.2
+=========  ======  ====================
 
 The specification's port budgets (smp\_ input delay 360 ps, bin\_ output
 delay 470 ps, ring ports 3.6 ns each way) count from the clock edge at the
 block's port registers, not at its clock pin. The following table gives the
-mean latency of the port registers from sign-off of run 07, with extracted
+mean latency of the port registers from sign-off of run 08, with extracted
 parasitics and 5% OCV. The skew is the largest distance of a port register
 from that mean, and sign-off's limit for it is 47.05 ps at core_clk.
 
 =========  ======  ==============  ===========  ==============
 Clock      Corner  Latency (ps)    Skew (ps)    Port registers
 =========  ======  ==============  ===========  ==============
-core_clk   SS      300.4           22.4         92
-core_clk   TT      220.6           18.7         92
-core_clk   FF      176.3           16.3         92
-ring_clk   SS      86.8            0.5          18
-ring_clk   TT      63.7            0.6          18
-ring_clk   FF      51.0            0.7          18
+core_clk   SS      300.7           30.5         92
+core_clk   TT      221.2           24.9         92
+core_clk   FF      177.2           21.5         92
+ring_clk   SS      85.3            0.6          18
+ring_clk   TT      62.6            0.6          18
+ring_clk   FF      50.3            0.7          18
 =========  ======  ==============  ===========  ==============
 
 The core_clk port registers are those of the samples, the bins and the scan
@@ -214,8 +212,8 @@ treat the core_clk pin of each chan as a sink with the model's tree path as
 its insertion delay. The ring clock is asynchronous to the core clock, and
 only the ring neighbours need to be balanced against ring_clk.
 
-Run 07's hold margin is +2.7 ps at FF (a corner-turn write-data register into
-a bank's wd_in pin), which is thin once the block sits in a top. Hold inside
+Run 08's hold margin is +3.3 ps at FF (engine A's result register into a
+schedule entry), which is thin once the block sits in a top. Hold inside
 the block must therefore be checked flat, with chan.v and its SPEF read under
 the instance's path, as well as through the model.
 
@@ -296,12 +294,11 @@ stands inside the FFT region with taps around it.
 --------------------------
 
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7, M8
-and M9 straps, with M8 and M9 as the block's supply pins. M7 runs vertically
-under the M9 straps because M8 is parallel to M6. The macros' M4 supply
-stripes are reached by the M5 straps. Run 07 had the M7 to M9 straps at a
-21.6 um pitch. The grid is being tightened to a 10.8 um pitch on M7 to M9,
-because run 07's worst drop sat on engine A's macros above the notch, 18 um
-from the nearest M8 strap.
+and M9 straps at a 10.8 um pitch, with M8 and M9 as the block's supply pins.
+M7 runs vertically under the M9 straps because M8 is parallel to M6. The
+macros' M4 supply stripes are reached by the M5 straps. Run 07 had the M7 to
+M9 straps at 21.6 um, and its worst drop sat on engine A's macros above the
+notch, 18 um from the nearest M8 strap.
 
 The block's static drop is measured from its M9 pins, taken as ideal
 supplies at 0.70 V. The chip grid's own drop down to those pins adds to it at
@@ -309,24 +306,21 @@ every cell of chan. The specification gives the block 2.5% per rail for its
 own drop, so the chip's budget at a cell of chan must hold the chip grid's
 drop at chan's pins plus that share. The project's own check (``make
 check-ir``), with the cells at the sign-off workload's power and each macro
-at the specification's figure, read the following in run 07 at the 21.6 um
-pitch.
+at the specification's figure, read the following.
 
-=====  ================  ========================================================
-Rail   Drop              Worst point
-=====  ================  ========================================================
-VDD    2.31% (16.1 mV)   engine A's macro 2 (u_engine_a.g_state[2]), at (194.79,
-                         64.18) um
-VSS    1.92% (13.4 mV)   clkbuf_macro_16, at (233.01, 119.88) um
-=====  ================  ========================================================
+=====  ======================  ======================  ==========================================
+Rail   Run 07 (21.6 um)        Run 08 (10.8 um)        Worst point in run 08
+=====  ======================  ======================  ==========================================
+VDD    2.31% (16.1 mV)         1.11% (7.8 mV)          a filler at the top edge, (205.20, 119.07) um
+VSS    1.92% (13.4 mV)         1.08% (7.5 mV)          clkbuf_macro_11, at (205.36, 74.52) um
+=====  ======================  ======================  ==========================================
 
-This leaves 0.19% (1.3 mV) of the block's share on VDD. The figure at the
-10.8 um pitch comes with run 08. The power behind these figures is 55.6 mW
-(about 79 mA at 0.70 V), of which 28.0 mW are the macros at the
-specification's figures. Sign-off's own drop check adds the kit's macro power
-to the specification's and read VDD 11.70% and VSS 9.42% in run 07, at
-138.2 mW (about 197 mA). The document "Livingstonite-CHAN SRAM power
-estimates" gives the split.
+The power behind these figures is about 55.6 mW (about 79 mA at 0.70 V), of
+which 28.0 mW are the macros at the specification's figures. Sign-off's own
+drop check adds the kit's macro power to the specification's and read VDD
+4.45% and VSS 5.44% in run 08 (11.70% and 9.42% in run 07), at 138.2 mW
+(about 197 mA). The document "Livingstonite-CHAN SRAM power estimates" gives
+the split.
 
 3 Constraints
 =============
@@ -401,27 +395,19 @@ pictures are drawn with KLayout from a DEF and a density grid.
 5.1 Open items
 --------------
 
-* The block is not signed off. Run 07 ended SIGNOFF OPEN with two open
-  checks. ``electrical`` found the 16 scan_out ports driven by a flop whose
-  net also feeds logic, and the port buffers that fix it come with run 08.
-  ``ir`` is a 'tool:' row, because sign-off adds the kit's macro power to the
-  specified power, and the own check stands in for it (section 2.4).
-* Run 07's routed block, GDS and views have the earlier outline. Run 08 is
-  the first full run on the outline of section 2.1, with the port buffers
-  and the 10.8 um grid. Every figure here that names run 07 (chains, pins,
-  clock latency, IR drop, timing) is to be brought to run 08, and run 08's
-  views replace run 07's.
-* The static drop at the 10.8 um pitch has not been measured yet.
+* The block is not signed off. Run 08 ended SIGNOFF OPEN with one open
+  check, ``ir``, a 'tool:' row, because sign-off adds the kit's macro power
+  to the specified power. The own check stands in for it (section 2.4).
 * No view has been used at a top level, and no flat timing of a top with
   chan has been run. ``make check-timing-model`` compares the models with
   the block's own timing, not with a top.
-* Hold at FF is +2.7 ps in run 07 (section 1.2).
+* Hold at FF is +3.3 ps in run 08 (+2.7 ps in run 07, section 1.2).
 * The SRAMs are the kit's fake views, with Liberty at TT only (timed with a
   15% derate) and empty layouts. DRC and LVS take them as their LEF pins.
   Their power and the drop that rests on it are estimates. Real macros must
   replace them in the chip's GDS, and timing, power and drop must be judged
   again then.
-* DRC ran on 65 of the die's 325 windows in run 07, and 29,285 markers in 15
+* DRC ran on 65 of the die's 325 windows in run 08, and 43,053 markers in 15
   rules that stock blocks break too were not judged. The kit has no LVS deck,
   so LVS traced the metal and vias to the cells' pins and extracted no
   device. The kit has no antenna rules.
@@ -430,9 +416,10 @@ pictures are drawn with KLayout from a DEF and a density grid.
   scan_en and test_mode at 0 only, and without the scan_out ports. The power
   of a BIST run has not been estimated.
 * The state-latency check times the wrapper's functional port on the
-  elaborated RTL with one seed and no reset or BIST run in mid-traffic. It
-  pairs reads and writes by address only, so a write-back of wrong data to
-  the right word would pass it.
+  elaborated RTL, not on a netlist. The four-state reset run sends
+  continuous samples without gaps and one ring sequence, with no reset or
+  BIST in mid-traffic.
+* The lockup latches' hold margin is only what sign-off times.
 * pdngen reports PDN-0110 where an M5 strap crosses a corner-turn bank's pin
   edge; the other straps over the bank connect it, and check_power_grid
   passes.
