@@ -181,11 +181,56 @@ DRC               0 (65 windows)      0 (65 windows)
 Power (TT)        138.2 mW            138.2 mW
 ================  ==================  ==================
 
+Own checks and views
+====================
+
+The own checks ran on the final database by hand after the first sign-off
+step (``make -k own-checks``), since that make had stopped. Each passed, and
+each bad input failed as it must, apart from the scan bad-link case: its
+generator stopped at an HB4 hold cell on chain 5, which run 07's database did
+not have there. The generator now walks through HB cells, and the case then
+failed as it must (``FAIL  scan  4 problems, first: chain 5 passes through
+TIELOx1_ASAP7_75t_R scan_bad_link_tie``).
+
+.. code-block:: text
+
+   PASS  outline        die 245.160 x 122.580 um (30051.7 um2), notch 73.548 x 55.620 um (30.0% x 45.4%), core 243.000 x 120.420 um
+   PASS  chains         16 chains of 646 to 647 flops, 10337 of 10337 flops on a chain
+   PASS  scan  16 chains of 646 to 647 flops shift a 1358-cycle pattern with every flop but 10 synchronizer stages on a chain
+   PASS  reset_x  every output known from the 4th edge after reset, through 4357 samples, 65 bins and 3 ring packets
+   PASS  state_latency  largest 2 cycles (engine A 2, engine B 2), limit 7, 104310 pairs by address and data in 9 macros over 4 seeds, each with a core reset and a BIST run in mid-traffic
+   PASS  ir  VDD 1.11% (7.8 mV) at FILLER_436_3775 (205.2000, 119.0700), limit 2.5%
+   PASS  ir  VSS 1.08% (7.5 mV) at clkbuf_macro_11 (205.3620, 74.5200), limit 2.5%
+
+``make views`` took 11.6 minutes on 8 threads, and ``make
+check-timing-model`` found every port group within 1 ps in func, mbist and
+shift at SS and FF, and failed on the model with one hold arc 10 ps short.
+
+.. code-block:: text
+
+   PASS  timing_model  every group within 1.0 ps at func_slow, func_fast, mbist_slow, mbist_fast, shift_slow, shift_fast
+   FAIL  timing_model  func   fast  smp_*                23 ports  setup 92 arcs -32.4 (+0.00), hold 92 arcs 127.0 (-10.00)
+
 Verdict
 =======
 
 The sign-off run at 90e36c4 passed every check apart from ``record`` (stale
-figures, recorded since) and ``ir``, which stays on the pending list as a
-'tool:' row: signoff adds [power.macro_mw] to the kit's fake Liberty macro
-power, so it judges 7.05 mW a register file and 4.99 mW a 256x64 against
-the specified 1.2 and 2.0 mW.
+figures) and ``ir``. ``signoff run --record`` then wrote run 08's figures
+(SIGNOFF OPEN), and ``make signoff`` at 9004fef, with every stage up to date,
+ran the sign-off command and the own checks:
+
+.. code-block:: text
+
+   SIGNOFF OPEN chan (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   sign-off exit 0, own checks exit 0
+
+``lock`` is not applicable there because the checkout stood outside the
+project's folder. ``ir`` stays on the pending list as a 'tool:' row: signoff
+adds [power.macro_mw] to the kit's fake Liberty macro power, so it judges
+7.05 mW a register file and 4.99 mW a 256x64 against the specified 1.2 and
+2.0 mW. The own check at the specified powers passes (section "Power grid").
+``signoff run --release`` on the same database printed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL chan (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults
