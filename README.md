@@ -49,8 +49,8 @@ Figures come from run 08 ([runs/r08_die_outline_and_closure.rst](runs/r08_die_ou
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section (tag `v1.0`). After
-`9004fef` only the README, the run record and the documents changed, so its
+Release 1.0 is commit `ab59572` (tag `v1.0`). After `9004fef` only the
+README, the run record, the picture and the documents changed, so its
 database is run 08's. `signoff run signoff/chan.toml --release` on that
 database printed
 
