@@ -217,7 +217,7 @@ gain write during a frame                                     applies from the n
 FFT_SHIFT write during a frame                                applies from the next frame entering stage 1
 access while the previous one is returning to zero            waits, within the pad bytes
 access while an earlier command still waits for its request   busy, nothing executed
-access during the clean start after a core reset             not ready, nothing executed
+access during the clean start after a core reset              not ready, nothing executed
 access while the core is in reset                             not ready, nothing executed
 core reset during an access                                   the access completes once or answers not ready
 two packets for one slave in flight on the ring               served in ring order, one handshake each
