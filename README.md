@@ -42,7 +42,7 @@ Figures come from run 08 ([runs/r08_die_outline_and_closure.rst](runs/r08_die_ou
 | Scan-out ports | a buffer on every port | a BUFx2 beside each of the 16 ports; sign-off finds 0 ports without a buffer | met |
 | Known outputs after reset | no output unknown after reset (Icarus, four-state) | every output known from the 4th edge after reset, through samples, bins and ring accesses | met |
 | Routing, DRC, LVS | M1 to M7, no violation | 0 router violations, 0 DRC on 65 of 325 windows, 0 opens or shorts | met |
-| Bench, coverage, mutants | all runs pass; 90%; 85% and 70% | 12 of 12; 100% lines, 99.7% branches; mutants pass | met |
+| Bench, coverage, mutants | all runs pass; 90%; 85% and 70% | 12 of 12; 100% lines, 99.7% branches; mutants 90% (27 of 30) and 85% (17 of 20) | met |
 | Gate simulation | every run on the synthesized and final netlists | 24 of 24 | met |
 | Power | reported | 138.2 mW at TT on `test=workload`, of which the macros' 110.6 mW are the kit's fake Liberty figure plus the specified 28.0 mW ([doc/power.rst](doc/power.rst)) | estimate |
 | Sign-off | SIGNOFF PASS in func, mbist, shift | SIGNOFF OPEN: every check passes but ir (tool) | open (tool) |
