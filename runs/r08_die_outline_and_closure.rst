@@ -224,8 +224,41 @@ ran the sign-off command and the own checks:
    SIGNOFF OPEN chan (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    sign-off exit 0, own checks exit 0
 
+The checks of that run, as printed:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  size         2 of 2 items passed, 70 s
+   PASS  grid         7 of 7 items passed, 74 s
+   PASS  structure    7 of 7 items passed, 80 s
+   PASS  design       14 of 14 items passed, 109 s
+   PASS  crossings    8 of 8 items passed, 178 s
+   PASS  bench        16 of 16 items passed, 226 s
+   PASS  parasitics   3 of 3 items passed, 234 s
+   PASS  electrical   19 of 19 items passed, 237 s
+   PASS  corners      14 of 14 items passed, 250 s
+   PASS  slack        54 of 54 items passed, 254 s
+   PASS  coverage     3 of 3 items passed, 288 s
+   PASS  lvs          7 of 7 items passed, 484 s
+   PASS  exceptions   3 of 3 items passed, 550 s
+   PASS  constrained  26 of 26 items passed, 552 s
+   PASS  clocks       24 of 24 items passed, 552 s
+   PASS  sdc          30 of 30 items passed, 553 s
+   PASS  equiv        6 of 6 items passed, 639 s
+   PASS  gatesim      24 of 24 items passed, 767 s
+   PASS  macros       15 of 15 items passed, 797 s
+   PASS  power        4 of 4 items passed, 846 s
+   PASS  routing      6 of 6 items passed, 957 s
+   OPEN  ir           0 of 2 items passed, 1092 s
+   PASS  drc          3 of 3 items passed, 1184 s
+   PASS  mutants      2 of 2 items passed, 1226 s
+   PASS  rtl          6 of 6 items passed, 1486 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+
 ``lock`` is not applicable there because the checkout stood outside the
-project's folder. ``ir`` stays on the pending list as a 'tool:' row: signoff
+project's folder; ``signoff lock`` passes in the project. ``ir`` stays on the pending list as a 'tool:' row: signoff
 adds [power.macro_mw] to the kit's fake Liberty macro power, so it judges
 7.05 mW a register file and 4.99 mW a 256x64 against the specified 1.2 and
 2.0 mW. The own check at the specified powers passes (section "Power grid").
