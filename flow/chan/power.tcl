@@ -51,7 +51,24 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macros
 # -----------------------------------------------------------------------------
 
-# The macros' supply pins are M4 stripes, reached by the M5 straps above.
+# The macros' supply pins are M4 stripes. A register file is only 6 to 8 um
+# wide, so the core's M5 straps meet each stripe once or twice, and at the
+# kit's macro power the drop on that one strap was 25 to 32 mV. Register
+# files get their own M5 straps at 1.08 um, which meet every stripe five to
+# eight times, and M7 straps at 2.16 um that join the core's M6 straps to
+# M8 above the macro. M6 keeps the core's pitch because signals use a
+# quarter of its tracks over engine A.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro \
+  -cells {fakeregfile_32x46 fakeregfile_64x64} \
+  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.120 -spacing 0.072 -pitch 1.080 -offset 0.300
+add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.536 -pitch 2.160 -offset 0.300
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfiles -layers {M7 M8}
+
+# The corner-turn banks are wide enough for the core's M5 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}
