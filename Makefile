@@ -34,7 +34,7 @@ define run_stage
 	@$(2) > $(LOG_DIR)/$(1).log 2>&1 || (tail -30 $(LOG_DIR)/$(1).log; echo "$(1) failed, log in $(LOG_DIR)/$(1).log"; exit 1)
 endef
 
-.PHONY: all synth floorplan scan place reports chains cts grt route final gds images \
+.PHONY: all synth floorplan scan place reports chains cts grt route eco final gds images \
         images-routed timing ci-flow check-floorplan check-floorplan-fail check-chains \
         check-chains-fail check-outline-fail signoff-early signoff own-checks check-final clean-flow model-check \
         sim-check ci views check-timing-model check-timing-model-fail FORCE
@@ -116,17 +116,32 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/5_2_route.hash $(BUILD_DIR)/5_1_grt.odb
 	  -threads $(ROUTE_THREADS) flow/stages/5_2_route.tcl)
 	@grep -E "Total wire length|Total number of vias|Number of violations" $(LOG_DIR)/5_2_route.log | tail -3
 
-$(STAMP_DIR)/6_final.hash: $(STAMP_DIR)/5_2_route.hash FORCE
+# Hold repair on the routed parasitics, then routing of the changed nets.
+# The routed database is extracted in a session of its own first, because
+# the extraction drops the router's patches. The detailed router passes the
+# whole die again, so the stage runs on ROUTE_THREADS too.
+$(STAMP_DIR)/5_3_eco.hash: $(STAMP_DIR)/5_2_route.hash FORCE
+	@$(STAMP) $@ "$(SETTINGS) route_threads=$(ROUTE_THREADS)" $< $(SETUP_FILES) $(FLOW_SDC_FILES) \
+	  flow/chan/eco.tcl flow/stages/5_3_eco.tcl
+
+$(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/5_3_eco.hash $(BUILD_DIR)/5_2_route.odb
+	$(call run_stage,5_3_eco_extract,CHAN_ECO_STEP=extract $(OPENROAD) flow/stages/5_3_eco.tcl)
+	$(call run_stage,5_3_eco,NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit \
+	  -threads $(ROUTE_THREADS) flow/stages/5_3_eco.tcl)
+	@sed -n '/^Corner/,/^Total/p' $(REPORT_DIR)/5_3_eco.txt
+
+$(STAMP_DIR)/6_final.hash: $(STAMP_DIR)/5_3_eco.hash FORCE
 	@$(STAMP) $@ "$(SETTINGS)" $< $(SETUP_FILES) flow/stages/6_final.tcl
 
-$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/6_final.hash $(BUILD_DIR)/5_2_route.odb
+$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/6_final.hash $(BUILD_DIR)/5_3_eco.odb
 	$(call run_stage,6_final,$(OPENROAD) flow/stages/6_final.tcl)
 
 # Setup and hold of one stage's database by mode and corner, one session each
 TIMING_STAGE ?= 6_final
 TIMING_RUNS  := $(foreach mode,func mbist shift,$(foreach corner,slow fast,$(mode)_$(corner)))
 
-$(REPORT_DIR)/timing_$(TIMING_STAGE)_%.summary: $(BUILD_DIR)/$(TIMING_STAGE).odb flow/stages/timing.tcl $(CONSTRAINT_FILES)
+$(REPORT_DIR)/timing_$(TIMING_STAGE)_%.summary: $(BUILD_DIR)/$(TIMING_STAGE).odb flow/stages/timing.tcl \
+    flow/chan/eco.tcl $(CONSTRAINT_FILES)
 	$(call run_stage,timing_$(TIMING_STAGE)_$*,CHAN_STAGE=$(TIMING_STAGE) CHAN_MODE=$(word 1,$(subst _, ,$*)) \
 	  CHAN_CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/stages/timing.tcl)
 
@@ -165,6 +180,7 @@ chains:    $(BUILD_DIR)/3_chains.odb
 cts:       $(BUILD_DIR)/4_cts.odb
 grt:       $(BUILD_DIR)/5_1_grt.odb
 route:     $(BUILD_DIR)/5_2_route.odb
+eco:       $(BUILD_DIR)/5_3_eco.odb
 final:     $(BUILD_DIR)/6_final.odb
 gds:       $(BUILD_DIR)/6_final.gds
 
@@ -353,7 +369,7 @@ ci: model-check sim-check ci-flow check-reset-x check-reset-x-fail check-state-l
     check-state-latency-fail signoff-early
 
 clean-flow:
-	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.* \
+	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.spef $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.* \
 	  $(REPORT_DIR) $(LOG_DIR)
 
 # =============================================================================

@@ -6,7 +6,7 @@ source flow/chan/setup.tcl
 source flow/lib/chan_flow.tcl
 file mkdir $report_dir
 set_thread_count $num_threads
-chan_load_db $build_dir/5_2_route.odb
+chan_load_db $build_dir/5_3_eco.odb
 
 # -----------------------------------------------------------------------------
 # Fill

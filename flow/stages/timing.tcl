@@ -15,12 +15,23 @@ chan_set_rc
 set ::clock_tree_built 1
 chan_read_sdc_strict [dict get $mode_sdcs $mode]
 
-# Routed databases are extracted with the platform's rules; earlier ones
-# are estimated from placement.
-if {[string match {5_2_*} $stage] || [string match {6_*} $stage]} {
+# Routed databases are extracted with the platform's rules and the sign-off
+# cut resistances; earlier ones are estimated from placement. The extraction
+# reaches the timer only through a SPEF, so it is written and read back.
+if {[regexp {^(5_2_|5_3_|6_)} $stage]} {
   set parasitics extracted
+  source flow/chan/eco.tcl
+  foreach {layer ohms} $eco_cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $build_dir/timing_${stage}_${mode}_${corner}.spef
+  write_spef $spef
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef $spef
+  sta::set_path_divider /
+  file delete $spef
 } else {
   set parasitics placement
   estimate_parasitics -placement
