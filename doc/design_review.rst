@@ -249,3 +249,45 @@ section 1. The run that shows each fix is recorded in runs/.
      - None; in run 08 the worst hold at FF moved to another path (engine A
        result into a schedule entry) at +3.3 ps.
      - sign-off hold at FF in every mode
+
+5 Findings from the release 1.0 database
+========================================
+
+A clean rebuild of release 1.0 gave the same database as run 08, and its
+sign-off reports showed two more faults. The following table gives each in
+the form of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - LR-6
+     - Each register file hung on one or two of the core's M5 straps, since
+       it is only 6 to 8 um wide. At sign-off's macro power the drop at
+       engine A's macros was 26.6 to 31.1 mV on VDD and 31.6 to 38.1 mV on
+       VSS (limit 17.5 mV), most of it between the grid and the macro, and
+       sign-off's IR item read VDD 4.45% and VSS 5.44%.
+     - serious
+     - Register files get a grid of their own: M5 straps at 1.08 um, which
+       meet every M4 supply stripe five to eight times, and M7 straps at
+       2.16 um that join the core's M6 straps to M8 above the macro. M6
+       keeps the core's pitch, because signals use a quarter of its tracks
+       over engine A.
+     - sign-off IR item on both rails; ``make check-ir``; drop per macro
+       group and signal tracks per layer before and after in the record of
+       run 09
+   * - LR-7
+     - Hold was repaired only after the tree, to 10 ps, and detailed routing
+       took 7 to 10 ps of that back. Run 08 held +3.3 ps at FF, less than the
+       4 to 6 ps that a block loses in flat timing at the chip level.
+     - minor
+     - A post-route stage (``5_3_eco``) repairs hold on the routed and
+       extracted database to the flow's margin, routes the change
+       incrementally and extracts again.
+     - sign-off hold at SS, TT and FF in every mode; the stage's report of
+       hold before and after and the cells it added
