@@ -7,12 +7,15 @@
 # -----------------------------------------------------------------------------
 
 # The same hold margin as the repair after the tree, now held on the routed
-# parasitics, because detailed routing takes most of that margin back.
-set eco_hold_margin   10
+# parasitics, because detailed routing takes most of that margin back. The
+# repair aims a little higher, because routing the changed nets again moves
+# their neighbours' coupling (up to 0.5 ps at FF in trial).
+set eco_hold_margin      10
+set eco_route_allowance  1
 
 # Hold cells stay off every path with less setup slack than this at the slow
 # corner. It lies above the block's setup WNS, so the change cannot lower it.
-set eco_setup_margin  100
+set eco_setup_margin     100
 
 # -----------------------------------------------------------------------------
 # Corners

@@ -34,9 +34,13 @@ if {[info exists ::env(CHAN_ECO_STEP)] && $::env(CHAN_ECO_STEP) eq "extract"} {
   exit
 }
 
+# Without -corner, read_spef annotates the first corner only, and the others
+# are timed without wire resistance.
 proc read_parasitics {spef} {
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef $spef
+  foreach corner $::eco_corners {
+    read_spef -corner $corner $spef
+  }
   sta::set_path_divider /
 }
 
@@ -101,9 +105,10 @@ foreach net [$block getNets] {
   set net_before([$net getName]) [net_key $net]
 }
 
+set hold_target [expr {$eco_hold_margin + $eco_route_allowance}]
 global_route -start_incremental
 repair_timing -hold \
-  -hold_margin $eco_hold_margin \
+  -hold_margin $hold_target \
   -setup_margin $eco_setup_margin \
   -max_buffer_percent $eco_max_buffer_percent
 
@@ -117,13 +122,12 @@ repair_timing -hold \
 suppress_message STA 1651
 set delay_cell  [lindex [get_lib_cells */$eco_delay_cell] 0]
 set delay_cells 0
-set cell_index  0
 for {set pass 0} {1} {incr pass} {
   read_parasitics $routed_spef
   set short {}
-  foreach end [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+  foreach end [find_timing_paths -path_delay min -slack_max $hold_target \
                  -group_path_count 100000 -endpoint_path_count 1] {
-    if {[$end slack] < $eco_hold_margin * 1e-12} {
+    if {[$end slack] < $hold_target * 1e-12} {
       lappend short [$end pin]
     }
   }
@@ -132,11 +136,15 @@ for {set pass 0} {1} {incr pass} {
   }
   foreach pin $short {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set cell_name eco_hold_[incr cell_index]
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [chan_um $x] [chan_um $y]] \
-      -buffer_name $cell_name -net_name ${cell_name}_net
+    set cell [insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+      -location [list [chan_um $x] [chan_um $y]] -buffer_name eco_hold -net_name eco_hold_net]
+
+    # remove_buffers without an instance removes every buffer of the block.
+    if {$cell eq ""} {
+      error "no delay cell was made at [get_full_name $pin]"
+    }
     if {[get_property $pin slack_max] < $eco_setup_margin} {
-      remove_buffers [get_cells $cell_name]
+      remove_buffers $cell
     } else {
       incr delay_cells
     }
@@ -234,7 +242,7 @@ set slack_after [slack_table]
 set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 
 chan_write_report 5_3_eco.txt {
-  puts "Hold change at a margin of $eco_hold_margin ps, setup kept above $eco_setup_margin ps"
+  puts "Hold repaired to $hold_target ps for a margin of $eco_hold_margin ps, setup kept above $eco_setup_margin ps"
   puts "Flow constraints, extracted parasitics with the sign-off cut resistances"
   puts ""
   puts [format "%-8s  %12s  %12s  %12s  %12s" Corner "Setup before" "Setup after" "Hold before" "Hold after"]
@@ -244,7 +252,7 @@ chan_write_report 5_3_eco.txt {
   }
   puts ""
   puts "Cells added         $cells_added"
-  puts "Short of margin     [llength $short_names] [lrange $short_names 0 9]"
+  puts "Short before route  [llength $short_names] [lrange $short_names 0 9]"
   puts "Delay cells added   $delay_cells"
   puts "New or moved cells  [dict size $changed_insts]"
   puts "Nets routed again   [llength $rerouted]"
