@@ -43,6 +43,7 @@ set eco_cut_ohms {
 set eco_hold_cells          {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set eco_delay_cell          HB1xp67_ASAP7_75t_R
 set eco_max_passes          3
+set eco_max_access_retries  4
 
 set eco_max_buffer_percent  2
 set eco_max_displacement    {20 5}

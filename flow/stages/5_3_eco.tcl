@@ -213,10 +213,40 @@ puts "ECO: [dict size $changed_insts] new or changed instances, [llength $rerout
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 set place_time [clock seconds]
 
-detailed_route \
-  -output_drc $report_dir/5_3_eco_drc.rpt \
-  -drc_report_iter_step 1 \
-  -verbose 1
+# The router can stop with DRT-1231 at a pin of an untouched net next to a
+# new cell, whose old wire blocks the pin's last access point. Those nets'
+# wires are destroyed too (their guides stay) and the router runs again.
+set access_retries 0
+while {1} {
+  set route_failed [catch {
+    tee -variable route_log [list detailed_route \
+      -output_drc $report_dir/5_3_eco_drc.rpt \
+      -drc_report_iter_step 1 \
+      -verbose 1]
+  } route_error]
+  if {!$route_failed} {
+    break
+  }
+  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {[llength $blocked] == 0 || $access_retries == $eco_max_access_retries} {
+    error "detailed routing failed: $route_error"
+  }
+  incr access_retries
+  foreach {match pin} $blocked {
+    set split [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no instance for the pin $pin named by the router"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts "ECO: no access point at $pin, routing [$net getName] again"
+    lappend rerouted [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+unset route_log
 set router_violations [drt::detailed_route_num_drvs]
 set route_time [clock seconds]
 
@@ -256,6 +286,7 @@ chan_write_report 5_3_eco.txt {
   puts "Delay cells added   $delay_cells"
   puts "New or moved cells  [dict size $changed_insts]"
   puts "Nets routed again   [llength $rerouted]"
+  puts "Access retries      $access_retries"
   puts "Router violations   $router_violations"
   puts "Repair time         [expr {$repair_time - $start_time}] s"
   puts "Placement and GRT   [expr {$place_time - $repair_time}] s"
