@@ -206,7 +206,7 @@ VIEW_FILES   := $(VIEW_DIR)/chan.lef $(VIEW_DIR)/chan.v $(VIEW_DIR)/chan_scan_ch
                 $(VIEW_SDCS) $(MODEL_SDCS) $(VIEW_MODELS) $(EARLY_MODELS)
 
 $(VIEW_DIR)/chan.lef $(VIEW_DIR)/chan.v $(VIEW_DIR)/chan_scan_chains.txt $(VIEW_SPEFS) &: \
-    $(BUILD_DIR)/6_final.odb flow/stages/7_views.tcl $(SETUP_FILES)
+    $(BUILD_DIR)/6_final.odb flow/stages/7_views.tcl flow/chan/eco.tcl $(SETUP_FILES)
 	$(call run_stage,7_views,$(OPENROAD) flow/stages/7_views.tcl)
 	@grep "^Views" $(LOG_DIR)/7_views.log
 

@@ -422,7 +422,12 @@ if {![design_is_routed]} {
 }
 
 # The kit has one extraction rule set, so the SPEF of every corner is the
-# same extraction. Corner names follow the models that read them.
+# same extraction. Corner names follow the models that read them. The cut
+# resistances are sign-off's, which the technology LEF leaves out.
+source flow/chan/eco.tcl
+foreach {layer ohms} $eco_cut_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner $view_corners {
