@@ -22,11 +22,14 @@ Run    Commit       Stage         WNS (ps)   TNS (ps)  Hold    Overflow  DRC    
 06     f94f203      global route  -1.3       -3.0      +10.0   0         -      15,889        r06_first_tree_and_route.rst
 07     1ca7e03      sign-off      +61.9      0         +2.7    0         0      15,554        r07_first_full_signoff.rst
 08     01fbf55      sign-off      +85.5      0         +3.3    0         0      15,374        r08_die_outline_and_closure.rst
+09     2962b3b      sign-off      +84.1      0         +10.5   0         0      15,397        r09_regfile_grid_and_routed_hold.rst
 =====  ===========  ============  =========  ========  ======  ========  =====  ============  =============================
 
 Area is the placed cell and macro area with taps, from report_cell_usage;
-for runs 07 and 08 it is sign-off's routed cell area (taps, tree and repair
+for runs 07 to 09 it is sign-off's routed cell area (taps, tree and repair
 cells, no fill) plus the macros. Their slack is sign-off's, from extracted
 parasitics: setup at SS, hold the worst of every mode and corner (FF). Run
 08's flow was built at 01fbf55 and signed off at a later commit with the same
-flow inputs (its record says which).
+flow inputs (its record says which). Run 09 started from an empty build
+folder at 47afd01 and finished at 2962b3b, where only the post-route stage's
+files had changed (its record says how).

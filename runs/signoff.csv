@@ -1,16 +1,16 @@
 name,figure,value
 chan,bench_bins_per_cycle,1
 chan,bench_mbist_cycles,5365
-chan,cell_area_um2,8207.23
+chan,cell_area_um2,8229.77
 chan,core_area_um2,29262.1
 chan,die_area_um2,30051.7
 chan,excepted_endpoints,3674
 chan,exceptions,16
-chan,hold_slack_ns,0.003271
+chan,hold_slack_ns,0.010497
 chan,max_delays_ns,0.941
 chan,period_ns,0.941
-chan,power_mw,138.184
-chan,setup_slack_ns,0.08546
+chan,power_mw,138.196
+chan,setup_slack_ns,0.084079
 chan,synth_cells,45106
 chan,timed_endpoints,66321
-chan,wire_length_um,292029
+chan,wire_length_um,292231
