@@ -34,6 +34,8 @@ make chains                3_chains.odb: 16 scan chains stitched by location, an
 make cts                   4_cts.odb: clock trees, setup repair, hold repair
 make grt                   5_1_grt.odb: global routing on M2 to M7 and repair
 make route                 5_2_route.odb: detailed routing and antenna check
+make eco                   5_3_eco.odb: hold repair on the extracted routed database,
+                           incremental routing of the change
 make final, make gds       6_final.odb, .def, .v with fill; the streamed GDS
 make timing                one report a mode and corner (TIMING_STAGE=...)
 make views                 the hand-off views (section 1.1)
@@ -44,7 +46,9 @@ make signoff               every stage to GDS, the routed picture, ``signoff run
 
 The stages after placement are not part of CI. Detailed routing runs on 12
 threads (ROUTE_THREADS), a count pinned in its stamp, because it takes most
-of a full run's time (48 minutes in run 08, about 3 h 10 min in run 07).
+of a full run's time (37 minutes in run 09, 48 in run 08, about 3 h 10 min
+in run 07). The post-route hold stage routes the whole die again and took
+44 minutes in run 09.
 
 Synthesis is flat, keeps every flop's name, maps for delay with LVT and RVT
 cells, and leaves DFFHQx4 unused because it has no scan twin. Clock gates
@@ -157,10 +161,12 @@ typical models are not checked. Both sides of the check come from OpenSTA on
 the same database, so the check shows that the model carries the block's own
 timing, not that OpenSTA is right.
 
-The views of release 1.0 were made from run 08's routed database (``make
-views``, 11.6 minutes on 8 threads), and ``make check-timing-model`` found
-every group of every mode within 1 ps at SS and FF (6.4 minutes with its bad
-case, which failed as it must). No view has been used at a top level.
+The views of release 1.1 were made from run 09's routed database (``make
+views``, 13.5 minutes on 8 threads, on a machine shared with the sign-off
+runs), and ``make check-timing-model`` found every group of every mode within
+1 ps at SS and FF (4.5 minutes with its bad case, which failed as it must).
+The SPEF of the views is extracted with sign-off's cut resistances since
+release 1.1; release 1.0's left the vias without resistance. No view has been used at a top level.
 OpenROAD's placers take a macro as its bounding box, so a top that puts the
 neighbouring logic into the notch must allow for that. The kit's technology
 LEF defines no OVERLAP layer that could carry the L.
@@ -174,22 +180,23 @@ shift models in scan shift. scan_en and test_mode have no arcs in the func
 models, because that mode holds them at 0. Each arc counts from the block's
 clock pin and holds the block's own clock tree. The tree itself stands in
 the models as clock tree paths. The following table gives their range in
-run 08's func models, rising and falling edges together.
+run 09's func models, rising and falling edges together.
 
 =========  ======  ====================
 Clock      Model   Tree path (ps)
 =========  ======  ====================
-core_clk   slow    208.2 to 288.7
-core_clk   fast    132.2 to 184.8
-ring_clk   slow    56.6 to 62.7
-ring_clk   fast    37.4 to 42.2
+core_clk   slow    206.5 to 290.2
+core_clk   fast    130.7 to 186.1
+ring_clk   slow    56.4 to 62.6
+ring_clk   fast    37.2 to 42.1
 =========  ======  ====================
 
 The specification's port budgets (smp\_ input delay 360 ps, bin\_ output
 delay 470 ps, ring ports 3.6 ns each way) count from the clock edge at the
 block's port registers, not at its clock pin. The following table gives the
 mean latency of the port registers from sign-off of run 08, with extracted
-parasitics and 5% OCV. The skew is the largest distance of a port register
+parasitics and 5% OCV. Run 09 has the same placement and clock trees, and
+these figures were not read again from it. The skew is the largest distance of a port register
 from that mean, and sign-off's limit for it is 47.05 ps at core_clk.
 
 =========  ======  ==============  ===========  ==============
@@ -212,9 +219,11 @@ treat the core_clk pin of each chan as a sink with the model's tree path as
 its insertion delay. The ring clock is asynchronous to the core clock, and
 only the ring neighbours need to be balanced against ring_clk.
 
-Run 08's hold margin is +3.3 ps at FF (engine A's result register into a
-schedule entry), which is thin once the block sits in a top. Hold inside
-the block must therefore be checked flat, with chan.v and its SPEF read under
+Run 09's hold margin is +10.5 ps at FF in every mode (a gain register into
+the requantizer's active gain), after the post-route stage repaired hold on
+the extracted database to the flow's 10 ps. That margin is meant to cover the
+4 to 6 ps that a block loses in flat timing at the chip level. Hold inside
+the block should still be checked flat, with chan.v and its SPEF read under
 the instance's path, as well as through the model.
 
 2 Outline and floorplan
@@ -296,9 +305,13 @@ stands inside the FFT region with taps around it.
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7, M8
 and M9 straps at a 10.8 um pitch, with M8 and M9 as the block's supply pins.
 M7 runs vertically under the M9 straps because M8 is parallel to M6. The
-macros' M4 supply stripes are reached by the M5 straps. Run 07 had the M7 to
-M9 straps at 21.6 um, and its worst drop sat on engine A's macros above the
-notch, 18 um from the nearest M8 strap.
+macros' M4 supply stripes are reached by M5 straps. Over the corner-turn
+banks these are the core's. Each register file has a grid of its own: M5
+straps at 1.08 um, which meet every M4 stripe five to eight times, and M7
+straps at 2.16 um, which join the core's M6 straps to M8 above the macro.
+Run 07 had the M7 to M9 straps at 21.6 um, and run 08 fed each register file
+through one or two of the core's M5 straps (section 5 of the design review,
+LR-6).
 
 The block's static drop is measured from its M9 pins, taken as ideal
 supplies at 0.70 V. The chip grid's own drop down to those pins adds to it at
@@ -306,21 +319,22 @@ every cell of chan. The specification gives the block 2.5% per rail for its
 own drop, so the chip's budget at a cell of chan must hold the chip grid's
 drop at chan's pins plus that share. The project's own check (``make
 check-ir``), with the cells at the sign-off workload's power and each macro
-at the specification's figure, read the following.
+at the specification's figure, and sign-off's item, which adds the kit's
+Liberty macro power to the specification's, read the following.
 
-=====  ======================  ======================  ==========================================
-Rail   Run 07 (21.6 um)        Run 08 (10.8 um)        Worst point in run 08
-=====  ======================  ======================  ==========================================
-VDD    2.31% (16.1 mV)         1.11% (7.8 mV)          a filler at the top edge, (205.20, 119.07) um
-VSS    1.92% (13.4 mV)         1.08% (7.5 mV)          clkbuf_macro_11, at (205.36, 74.52) um
-=====  ======================  ======================  ==========================================
+=====================  ================  ================  ======================================
+Check                  VDD               VSS               Worst point in run 09
+=====================  ================  ================  ======================================
+Own check, run 08      1.11% (7.8 mV)    1.08% (7.5 mV)    -
+Own check, run 09      1.05% (7.4 mV)    1.05% (7.3 mV)    top edge; a macro clock buffer
+Sign-off, run 08       4.45% (31.1 mV)   5.44% (38.1 mV)   -
+Sign-off, run 09       1.71% (12.0 mV)   1.23% (8.6 mV)    engine A macro 1; the FFT delay macro
+=====================  ================  ================  ======================================
 
-The power behind these figures is about 55.6 mW (about 79 mA at 0.70 V), of
-which 28.0 mW are the macros at the specification's figures. Sign-off's own
-drop check adds the kit's macro power to the specification's and read VDD
-4.45% and VSS 5.44% in run 08 (11.70% and 9.42% in run 07), at 138.2 mW
-(about 197 mA). The document "Livingstonite-CHAN SRAM power estimates" gives
-the split.
+The own check's power is about 55.6 mW (about 79 mA at 0.70 V), of which
+28.0 mW are the macros at the specification's figures. Sign-off's is
+138.2 mW (about 197 mA). The document "Livingstonite-CHAN SRAM power
+estimates" gives the split.
 
 3 Constraints
 =============
@@ -395,19 +409,15 @@ pictures are drawn with KLayout from a DEF and a density grid.
 5.1 Open items
 --------------
 
-* The block is not signed off. Run 08 ended SIGNOFF OPEN with one open
-  check, ``ir``, a 'tool:' row, because sign-off adds the kit's macro power
-  to the specified power. The own check stands in for it (section 2.4).
 * No view has been used at a top level, and no flat timing of a top with
   chan has been run. ``make check-timing-model`` compares the models with
   the block's own timing, not with a top.
-* Hold at FF is +3.3 ps in run 08 (+2.7 ps in run 07, section 1.2).
 * The SRAMs are the kit's fake views, with Liberty at TT only (timed with a
   15% derate) and empty layouts. DRC and LVS take them as their LEF pins.
   Their power and the drop that rests on it are estimates. Real macros must
   replace them in the chip's GDS, and timing, power and drop must be judged
   again then.
-* DRC ran on 65 of the die's 325 windows in run 08, and 43,053 markers in 15
+* DRC ran on 65 of the die's 325 windows in run 09, and 44,132 markers in 15
   rules that stock blocks break too were not judged. The kit has no LVS deck,
   so LVS traced the metal and vias to the cells' pins and extracted no
   device. The kit has no antenna rules.

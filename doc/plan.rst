@@ -378,7 +378,13 @@ grid's own drop adds to the block's. At the typical corner the macros draw
 2.31% on VDD and 1.92% on VSS at the specified macro powers with M7 to M9 at
 a 21.6 um pitch, worst at engine A's macros above the notch, where the
 nearest M8 strap was 18 um away. M7, M8 and M9 therefore run at a 10.8 um
-pitch. Routing uses about 1% of M7, and M8 and M9 carry no signals.
+pitch. Routing uses about 1% of M7, and M8 and M9 carry no signals. A
+register file is only 6 to 8 um wide, so the core's M5 straps met each of its
+M4 stripes once or twice, and at sign-off's macro power the drop between the
+grid and the macro reached 32 mV. Each register file therefore has M5 straps
+of its own at 1.08 um and M7 straps at 2.16 um, which join the core's M6
+straps to M8 above it. M6 keeps the core's pitch because signals use about a
+quarter of its tracks over engine A.
 
 12 Sizes and margins
 ====================
