@@ -50,7 +50,7 @@ Figures come from run 09 ([runs/r09_regfile_grid_and_routed_hold.rst](runs/r09_r
 
 ## Release 1.1
 
-Release 1.1 is commit @@RELCOMMIT@@. After `2962b3b` only the hand-off SPEF's
+Release 1.1 is commit `fcdb4f2` (tag `v1.1`, local). After `2962b3b` only the hand-off SPEF's
 extraction (`7_views.tcl` and its make rule), the README, the run records,
 runs/signoff.csv, the picture and the documents changed, so its database is run 09's. `signoff run
 signoff/chan.toml --release` on that database (run in the checkout of `2962b3b`) printed
