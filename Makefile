@@ -27,17 +27,32 @@ SETUP_FILES      := flow/chan/setup.tcl flow/lib/chan_flow.tcl
 CONSTRAINT_FILES := $(wildcard constraints/*.sdc)
 FLOW_SDC_FILES   := $(filter-out constraints/chan_func.sdc constraints/chan_mbist.sdc constraints/chan_shift.sdc,$(CONSTRAINT_FILES))
 
+# The requantizer ECO's folders. Its patched source copy has rules of its
+# own.
+ECO_DIR    := build/eco
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_SYNTH  := $(ECO_DIR)/synth
+ECO_FLOW   := $(ECO_DIR)/flow
+ECO_SETUP  := $(SETUP_FILES) flow/chan/eco.tcl eco/requant_setup.tcl
+ECO_START  := REQUANT_START=$(BUILD_DIR)/6_final.odb BUILD_DIR=$(ECO_FLOW)
+
+include eco/source.mk
+
 # Runs one stage with its log, and shows the log's end when it fails.
-define run_stage
-	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	@echo "== $(1)"
-	@$(2) > $(LOG_DIR)/$(1).log 2>&1 || (tail -30 $(LOG_DIR)/$(1).log; echo "$(1) failed, log in $(LOG_DIR)/$(1).log"; exit 1)
+define run_stage_in
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "== $(2)"
+	@$(3) > $(1)/logs/$(2).log 2>&1 || (tail -30 $(1)/logs/$(2).log; echo "$(2) failed, log in $(1)/logs/$(2).log"; exit 1)
 endef
+
+run_stage = $(call run_stage_in,$(BUILD_DIR),$(1),$(2))
 
 .PHONY: all synth floorplan scan place reports chains cts grt route eco final gds images \
         images-routed timing ci-flow check-floorplan check-floorplan-fail check-chains \
         check-chains-fail check-outline-fail signoff-early signoff own-checks check-final clean-flow model-check \
-        sim-check ci views check-timing-model check-timing-model-fail FORCE
+        sim-check ci views check-timing-model check-timing-model-fail eco-views eco-check-timing-model \
+        eco-check-timing-model-fail eco-images-routed eco-synth eco-edit eco-route eco-final eco-signoff \
+        eco-own-checks eco-layout eco-sim-check release-signoff FORCE
 
 all: place reports
 
@@ -149,27 +164,8 @@ timing: $(foreach run,$(TIMING_RUNS),$(REPORT_DIR)/timing_$(TIMING_STAGE)_$(run)
 	@cat $^
 
 # =============================================================================
-# GDS
+# Stage targets
 # =============================================================================
-
-PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                $(foreach macro,fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
-CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-
-# The kit ships no layout for its fake SRAMs, so their cells stay empty in
-# the stream and the merge is told to allow exactly those.
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
-	@mkdir -p $(LOG_DIR)
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/klayout.lyt \
-	  --lef-files $(GDS_LEFS) --reference-dir $(BUILD_DIR)
-	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=chan \
-	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py)
-	@grep -E "ERROR|ignored|No orphan" $(LOG_DIR)/6_gds.log | sort | uniq -c
 
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -185,72 +181,104 @@ final:     $(BUILD_DIR)/6_final.odb
 gds:       $(BUILD_DIR)/6_final.gds
 
 # =============================================================================
-# Hand-off views
+# Layout stream, hand-off views and routed picture
 # =============================================================================
 
-VIEW_DIR     := $(BUILD_DIR)/views
+# Each final database gets these rules: the release flow's in $(BUILD_DIR)
+# and the requantizer ECO's in $(ECO_FLOW).
 VIEW_MODES   := func mbist shift
 VIEW_CORNERS := slow typical fast
-VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/chan_$(corner).spef)
-VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/chan_$(mode).sdc)
-MODEL_SDCS   := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/model/chan_$(mode).sdc)
 
 # mbist gets no model of its own, because no port path meets a collar and
 # its ports time as in func. The check holds the func models against mbist.
 # Each model has an early twin with the earliest clock-to-output times, for
 # read_liberty -min at a top.
 MODEL_MODES  := func shift
-VIEW_MODELS  := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/chan_$(mode)_$(corner).lib))
-EARLY_MODELS := $(VIEW_MODELS:.lib=_early.lib)
-VIEW_FILES   := $(VIEW_DIR)/chan.lef $(VIEW_DIR)/chan.v $(VIEW_DIR)/chan_scan_chains.txt $(VIEW_SPEFS) \
-                $(VIEW_SDCS) $(MODEL_SDCS) $(VIEW_MODELS) $(EARLY_MODELS)
 
-$(VIEW_DIR)/chan.lef $(VIEW_DIR)/chan.v $(VIEW_DIR)/chan_scan_chains.txt $(VIEW_SPEFS) &: \
-    $(BUILD_DIR)/6_final.odb flow/stages/7_views.tcl flow/chan/eco.tcl $(SETUP_FILES)
-	$(call run_stage,7_views,$(OPENROAD) flow/stages/7_views.tcl)
-	@grep "^Views" $(LOG_DIR)/7_views.log
+view_spefs   = $(foreach corner,$(VIEW_CORNERS),$(1)/views/chan_$(corner).spef)
+view_sdcs    = $(foreach mode,$(VIEW_MODES),$(1)/views/chan_$(mode).sdc)
+model_sdcs   = $(foreach mode,$(VIEW_MODES),$(1)/views/model/chan_$(mode).sdc)
+view_models  = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/views/chan_$(mode)_$(corner).lib))
+early_models = $(patsubst %.lib,%_early.lib,$(call view_models,$(1)))
+view_files   = $(1)/views/chan.lef $(1)/views/chan.v $(1)/views/chan_scan_chains.txt $(call view_spefs,$(1)) \
+               $(call view_sdcs,$(1)) $(call model_sdcs,$(1)) $(call view_models,$(1)) $(call early_models,$(1))
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach macro,fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(1) build folder, $(2) prefix of the targets, $(3) name of the picture
+define handoff_rules
+
+# The kit ships no layout for its fake SRAMs, so their cells stay empty in
+# the stream and the merge is told to allow exactly those.
+$(1)/6_final.gds: $(1)/6_final.odb
+	@mkdir -p $(1)/logs
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $$(PLATFORM_DIR)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	  --lef-files $$(GDS_LEFS) --reference-dir $(1)
+	$$(call run_stage_in,$(1),6_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=chan \
+	  -rd in_def=$(1)/6_final.def -rd in_files="$$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $$(FLOW_HOME)/util/def2stream.py)
+	@grep -E "ERROR|ignored|No orphan" $(1)/logs/6_gds.log | sort | uniq -c
+
+$(1)/views/chan.lef $(1)/views/chan.v $(1)/views/chan_scan_chains.txt $(call view_spefs,$(1)) &: \
+    $(1)/6_final.odb flow/stages/7_views.tcl flow/chan/eco.tcl $$(SETUP_FILES)
+	$$(call run_stage_in,$(1),7_views,BUILD_DIR=$(1) $$(OPENROAD) flow/stages/7_views.tcl)
+	@grep "^Views" $(1)/logs/7_views.log
 
 # The port delays count from a register chosen by its extracted latency.
-$(VIEW_DIR)/chan_%.sdc $(VIEW_DIR)/model/chan_%.sdc: $(VIEW_DIR)/chan_slow.spef $(VIEW_DIR)/chan_fast.spef \
-    flow/stages/7_views.tcl $(CONSTRAINT_FILES)
-	$(call run_stage,7_views_$*,CHAN_MODE=$* $(OPENROAD) flow/stages/7_views.tcl)
+$(1)/views/chan_%.sdc $(1)/views/model/chan_%.sdc: $(1)/views/chan_slow.spef $(1)/views/chan_fast.spef \
+    flow/stages/7_views.tcl $$(CONSTRAINT_FILES)
+	$$(call run_stage_in,$(1),7_views_$$*,BUILD_DIR=$(1) CHAN_MODE=$$* $$(OPENROAD) flow/stages/7_views.tcl)
 
 # One mode and corner a session, named chan_MODE_CORNER.lib, which also
 # writes the early twin
-$(VIEW_DIR)/chan_%.lib: $(MODEL_SDCS) $(VIEW_SPEFS) flow/stages/7_timing_model.tcl $(SETUP_FILES)
-	$(call run_stage,7_timing_model_$*,CHAN_MODE=$(word 1,$(subst _, ,$*)) \
-	  CHAN_CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/stages/7_timing_model.tcl)
+$(1)/views/chan_%.lib: $(call model_sdcs,$(1)) $(call view_spefs,$(1)) flow/stages/7_timing_model.tcl $$(SETUP_FILES)
+	$$(call run_stage_in,$(1),7_timing_model_$$*,BUILD_DIR=$(1) CHAN_MODE=$$(word 1,$$(subst _, ,$$*)) \
+	  CHAN_CORNER=$$(word 2,$$(subst _, ,$$*)) $$(OPENROAD) flow/stages/7_timing_model.tcl)
 
-$(EARLY_MODELS): $(VIEW_DIR)/chan_%_early.lib: $(VIEW_DIR)/chan_%.lib ;
+$(call early_models,$(1)): $(1)/views/chan_%_early.lib: $(1)/views/chan_%.lib ;
 
-$(VIEW_DIR)/chan_views.txt: $(BUILD_DIR)/6_final.gds $(VIEW_FILES)
-	$(call run_stage,7_views_listing,CHAN_VIEW=listing $(OPENROAD) flow/stages/7_views.tcl)
+$(1)/views/chan_views.txt: $(1)/6_final.gds $(call view_files,$(1))
+	$$(call run_stage_in,$(1),7_views_listing,BUILD_DIR=$(1) CHAN_VIEW=listing $$(OPENROAD) flow/stages/7_views.tcl)
 
-views: $(VIEW_DIR)/chan_views.txt
-	@cat $<
+$(2)views: $(1)/views/chan_views.txt
+	@cat $$<
 
 # The models against the block's own timing on the routed database, port
 # group by port group, at the slow and fast corners
-TIMING_MODEL_OUT  := $(BUILD_DIR)/check_timing_model
-TIMING_MODEL_LIBS := $(filter-out %_typical.lib %_typical_early.lib,$(VIEW_MODELS) $(EARLY_MODELS))
-
-check-timing-model: $(TIMING_MODEL_LIBS) $(MODEL_SDCS) $(VIEW_SPEFS) $(BUILD_DIR)/6_final.odb
-	$(PYTHON) scripts/check_timing_model.py --build $(BUILD_DIR) --out $(TIMING_MODEL_OUT)
+$(2)check-timing-model: $(filter-out %_typical.lib %_typical_early.lib,$(call view_models,$(1)) $(call early_models,$(1))) \
+    $(call model_sdcs,$(1)) $(call view_spefs,$(1)) $(1)/6_final.odb
+	$$(PYTHON) scripts/check_timing_model.py --build $(1) --out $(1)/check_timing_model
 
 # A fast func model whose smp_valid hold arc is 10 ps short must fail.
-check-timing-model-fail: $(VIEW_DIR)/chan_func_fast.lib $(VIEW_DIR)/chan_func_fast_early.lib $(MODEL_SDCS) \
-    $(VIEW_SPEFS) $(BUILD_DIR)/6_final.odb
-	@mkdir -p $(BUILD_DIR)/cases $(LOG_DIR)
-	$(PYTHON) tests/cases/timing_model_bad.py $(VIEW_DIR)/chan_func_fast.lib $(BUILD_DIR)/cases/chan_func_fast_bad.lib
-	@if $(PYTHON) scripts/check_timing_model.py --build $(BUILD_DIR) --runs func_fast \
-	    --model func_fast=$(BUILD_DIR)/cases/chan_func_fast_bad.lib --out $(TIMING_MODEL_OUT)_bad \
-	    > $(LOG_DIR)/check_timing_model_fail.log 2>&1; then \
+$(2)check-timing-model-fail: $(1)/views/chan_func_fast.lib $(1)/views/chan_func_fast_early.lib \
+    $(call model_sdcs,$(1)) $(call view_spefs,$(1)) $(1)/6_final.odb
+	@mkdir -p $(1)/cases $(1)/logs
+	$$(PYTHON) tests/cases/timing_model_bad.py $(1)/views/chan_func_fast.lib $(1)/cases/chan_func_fast_bad.lib
+	@if $$(PYTHON) scripts/check_timing_model.py --build $(1) --runs func_fast \
+	    --model func_fast=$(1)/cases/chan_func_fast_bad.lib --out $(1)/check_timing_model_bad \
+	    > $(1)/logs/check_timing_model_fail.log 2>&1; then \
 	  echo "check_timing_model passed a model with a changed arc"; exit 1; \
-	elif grep "^FAIL  timing_model  func   fast  smp_" $(LOG_DIR)/check_timing_model_fail.log; then \
+	elif grep "^FAIL  timing_model  func   fast  smp_" $(1)/logs/check_timing_model_fail.log; then \
 	  echo "check_timing_model failed on the changed arc, as it must"; \
 	else \
 	  echo "check_timing_model stopped without the expected FAIL line"; exit 1; \
 	fi
+
+$(2)images-routed: $(1)/6_final.gds flow/stages/images_routed.py
+	$$(call run_stage_in,$(1),images_routed,$$(PYTHON_EXE) flow/stages/images_routed.py $(1))
+	@grep "^chan_routed" $(1)/logs/images_routed.log
+	@mkdir -p runs
+	cp $(1)/images/chan_routed.png runs/$(3)
+
+endef
+
+$(eval $(call handoff_rules,$(BUILD_DIR),,chan_routed.png))
 
 # =============================================================================
 # Pictures
@@ -260,12 +288,6 @@ images: $(BUILD_DIR)/3_place.odb flow/stages/images.tcl flow/stages/images.py
 	$(call run_stage,images,$(OPENROAD) flow/stages/images.tcl && $(PYTHON_EXE) flow/stages/images.py $(BUILD_DIR))
 	@mkdir -p runs
 	cp $(BUILD_DIR)/images/chan_placed.png $(BUILD_DIR)/images/chan_density.png runs/
-
-images-routed: $(BUILD_DIR)/6_final.gds flow/stages/images_routed.py
-	$(call run_stage,images_routed,$(PYTHON_EXE) flow/stages/images_routed.py $(BUILD_DIR))
-	@grep "^chan_routed" $(LOG_DIR)/images_routed.log
-	@mkdir -p runs
-	cp $(BUILD_DIR)/images/chan_routed.png runs/
 
 # =============================================================================
 # Checks
@@ -327,13 +349,21 @@ check-chains-fail: $(BUILD_DIR)/3_chains.odb
 	  echo "check_floorplan stopped without a chain FAIL line"; exit 1; \
 	fi
 
-# Full sign-off from a clean checkout: the flow to GDS, the routed picture,
-# the sign-off command in every mode, then the project's own checks on the
-# final database. Every own check runs even when the sign-off run or another
-# check before it fails, and the target fails if any of them did.
+# Full sign-off from a clean checkout: release 1.1's flow to GDS, its
+# routed picture, the sign-off command in every mode and the project's own
+# checks on its final database, while the requantizer ECO is built on that
+# database; then the same for the ECO's database. Every own check runs even
+# when the sign-off run or another check before it fails, and the target
+# fails if any of them did.
 SIGNOFF_OUT ?= build/signoff/chan
 
 signoff: $(BUILD_DIR)/6_final.gds
+	$(MAKE) --no-print-directory -k -j2 --output-sync=recurse release-signoff eco-layout; release=$$?; \
+	  $(MAKE) --no-print-directory eco-signoff; eco=$$?; \
+	  echo "release 1.1 exit $$release, ECO exit $$eco"; test $$release -eq 0 -a $$eco -eq 0
+
+# Release 1.1's database, which is also the ECO's start
+release-signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) --no-print-directory images-routed
 	signoff run signoff/chan.toml --out $(SIGNOFF_OUT); verdict=$$?; \
 	  $(MAKE) --no-print-directory -k own-checks SCAN_ODB=$(BUILD_DIR)/6_final.odb; checks=$$?; \
@@ -342,8 +372,10 @@ signoff: $(BUILD_DIR)/6_final.gds
 own-checks: check-final check-outline-fail check-scan check-scan-fail check-reset-x check-reset-x-fail \
             check-state-latency check-state-latency-fail check-ir check-ir-fail
 
-check-final: $(BUILD_DIR)/6_final.odb
-	CHAN_ODB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+FINAL_ODB ?= $(BUILD_DIR)/6_final.odb
+
+check-final: $(FINAL_ODB)
+	CHAN_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
 signoff-early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/chan.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff-early
@@ -365,8 +397,18 @@ model-check:
 sim-check:
 	signoff run signoff/chan.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-ci: model-check sim-check ci-flow check-reset-x check-reset-x-fail check-state-latency \
-    check-state-latency-fail signoff-early
+# The ECO's patched copy: its model tests, its bench through sign-off, and
+# the new run on release 1.1's RTL, which must fail
+eco-sim-check: $(ECO_SRC_STAMP)
+	signoff run signoff/chan_eco.toml --only lock,design,bench --out build/signoff-eco-ci
+
+# The checks are independent, so they run side by side, each with its
+# output kept together.
+CI_CHECKS := model-check sim-check ci-flow check-reset-x check-reset-x-fail check-state-latency \
+             check-state-latency-fail signoff-early eco-model-check eco-sim-check eco-bench-frozen-fail
+
+ci:
+	$(MAKE) --no-print-directory -j4 --output-sync=target $(CI_CHECKS)
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.spef $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.* \
@@ -405,8 +447,11 @@ check-reset-x-fail: $(or $(RESET_X_NETLIST),$(BUILD_DIR)/1_synth.v)
 
 # Icarus runs of the elaborated RTL, four seeds with a core reset and a BIST
 # run in mid-traffic: state read to write-back in every macro
+STATE_SOURCE ?= .
+
 check-state-latency:
-	$(PYTHON) scripts/check_state_latency.py --out $(VERIFY_DIR)/state_latency --seeds 4 --jobs 4
+	$(PYTHON) scripts/check_state_latency.py --source $(STATE_SOURCE) --out $(VERIFY_DIR)/state_latency \
+	  --seeds 4 --jobs 4
 
 # An RTL copy whose state write-back lands 6 cycles late must fail the run
 # on the latency alone, with every write-back paired to its own read. A copy
@@ -481,3 +526,93 @@ check-scan-fail: $(SCAN_ODB)
 	else \
 	  echo "check_scan stopped without the expected FAIL line"; exit 1; \
 	fi
+
+# =============================================================================
+# Requantizer ECO
+# =============================================================================
+
+# Release 1.1's RTL and scripts stay as they are. The change is a patch set
+# applied to a copy of the sources, and a script on release 1.1's final,
+# filled database, in a build folder of its own.
+
+# Synthesis of the patched copy, which sign-off's equivalence proof takes
+# as the reference
+$(ECO_STAMPS)/synth.hash: $(ECO_SRC_STAMP) FORCE
+	@$(STAMP) $@ "$(SETTINGS)" $< flow/chan/setup.tcl flow/stages/1_synth.tcl flow/stages/abc_delay.script
+
+$(ECO_SYNTH)/1_synth.v: $(ECO_STAMPS)/synth.hash $(ECO_SRC_STAMP)
+	$(call run_stage_in,$(ECO_SYNTH),1_synth,BUILD_DIR=$(ECO_SYNTH) \
+	  RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')" \
+	  $(YOSYS) -c flow/stages/1_synth.tcl)
+	@cat $(ECO_SYNTH)/reports/synth_stat.txt
+
+# Parasitics of the start database
+$(ECO_STAMPS)/start.hash: $(STAMP_DIR)/6_final.hash FORCE
+	@$(STAMP) $@ "$(SETTINGS)" $< $(ECO_SETUP) eco/requant_extract.tcl
+
+$(ECO_FLOW)/start.spef: $(ECO_STAMPS)/start.hash $(BUILD_DIR)/6_final.odb
+	$(call run_stage_in,$(ECO_FLOW),eco_extract,$(ECO_START) REQUANT_ODB=$(BUILD_DIR)/6_final.odb \
+	  REQUANT_SPEF=$@ $(OPENROAD) eco/requant_extract.tcl)
+
+# The edited netlist, unplaced, proved against the patched copy's netlist
+# before the routing stage places any new cell
+$(ECO_STAMPS)/edit.hash: $(STAMP_DIR)/6_final.hash FORCE
+	@$(STAMP) $@ "$(SETTINGS)" $< $(ECO_SETUP) $(FLOW_SDC_FILES) eco/requant_edit.tcl
+
+$(ECO_FLOW)/eco_edit.odb: $(ECO_STAMPS)/edit.hash $(BUILD_DIR)/6_final.odb
+	$(call run_stage_in,$(ECO_FLOW),eco_edit,$(ECO_START) $(OPENROAD) eco/requant_edit.tcl)
+	@sed -n 1p $(ECO_FLOW)/reports/eco_edit.txt
+
+$(ECO_STAMPS)/proof.hash: $(ECO_STAMPS)/edit.hash $(ECO_STAMPS)/synth.hash FORCE
+	@$(STAMP) $@ "" $(ECO_STAMPS)/edit.hash $(ECO_STAMPS)/synth.hash signoff/chan_eco.toml signoff/chan.limits.toml
+
+$(ECO_FLOW)/eco_edit.proved: $(ECO_STAMPS)/proof.hash $(ECO_FLOW)/eco_edit.odb $(ECO_SYNTH)/1_synth.v
+	signoff run signoff/chan_eco.toml --only equiv -D odb=$(ECO_FLOW)/eco_edit.odb \
+	  --out build/signoff/chan_eco_edit > $(ECO_FLOW)/logs/eco_equiv.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|ERROR|SIGNOFF)|^        " $(ECO_FLOW)/logs/eco_equiv.log; exit $$status
+	grep "^SIGNOFF" $(ECO_FLOW)/logs/eco_equiv.log > $@
+
+# Placement, routing and fill. Detailed routing runs over the whole die, so
+# it takes ROUTE_THREADS, which is part of the stamp.
+# The proof gates the stage but is not one of its inputs, so that a change
+# of the sign-off configuration proves the edit again without routing it
+# again.
+$(ECO_STAMPS)/route.hash: $(ECO_STAMPS)/edit.hash $(ECO_STAMPS)/start.hash FORCE
+	@$(STAMP) $@ "$(SETTINGS) route_threads=$(ROUTE_THREADS)" $(ECO_STAMPS)/edit.hash $(ECO_STAMPS)/start.hash \
+	  $(ECO_SETUP) $(FLOW_SDC_FILES) eco/requant_edit.tcl eco/requant_route.tcl
+
+$(ECO_FLOW)/eco_route.odb: $(ECO_STAMPS)/route.hash $(ECO_FLOW)/start.spef | $(ECO_FLOW)/eco_edit.proved
+	$(call run_stage_in,$(ECO_FLOW),eco_route,$(ECO_START) NUM_THREADS=$(ROUTE_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) eco/requant_route.tcl)
+	@sed -n '/^Stage-4/,/^Total/p' $(ECO_FLOW)/reports/eco_route.txt
+
+# Threshold swaps on the stage-4 path, which keep every wire
+$(ECO_STAMPS)/size.hash: $(ECO_STAMPS)/route.hash FORCE
+	@$(STAMP) $@ "$(SETTINGS)" $< $(ECO_SETUP) $(FLOW_SDC_FILES) eco/requant_size.tcl
+
+$(ECO_FLOW)/6_final.odb: $(ECO_STAMPS)/size.hash $(ECO_FLOW)/eco_route.odb
+	$(call run_stage_in,$(ECO_FLOW),eco_size,$(ECO_START) $(OPENROAD) eco/requant_size.tcl)
+	@sed -n '/^Stage-4/,/^Threshold/p' $(ECO_FLOW)/reports/eco_size.txt
+
+$(eval $(call handoff_rules,$(ECO_FLOW),eco-,chan_eco_routed.png))
+
+eco-synth: $(ECO_SYNTH)/1_synth.v
+eco-edit:  $(ECO_FLOW)/eco_edit.proved
+eco-route: $(ECO_FLOW)/eco_route.odb
+eco-final: $(ECO_FLOW)/6_final.odb
+eco-layout: $(ECO_FLOW)/6_final.gds
+
+# Sign-off of the ECO's database, then the own checks on it: its netlist,
+# chains, supplies and the patched RTL's branch-state latency
+ECO_SIGNOFF_OUT ?= build/signoff/chan_eco
+
+eco-signoff: $(ECO_FLOW)/6_final.gds $(ECO_SYNTH)/1_synth.v
+	$(MAKE) --no-print-directory eco-images-routed
+	signoff run signoff/chan_eco.toml --out $(ECO_SIGNOFF_OUT); verdict=$$?; \
+	  $(MAKE) --no-print-directory -k eco-own-checks; checks=$$?; \
+	  echo "ECO sign-off exit $$verdict, own checks exit $$checks"; test $$verdict -eq 0 -a $$checks -eq 0
+
+eco-own-checks: $(ECO_FLOW)/6_final.odb $(ECO_SRC_STAMP)
+	$(MAKE) --no-print-directory -k own-checks FINAL_ODB=$(ECO_FLOW)/6_final.odb SCAN_ODB=$(ECO_FLOW)/6_final.odb \
+	  IR_ODB=$(ECO_FLOW)/6_final.odb IR_POWER=$(ECO_SIGNOFF_OUT)/power/instances.tsv \
+	  RESET_X_NETLIST=$(ECO_SYNTH)/1_synth.v STATE_SOURCE=$(ECO_SRC) VERIFY_DIR=build/verify/eco
