@@ -291,3 +291,124 @@ the form of section 1.
        incrementally and extracts again.
      - sign-off hold at SS, TT and FF in every mode; the stage's report of
        hold before and after and the cells it added
+
+6 Review of the requantizer ECO
+===============================
+
+The requantizer ECO of release 1.2 (plan section 13) was reviewed against
+the requirements and the whole plan. The case of ER-4 is completed from the
+plan. The following table gives each finding with its severity, the fix or
+the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - ER-1
+     - The change was justified by the correlator's conjugation of 8-bit
+       samples, but the 8-bit codes never leave the block, whose bins are
+       12-bit.
+     - serious
+     - The reason is the bias of one-sided clipping. A symmetric signal
+       clipped on most samples gets a mean of up to -0.5 code, a spike in
+       bin 0 of every subband. The FFT's 12-bit output clamp stays as it is.
+     - ``make eco-model-check``, the model test in the patched copy, with
+       the output mean of a heavily clipped symmetric input before and
+       after the change
+   * - ER-2
+     - The rq_data and saturated flops are SDFHx1 with only QN, so their D
+       pins carry the complement of the RTL's next value. A rule written in
+       RTL values turns +127 into +126, drops the other clips from STATUS[1]
+       and misses -128.
+     - serious
+     - Each new term is written in the netlist's polarity at its tap point,
+       and the edited netlist is proved before any new cell is placed. The
+       release 1.1 netlist turned out to keep the RTL's values in its flops
+       (synthesis puts the inversion after QN), so every D pin carries the
+       RTL's next value in true polarity after the reset gating, and the
+       edit is written in that polarity. The proof passed on the first
+       edit.
+     - ``signoff run signoff/chan_eco.toml --only equiv`` on the edited,
+       unplaced database, run by the ECO's make rule, against the patched
+       copy's synthesized netlist; sign-off's equiv on the ECO's final
+       database
+   * - ER-3
+     - The reset is an AND inside each D cone, so a term tapped from a clamp
+       net ahead of it loads lane 0 = 0x01 and saturated = 1 in the first
+       cycle of a core reset while a -130 sample is in stage 4, where the
+       patched RTL loads 0x00 and 0.
+     - serious
+     - Every term is taken from the D nets after the reset gating, and the
+       status term is also gated by the rq_valid D net, which reset clears,
+       so reset keeps priority.
+     - ``test=symmetric`` with core resets while every lane of a stream is
+       at -128; the equiv runs of ER-2. The bench sees the first frame after
+       each reset and STATUS, but not a pulse in the reset cycle itself,
+       because STATUS is reset in the same cycles, so equiv is the cover of
+       that cycle.
+   * - ER-4
+     - Started from the routed database before fill, every filler and decap
+       that the ECO's fill step places counts as added, so a bound on
+       cells_added cannot tell a 20-cell ECO from a larger one, and the
+       start is not the signed-off database.
+     - serious
+     - The ECO starts from ``build/flow/6_final.odb`` (filled) and removes
+       only the fill under its new cells.
+     - the frozen check's figures (cells_added, cells_removed) in the ECO's
+       sign-off run
+   * - ER-5
+     - Incremental global routing records net changes only from its start.
+       Started after the edits, it leaves the new nets without guides and
+       the split nets with their old wires on the register pins, so every
+       changed bit opens or shorts and the new cells have no supply.
+     - serious
+     - Incremental global routing starts before any edit, global_connect
+       joins the new cells' supplies, the wires of every net whose pins
+       changed are destroyed, and detailed routing follows the end of
+       incremental routing.
+     - sign-off's routing, DRC and LVS on the ECO's database
+   * - ER-6
+     - An ECO that writes only its GDS leaves release 1.1's netlist, SPEF and
+       Liberty in the hand-off, so chip LVS fails in the requantizer and
+       chip timing misses the new cells' delay.
+     - serious
+     - Every hand-off view comes from the ECO's database.
+     - ``make eco-views``; ``make eco-check-timing-model`` and its failing
+       twin ``make eco-check-timing-model-fail``; sign-off's LVS of the
+       ECO's GDS against its netlist
+   * - ER-7
+     - The [frozen] exception named only the removed filler cells, so the
+       decap cells removed under the new cells fail the placement keep,
+       which allows no start instance to be removed.
+     - minor
+     - The [frozen] exception lists the removed filler and decap instances,
+       with their reason.
+     - the frozen check in the ECO's sign-off run
+   * - ER-8
+     - cells_resized was not bounded. A start cell upsized for stage-4 slack
+       keeps its place and passes the placement keep.
+     - minor
+     - A goal on cells_resized as well.
+     - the goals of the ECO's sign-off run
+   * - ER-9
+     - The specification would stop describing release 1.1, which
+       ``make signoff`` still builds and signs off.
+     - minor
+     - The specification describes the design after the ECO and states
+       which release has which requantizer behaviour.
+     - plan sections 4 and 13; interface sections 3 and 5 (requantizer
+       range and STATUS[1])
+   * - ER-10
+     - Including ``signoff/chan.limits.toml`` in the ECO's configuration
+       would fail the lock.
+     - not taken
+     - None. The lock requires a configuration to include the locked
+       limits, and ``signoff/chan_eco.toml`` includes them unchanged. The
+       ECO's own targets are goals in the project's configuration, so the
+       locked limits stay the specification's.
+     - ``signoff run signoff/chan_eco.toml --only lock``

@@ -82,6 +82,27 @@ order, and the subbands leave in the order stream, then path. bin_chan names
 each bin, so no reorder buffer is needed downstream. bin_valid stays low during
 reset, the clear pass and BIST.
 
+Every bin is the transform of requantized subband samples, whose I and Q lie
+in the symmetric range -127 to +127 (plan section 4). A rounded value above
++127 gives +127 (0x7F), and a value of -128 or below gives -127 (0x81). The
+code -128 never enters the FFT, so a signal that clips symmetrically adds no
+offset to bin 0 of its subband. The FFT's 12-bit output clamp is the same in
+both releases. The following table gives the requantizer of each release for
+a valid sample.
+
+=======  ============  =======================  =======================  ======================
+Release  Range         Rounded value -128       Rounded value -129       Sign-off
+                                                or below
+=======  ============  =======================  =======================  ======================
+1.1      -128 to +127  -128, no clip            -128, STATUS[1] set      signoff/chan.toml
+1.2      -127 to +127  -127, STATUS[1] set      -127, STATUS[1] set      signoff/chan_eco.toml
+=======  ============  =======================  =======================  ======================
+
+Release 1.1 stays buildable and signed off, and release 1.2 is an ECO on its
+final database. The ports, the register map, the latency and the throughput
+are the same in both releases. ID reads 0xC4 in both, so a read of the map
+cannot tell them apart.
+
 4 Register ring
 ===============
 
@@ -195,10 +216,14 @@ Address      Name          Access  Reset    Bits
 0x40..0x7F   GAIN          RW      0x40     gain of {stream, path} = address - 0x40
 ===========  ============  ======  =======  ======================================================
 
-Saturation is set by any split or the requantizer. Macros are numbered engine A
-state RAMs first, then engine B, then the corner-turn banks 0 to 7
-(bank = half x 4 + stream), then the FFT delay RAM. At 15 taps that is 0 to 4,
-5 to 8, 9 to 16 and 17. Fail bits of macros that do not exist read 0.
+STATUS[1] is set by a clip in any split, or by a clip in the requantizer on a
+valid sample. In release 1.2 a rounded requantizer value of exactly -128 is a
+clip and sets it (section 3).
+
+Macros are numbered engine A state RAMs first, then engine B, then the
+corner-turn banks 0 to 7 (bank = half x 4 + stream), then the FFT delay RAM.
+At 15 taps that is 0 to 4, 5 to 8, 9 to 16 and 17. Fail bits of macros that do
+not exist read 0.
 
 6 Where requests meet
 =====================

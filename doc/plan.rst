@@ -17,10 +17,10 @@ chip places 32 copies, one per antenna pair. The block runs at 1.0625 GHz
 Four complex streams (two antennas, two polarizations) enter interleaved at one
 10-bit I and Q sample per cycle. A four-level tree of two-channel complex
 half-band splits divides each stream into 16 subbands. The subbands are
-requantized to 8-bit I and Q, gathered into 64-sample frames by a ping-pong
-corner turn, and transformed by a streaming 64-point FFT. One 12-bit bin leaves
-per cycle with its 12-bit channel index, so each stream gives 1,024 channels of
-259 kHz.
+requantized to 8-bit I and Q in the symmetric range -127 to +127, gathered
+into 64-sample frames by a ping-pong corner turn, and transformed by a
+streaming 64-point FFT. One 12-bit bin leaves per cycle with its 12-bit
+channel index, so each stream gives 1,024 channels of 259 kHz.
 
 The tree follows the cascaded polyphase split stages of the satellite
 demultiplexer (DEMUX) described in "Analysis of Design Alternatives on Using
@@ -36,7 +36,7 @@ Unit                          Function                                          
 chan_input                    port registers, stream rotation, tick
 chan_split_sched              slot tables, level-1 pair registers, edge FIFOs
 chan_split_engine (A, B)      split datapath, state read and write-back              5 x 32x46 (A), 4 x 64x64 (B)
-chan_requant                  gain, round and saturate to 8-bit I and Q
+chan_requant                  gain, round and clamp to -127 to +127
 chan_corner                   word gather, ping-pong banks, read sequencer           8 x 256x64
 chan_fft64                    radix-2\ :sup:`2` single-delay-feedback FFT            1 x 32x46
 chan_output                   output registers
@@ -57,8 +57,10 @@ protocol and the register map are specified in the interface document.
 Samples are two's complement. Rounding is round half up, written
 rnd(v, s) = (v + 2\ :sup:`s-1`) >> s with an arithmetic shift (rnd(v, 0) = v).
 sat\ :sub:`n`\ (v) clamps v to the n-bit range. Every saturation sets a sticky
-status bit. The reference model in ``model/`` implements every rule of
-sections 3 to 7 bit for bit, and the testbench compares the block with it.
+status bit. The reference model implements every rule of sections 3 to 7 bit
+for bit, and the testbench compares the block with it. The sources under
+``rtl/``, ``model/`` and ``tb/`` are those of release 1.1, and release 1.2's
+are their patched copy (section 13).
 
 3 Split tree
 ============
@@ -187,7 +189,32 @@ of 64 ticks. Every subband of every stream therefore has one time alignment.
 =============
 
 A level-4 sample x (10-bit I and Q) is scaled by the gain g of its stream and
-subband (8-bit unsigned, reset value 64) to sat\ :sub:`8`\ ((x g + 128) >> 8).
+subband (8-bit unsigned, reset value 64). Each part is rounded to
+v = (x g + 128) >> 8 and clamped to the symmetric range -127 to +127, so the
+code -128 (0x80) never leaves the requantizer. The following table gives the
+clip rule.
+
+===================  ================  ======
+Rounded value v      Output            Clip
+===================  ================  ======
++128 or above        +127 (0x7F)       yes
+-127 to +127         v                 no
+-128 or below        -127 (0x81)       yes
+===================  ================  ======
+
+A clip of either part of any lane on a valid sample sets the saturation bit
+(STATUS[1]), like a clip in a split. A value of exactly -128 is a clip. The
+unit's synchronous reset keeps priority over the clamp, so the output
+registers and the saturation flag load zero in every reset cycle.
+
+The range is symmetric because one-sided clipping biases a symmetric signal.
+With a range of -128 to +127, a signal that clips on most samples lands about
+half at +127 and half at -128, so its mean tends to -0.5 code. The FFT turns
+that offset into a spike in bin 0, the DC bin, of every subband. With
+-127 to +127 the clipped samples carry no such offset. The split engines keep
+their 10-bit range, and the FFT keeps its 14-bit internal and 12-bit output
+clamps. Release 1.1 has the range -128 to +127 (section 13.1).
+
 The requantizer loads its active gains from the registers when the first
 level-4 result of a corner-turn frame arrives, and that result already uses the
 new values. A gain write therefore never changes a frame in flight.
@@ -445,7 +472,9 @@ Core L area          25,171.3 um\ :sup:`2`
 ===================  ==========================================================
 
 A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+test, named in its commit. The symmetric requantizer of release 1.2 is the
+only change since the freeze. It is made as an ECO on release 1.1's database
+(section 13), and the frozen RTL stays as it is.
 
 12.4 Schedule and corner-turn margins
 -------------------------------------
@@ -476,3 +505,169 @@ cycle of synchronizer delay on each of the three acknowledge edges. The read
 data byte is byte 16 with P = 12 pad bytes, which leaves 4 ring cycles of
 margin; P = 8 would leave none. The core side takes about 4 core cycles
 (3.8 ns), under one ring period.
+
+13 Releases and the requantizer ECO
+===================================
+
+13.1 Releases
+-------------
+
+Release 1.2 changes only the requantizer's range (section 4). It is made as
+an ECO on the final database of release 1.1, which is signed off and frozen,
+so that release 1.1's RTL, scripts and database stay as they are. The
+following table gives the two releases.
+
+=======  ==========================================  ======================  ============  =============================
+Release  Built from                                  Sign-off                Requantizer   Negative clip
+=======  ==========================================  ======================  ============  =============================
+1.1      commit fcdb4f2 (``rtl/``, ``flow/``)        signoff/chan.toml       -128 to +127  v of -129 or below gives -128
+1.2      release 1.1's ``build/flow/6_final.odb``,   signoff/chan_eco.toml   -127 to +127  v of -128 or below gives -127
+         edited by the ECO, and the patches in
+         ``eco/``
+=======  ==========================================  ======================  ============  =============================
+
+Both releases clip at +127 in the same way. Release 1.1 stays buildable and
+signed off, since ``make`` still rebuilds it from the frozen sources and
+``signoff/chan.toml`` still judges it. ``make signoff`` builds and signs off
+release 1.1 first and then runs the ECO and its own configuration. Release
+1.2 is the ECO's final database in ``build/eco/flow``, and every hand-off view
+of release 1.2 is made from it. The ports, the register map (the ID and TAPS
+values included), the latency and the throughput are the same in both
+releases.
+
+Note that this ECO is not the post-route hold stage (``make eco``,
+``5_3_eco``). That stage belongs to release 1.1's flow, and release 1.2
+inherits its result.
+
+13.2 Netlist change
+-------------------
+
+The change lies in the D cones of the requantizer's output registers,
+``rq_data`` (four lanes of 8 bits) and ``requant_sat`` (the unit's
+``saturated``). In RTL terms a lane whose next value is 0x80 gets 0x81, and
+``saturated`` is also set when ``valid3_q`` is high and any lane's next value
+is 0x80. No flip-flop, port or clock changes.
+
+The flops are SDFHx1, which have only the inverting output QN. Synthesis
+keeps the RTL's value in each flop and puts the inversion after QN, so each D
+pin carries the RTL's next value in true polarity, after the synchronous
+reset, which is an AND inside the D cone. Every new term taps these D nets,
+so reset keeps priority (a lane in reset reads 0x00). The following table
+gives the new cells, with d the D nets of one lane's eight bits.
+
+==============================  ===========  =================================
+Term                            Cell         Function
+==============================  ===========  =================================
+high, low (each lane)           NOR3         d[6:4] and d[3:1] all zero
+match_n (each lane)             NAND3        !(d[7] & high & low)
+new d[0] (each lane)            AO31         d[0] | (d[7] & high & low)
+none (each pair of lanes)       OA22         neither lane reads 0x80
+any_clip                        NAND2        some lane reads 0x80
+new saturated                   AO21         saturated | (valid & any_clip)
+==============================  ===========  =================================
+
+A lane reads 0x80 when match_n and d[0] are both low, and valid is the D net
+of ``rq_valid``, which reset also clears. That makes 20 cells.
+
+Stage 4 of the requantizer (sum of partial products, rounding, clamp) ends at
+these registers, and ``requant_sat`` is the slowest of them, because its new
+term gathers all four lanes. Its setup slack at SS is measured before the
+edit, after placement and after routing, and a last stage swaps cells on the
+worst path to a faster threshold flavour of the same footprint until the
+slack reaches 20 ps. The figures of each run are in its record in runs/.
+
+13.3 ECO flow
+-------------
+
+The ECO is a script on release 1.1's final database and writes only to its
+own folder, ``build/eco/``. The RTL, model and testbench changes are patches
+in ``eco/`` (``01_requant_rtl.patch``, ``02_requant_model.patch``,
+``03_requant_bench.patch``), which ``eco/make_source.py`` applies to a copy
+of the sources in ``build/eco/src``. Nothing under ``rtl/``, ``model/`` or
+``tb/`` changes. Its scripts are ``eco/requant_*.tcl``, which source release
+1.1's flow settings unchanged. The following table gives the make stages in
+order.
+
+==============  ================================================================
+Stage           Action
+==============  ================================================================
+eco-src         the patched copy of the sources
+eco-synth       synthesis of the patched copy, the reference of the proofs
+eco_extract     parasitics of ``build/flow/6_final.odb`` (with fill) for SS, TT
+                and FF
+eco_edit        the edit on release 1.1's database, written unplaced
+                (``eco_edit.odb``)
+eco-edit        ``signoff run signoff/chan_eco.toml --only equiv`` on the
+                unplaced edit, against the patched copy's synthesized netlist
+eco_route       on release 1.1's database again: start incremental global
+                routing, the same edit (its netlist must equal the proved
+                one), removal of the fill cells in the windows that the new
+                cells take, ``global_connect``, legalization with every
+                other instance locked, destruction of the wires of every net
+                on a new cell, end of incremental routing, detailed routing
+                with the DRT-1231 retry of the post-route hold stage, fill of
+                the gaps left, extraction
+eco_size        threshold swaps on the stage-4 path, with setup and hold at SS,
+                TT and FF against the flow's margins (10 ps hold at FF)
+eco GDS, views  the stream as in the main flow, and every hand-off view
+                (``make eco-views``)
+==============  ================================================================
+
+Incremental routing starts before the first edit because it records net
+changes only from the moment it is started. A net edited before it would keep
+its old wires on the register pins and leave the new nets without guides.
+The proof runs on the edited database before any new cell is placed, so that
+a polarity error stops the ECO ahead of routing. Since incremental routing
+lives only in one session, the routing stage makes the edit again after
+starting it, and stops unless the netlist it writes equals the proved one
+byte for byte. The abstract, the Liberty models (one corner a session), the
+netlist, the SPEF of each corner and the SDC all come from the ECO's
+database, so that the views describe one design.
+
+13.4 Sign-off
+-------------
+
+The ECO has its own configuration, ``signoff/chan_eco.toml``. It includes
+``signoff/chan.limits.toml`` unchanged, so every limit of release 1.1 holds for
+release 1.2. Its design and its synthesized netlist (``files.synth``) are
+the patched copy's, so ``equiv`` proves the ECO's netlist against the new
+RTL. Its database and GDS are the ECO's.
+
+Its [frozen] table names release 1.1's final database as the start and keeps
+the ports, pins, pin order, outline, clock tree and placement (no start
+instance moved or removed). The only exception is the list of filler and
+decap instances removed under the new cells, with that reason. Its goals
+bound cells_added, cells_removed, cells_moved, cells_resized and
+nets_rerouted. These goals are the ECO's own targets and stay in the
+project's configuration, not in the locked limits. The start is the filled
+database, so cells_added counts the new logic and the fill of the gaps
+beside it, and not a refill of the whole die.
+
+13.5 Tests
+----------
+
+The following table gives the runs that cover the change.
+
+=================================  ============================================================
+Run                                Requirement
+=================================  ============================================================
+``make eco-model-check``           the model test in the patched copy drives a symmetric
+                                   signal clipped on most samples, and the requantizer's
+                                   output mean must be zero within the test's tolerance after
+                                   the change and clearly negative before it
+``test=symmetric``                 samples and gains that give -128, -127 and values below
+                                   -128 on every lane, with valid high and low, with a
+                                   split-engine saturation in the same cycle, and with a core
+                                   reset while every lane is at -128, checked for output codes
+                                   and STATUS[1] against the model. It must pass on the
+                                   patched RTL and on the ECO's netlist and fail on the frozen
+                                   RTL.
+equiv before placement             step 6 of section 13.3
+``signoff/chan_eco.toml``          every check of the configuration on the ECO's database,
+                                   frozen and goals included
+``make eco-check-timing-model``    the timing-model check on the ECO's views, with its failing
+                                   twin (``make eco-check-timing-model-fail``)
+=================================  ============================================================
+
+Mutants and coverage run on the patched copy. The gate simulations, the MBIST
+run, the scan shift and the four-state reset run repeat on the ECO's netlist.
