@@ -39,9 +39,13 @@ make eco                   5_3_eco.odb: hold repair on the extracted routed data
 make final, make gds       6_final.odb, .def, .v with fill; the streamed GDS
 make timing                one report a mode and corner (TIMING_STAGE=...)
 make views                 the hand-off views (section 1.1)
-make ci                    the continuous-integration run (see the README)
-make signoff               every stage to GDS, the routed picture, ``signoff run`` in
-                           all modes, then ``make own-checks`` on the final database
+make ci                    the continuous-integration run (see the README), its
+                           checks side by side
+make release-signoff       release 1.1's routed picture, ``signoff run
+                           signoff/chan.toml`` in all modes, then ``make
+                           own-checks`` on its final database
+make signoff               every stage to GDS, then release-signoff while the ECO
+                           (section 1.3) is built, then ``make eco-signoff``
 =========================  ==========================================================
 
 The stages after placement are not part of CI. Detailed routing runs on 12
@@ -226,6 +230,50 @@ the extracted database to the flow's 10 ps. That margin is meant to cover the
 the block should still be checked flat, with chan.v and its SPEF read under
 the instance's path, as well as through the model.
 
+1.3 Release 1.2: the requantizer ECO
+------------------------------------
+
+Release 1.2 is release 1.1 with the symmetric requantizer (plan section 13),
+made as an ECO on release 1.1's final database, so that release 1.1's RTL,
+scripts and database stay as they are. Its sources are a patched copy in
+``build/eco/src``, its scripts are ``eco/requant_*.tcl``, and its stages
+write to ``build/eco``. Each stage runs again only when the content of its
+inputs changes, as in the main flow. The following table lists its targets.
+
+===========================  =======================================================
+Target                       Result
+===========================  =======================================================
+make eco-src                 build/eco/src: rtl/, tb/, model/, tests/ and sim/ with
+                             the patches of eco/ applied, and its own design.json
+make eco-synth               build/eco/synth/1_synth.v, the patched copy's netlist
+make eco-edit                the edit on release 1.1's database, unplaced, proved
+                             with ``signoff run --only equiv`` against eco-synth
+make eco-route               eco_route.odb: the edit placed into fill windows,
+                             routed, refilled and extracted
+make eco-final               6_final.odb, .def, .v: threshold swaps on the stage-4
+                             path until its setup slack at SS is 20 ps
+make eco-layout              the ECO's GDS
+make eco-signoff             the ECO's routed picture (runs/chan_eco_routed.png),
+                             ``signoff run signoff/chan_eco.toml`` and
+                             ``make eco-own-checks``
+make eco-own-checks          the own checks on the ECO's database, its patched
+                             netlist and the patched RTL
+make eco-views               release 1.2's hand-off views in build/eco/flow/views
+make eco-check-timing-model  the models' check on the ECO's database, and its
+                             failing twin (``-fail``)
+make eco-model-check         the patched model's tests, and the ER-1 mean test on
+                             release 1.1's requantizer, which must fail
+make eco-sim-check           ``signoff run signoff/chan_eco.toml --only
+                             lock,design,bench`` on the patched copy
+make eco-bench-frozen-fail   test=symmetric on release 1.1's RTL, which must fail
+===========================  =======================================================
+
+The hand-off of release 1.2 is the ECO's: ``build/eco/flow/6_final.gds`` and
+every view in ``build/eco/flow/views``, which the same scripts write as for
+release 1.1, so that the GDS, netlist, SPEF and models describe one design.
+The ECO adds 20 cells in the requantizer, none on a port path, so the port
+timing of section 1.2 holds for both releases.
+
 2 Outline and floorplan
 =======================
 
@@ -389,8 +437,12 @@ make check-ir               analyze_power_grid on the final database, cells at t
 
 The ``-fail`` form of each target runs the check on its bad input and passes
 only when the check fails with its own message. ``make own-checks`` runs all
-of them, with check-scan on the final database, and is the last step of
-``make signoff``.
+of them, with check-scan on the final database, and ``make signoff`` runs it
+on both final databases. For release 1.2 (``make eco-own-checks``) the
+database checks take the ECO's database, the four-state run the patched
+copy's synthesized netlist, and the state-latency run the patched RTL. The
+four-state run is not made on a final netlist, where the scan_out ports show
+chain flops that have no reset and stay unknown.
 
 5 Known limits of the checks
 ============================
