@@ -386,8 +386,10 @@ the reason for none, and the test or run that covers it.
        decap cells removed under the new cells fail the placement keep,
        which allows no start instance to be removed.
      - minor
-     - The [frozen] exception lists the removed filler and decap instances,
-       with their reason.
+     - Sign-off's placement keep turned out to leave filler and decap cells
+       out, so the removed fill needs no exception, and a table that listed
+       the 22 removed names failed with "names that match no change". The
+       table lists none, and the ECO's report names the removed cells.
      - the frozen check in the ECO's sign-off run
    * - ER-8
      - cells_resized was not bounded. A start cell upsized for stage-4 slack

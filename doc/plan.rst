@@ -635,13 +635,24 @@ RTL. Its database and GDS are the ECO's.
 
 Its [frozen] table names release 1.1's final database as the start and keeps
 the ports, pins, pin order, outline, clock tree and placement (no start
-instance moved or removed). The only exception is the list of filler and
-decap instances removed under the new cells, with that reason. Its goals
+instance moved or removed). The placement keep leaves filler and decap cells
+out, so the fill removed under the new cells needs no exception. Its goals
 bound cells_added, cells_removed, cells_moved, cells_resized and
 nets_rerouted. These goals are the ECO's own targets and stay in the
 project's configuration, not in the locked limits. The start is the filled
-database, so cells_added counts the new logic and the fill of the gaps
-beside it, and not a refill of the whole die.
+database and fill is not counted, so cells_added counts the new logic alone
+and not a refill of the whole die. The following table gives the goals and
+run 10's figures.
+
+===============  =====  ======  =================================================
+Figure           Bound  Run 10  Reason for the bound
+===============  =====  ======  =================================================
+cells_added      20     20      the edit's cells, and no buffer or repair cell
+cells_removed    0      0       no logic cell of release 1.1 is removed
+cells_moved      0      0       every instance but the new ones is locked
+cells_resized    20     15      threshold swaps on the stage-4 path only
+nets_rerouted    100    71      the 54 nets on new cells and their neighbours
+===============  =====  ======  =================================================
 
 13.5 Tests
 ----------

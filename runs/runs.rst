@@ -23,6 +23,7 @@ Run    Commit       Stage         WNS (ps)   TNS (ps)  Hold    Overflow  DRC    
 07     1ca7e03      sign-off      +61.9      0         +2.7    0         0      15,554        r07_first_full_signoff.rst
 08     01fbf55      sign-off      +85.5      0         +3.3    0         0      15,374        r08_die_outline_and_closure.rst
 09     2962b3b      sign-off      +84.1      0         +10.5   0         0      15,397        r09_regfile_grid_and_routed_hold.rst
+10     6d0b1fe      ECO sign-off  +26.0      0         +10.5   0         0      15,400        r10_requant_eco.rst
 =====  ===========  ============  =========  ========  ======  ========  =====  ============  =============================
 
 Area is the placed cell and macro area with taps, from report_cell_usage;
@@ -32,4 +33,6 @@ parasitics: setup at SS, hold the worst of every mode and corner (FF). Run
 08's flow was built at 01fbf55 and signed off at a later commit with the same
 flow inputs (its record says which). Run 09 started from an empty build
 folder at 47afd01 and finished at 2962b3b, where only the post-route stage's
-files had changed (its record says how).
+files had changed (its record says how). Run 10 is one make from an empty
+folder that signs off release 1.1 (the same figures as run 09) and then the
+requantizer ECO on its database; its row gives the ECO's figures.

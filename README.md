@@ -10,98 +10,132 @@ holds gains, FFT scaling and the memory BIST, and the block has full scan.
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of run 09: macros by role, pin groups on their edges, signal routing in grey, supplies off](runs/chan_routed.png)
+![Routed layout of release 1.2 (run 10): macros by role, pin groups on their edges, signal routing in grey, supplies off](runs/chan_eco_routed.png)
 
-The block is **signed off**: `make signoff` on run 09 printed SIGNOFF PASS
-in the func, mbist and shift modes, and every own check passed with each bad
-input failing as it must. Release 1.1 (below) hands it over. Since release
-1.0 each register file has a supply grid of its own, which brought sign-off's
-static IR drop from VDD 4.45% and VSS 5.44% to 1.71% and 1.23%, and a
-post-route stage repairs hold on the extracted routed database, which took
-the worst hold at FF from +3.3 ps to +10.5 ps. Run 09 is the run that every
-figure below comes from.
+Release 1.2 is **signed off**. Its database is the requantizer ECO's,
+`build/eco/flow/6_final.odb`, made on release 1.1's final database
+`build/flow/6_final.odb`, which stays buildable and signed off. Run 10,
+one `make signoff` from an empty build folder at commit `6d0b1fe` on an
+otherwise idle machine, built release 1.1, signed it off with
+`signoff/chan.toml`, made the ECO and signed it off with
+`signoff/chan_eco.toml`. Both printed SIGNOFF PASS in the func, mbist and
+shift modes, and every own check passed on both databases with each bad
+input failing as it must. The only change from release 1.1 is the
+requantizer's symmetric range: its 8-bit I and Q never take -128, and a value
+that rounds to -128 or below leaves as -127 and sets STATUS[1].
 
 ## Targets
 
-Figures come from run 09 ([runs/r09_regfile_grid_and_routed_hold.rst](runs/r09_regfile_grid_and_routed_hold.rst)): `make signoff` started from an empty build folder at commit `47afd01` and, after the post-route stage was mended twice in the same folder (every earlier stage up to date), ran the stage, fill, GDS, the sign-off command and the own checks at commit `2962b3b`: SIGNOFF PASS, own checks exit 0. The table of runs is [runs/runs.rst](runs/runs.rst).
+Figures are release 1.2's, from run 10's sign-off of the ECO's database
+([runs/r10_requant_eco.rst](runs/r10_requant_eco.rst), commit `6d0b1fe`).
+Release 1.1's own figures, from the same run, are those of its section below.
+The table of runs is [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, func and mbist | 941 ps at SS, 5% OCV, extracted | setup WNS +84.1 ps at SS, +307.4 TT, +344.5 FF; hold +22.1 SS, +15.3 TT, +10.5 FF; TNS 0 | met |
+| Core clock, func and mbist | 941 ps at SS, 5% OCV, extracted | setup WNS +26.0 ps at SS (the requantizer's status flop), +298.8 TT, +344.4 FF; hold +22.1 SS, +15.3 TT, +10.5 FF; TNS 0 | met |
 | Shift mode | 100 MHz | setup +157.9 ps at SS, hold +10.5 ps at FF, TNS 0 | met |
-| Hold margin after routing | the flow's 10 ps, for flat timing at the chip level | +10.5 ps at FF in every mode after the post-route stage (run 08: +3.3 ps) | met |
-| Outline | L, W = 2H, notch 30% of W by 45% of H, at 54% | die 245.16 x 122.58 um (W = 2H, 30,051.7 um2, goal at most 30,060), notch 73.548 x 55.62 um (30.0% x 45.4%) | met |
+| Hold margin after routing | the flow's 10 ps, for flat timing at the chip level | +10.5 ps at FF in every mode | met |
+| Outline | L, W = 2H, notch 30% of W by 45% of H, at 54% | die 245.16 x 122.58 um (W = 2H, 30,051.7 um2, goal at most 30,060), notch 73.548 x 55.62 um (30.0% x 45.4%), unchanged by the ECO | met |
 | Starting utilization | 54% | 53.9% of the L core (54.4% one rail pair lower) | met |
-| Size | about 50,000 cells placed | 50,170 at placement with taps, 52,721 routed without taps and fill, 45,106 at synthesis (signoff's count) | met |
+| Size | about 50,000 cells placed | 52,741 routed without taps and fill (release 1.1: 52,721), 44,600 at synthesis of the patched RTL (signoff's count) | met |
 | Macros | 16 to 22 (18 at 15 taps) | 18 | met |
-| SLVT share | at most 35% of cells | 0.7% (367 of 52,183) | met |
-| Static IR drop | at most 2.5% per rail | signoff (kit Liberty plus 2.0 mW a 256x64, 1.2 mW a 1R1W): VDD 1.71%, VSS 1.23%; own check at the specified powers alone: VDD 1.05%, VSS 1.05% | met |
+| SLVT share | at most 35% of cells | 0.7% (377 of 52,203) | met |
+| Static IR drop | at most 2.5% per rail | signoff (kit Liberty plus 2.0 mW a 256x64, 1.2 mW a 1R1W): 1.71% (12.0 mV) on the worst rail; own check at the specified powers alone: VDD 1.05%, VSS 1.05% | met |
 | Throughput | one bin per cycle (goal 0.999) | 1.0000 bins per cycle (`test=workload`) | met |
 | MBIST | every macro, at most 12,000 cycles, on the final netlist | 5,365 cycles; every MBIST run passes on the final netlist | met |
-| Branch state read to write-back | at most 7 cycles | 2 cycles over 4 seeds, with a core reset and a BIST run in mid-traffic (`make check-state-latency`) | met |
+| Branch state read to write-back | at most 7 cycles | 2 cycles over 4 seeds of the patched RTL, with a core reset and a BIST run in mid-traffic | met |
 | Scan | at most 16 chains within 10%, every flop but synchronizers | 16 chains of 646 to 647 flops, 10,337 of 10,337 scan flops, a 1,358-cycle pattern shifts through all | met |
 | Scan-out ports | a buffer on every port | a BUFx2 beside each of the 16 ports; sign-off finds 0 ports without a buffer | met |
-| Known outputs after reset | no output unknown after reset (Icarus, four-state) | every output known from the 4th edge after reset, through samples, bins and ring accesses | met |
+| Known outputs after reset | no output unknown after reset (Icarus, four-state) | every output known from the 4th edge after reset on the patched copy's synthesized netlist | met |
 | Routing, DRC, LVS | M1 to M7, no violation | 0 router violations, 0 DRC on 65 of 325 windows, 0 opens or shorts | met |
-| Bench, coverage, mutants | all runs pass; 90%; 85% and 70% | 12 of 12; 100% lines, 99.7% branches; mutants 90% (27 of 30) and 85% (17 of 20) | met |
+| Bench, coverage, mutants | all runs pass; 90%; 85% and 70% | 12 of 12 on the patched copy; 100% lines, 99.7% branches; mutants 90% (27 of 30) and 85% (17 of 20) | met |
 | Gate simulation | every run on the synthesized and final netlists | 24 of 24 | met |
+| Symmetric requantizer | -128 never leaves the requantizer, a clip to -127 sets STATUS[1] | `test=symmetric` passes on the patched RTL and the ECO's netlist, and fails on release 1.1's RTL (`make eco-bench-frozen-fail`); model mean 0.000 codes after, -0.415 before, on 83% clipped symmetric input | met |
+| ECO size (own targets) | cells added at most 20, removed 0, moved 0, resized at most 20, nets rerouted at most 100 | 20 added, 0 removed, 0 moved, 15 resized (threshold swaps), 71 nets rerouted; 22 fill cells taken out under the new cells | met |
+| Frozen start | ports, pins, pin order, outline, clock tree and placement of release 1.1 | unchanged (sign-off's frozen check) | met |
 | Power | reported | 138.2 mW at TT on `test=workload`, of which the macros' 110.6 mW are the kit's fake Liberty figure plus the specified 28.0 mW ([doc/power.rst](doc/power.rst)) | estimate |
-| Sign-off | SIGNOFF PASS in func, mbist, shift | SIGNOFF PASS: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults | met |
+| Sign-off | SIGNOFF PASS in func, mbist, shift | release 1.2: SIGNOFF PASS, 29 passed; release 1.1: SIGNOFF PASS, 28 passed | met |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `fcdb4f2` (tag `v1.1`, local). After `2962b3b` only the hand-off SPEF's
-extraction (`7_views.tcl` and its make rule), the README, the run records,
-runs/signoff.csv, the picture and the documents changed, so its database is run 09's. `signoff run
-signoff/chan.toml --release` on that database (run in the checkout of `2962b3b`) printed
+Release 1.2 is commit `6d0b1fe` (tag `v1.2`, local), where run 10 ran.
+Later commits change only the README, the run records, the pictures and
+the documents. Run 10's `make signoff` (95.9 minutes, 8 threads a stage and
+12 for both detailed routings, on an otherwise idle 15-core machine) printed
 
     SIGNOFF PASS chan: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chan_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    release 1.1 exit 0, ECO exit 0
 
-Changes from release 1.0 (commit `ab59572`):
+(lock is not applicable in a checkout without the shared lock beside it;
+in the project's own checkout `signoff run --only lock` passes for both).
+`signoff run signoff/chan_eco.toml --release` on run 10's ECO database, run
+in the project's checkout at `6d0b1fe` with only documents changed, printed
 
-- Each register file has M5 straps at 1.08 um and M7 straps at 2.16 um of
-  its own ([doc/design_review.rst](doc/design_review.rst) LR-6). Sign-off's
-  IR item now passes, and the 'tool:' row for it is gone from
-  [signoff/pending](signoff/pending), which is empty.
-- A post-route stage (`make eco`, `flow/stages/5_3_eco.tcl`) repairs hold on
-  the extracted routed database at SS, TT and FF to 11 ps for the flow's
-  10 ps margin, and routes the change incrementally (LR-7). It added 218
-  cells in run 09.
-- The flow's routed timing reports and the hand-off SPEF use sign-off's cut
-  resistances, and the reports read the extraction through a SPEF (in the
-  same session it never reached the timer, so release 1.0's routed `make
-  timing` reports had no wire parasitics).
+    SIGNOFF PASS chan_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The views are rebuilt from a clean checkout with
+Changes from release 1.1 (commit `fcdb4f2`):
 
-    make signoff      # flow to GDS, sign-off command, own checks
-    make views        # hand-off views of the routed database (about 15 min)
-    make check-timing-model check-timing-model-fail
+- The requantizer's range is -127 to +127 (plan section 4, interface
+  sections 3 and 5). A clip at -128 sets STATUS[1]. Release 1.1 keeps -128
+  to +127 and stays buildable and signed off.
+- The change is an ECO on release 1.1's final, filled database
+  (doc/design_review.rst section 6, ER-1 to ER-10): the RTL, model and bench
+  patches in eco/ make a patched copy of the sources; the edit (20 cells in
+  the requantizer's output register cones) is proved with `signoff run
+  --only equiv` before placement, placed into fill windows with every other
+  cell locked, routed incrementally, and 15 cells of release 1.1 on the
+  stage-4 path take a faster threshold flavour. The stage-4 path's setup
+  slack at SS went from +144.6 ps to +10.0 ps after routing and +26.0 ps
+  after the swaps, so the block's WNS at SS is +26.0 ps (release 1.1:
+  +84.1 ps).
+- `signoff/chan_eco.toml` holds release 1.1's limits, a [frozen] table with
+  release 1.1's database as start, and the ECO's goals.
+- `make ci` runs its checks side by side and adds the ECO's model, bench and
+  frozen-RTL checks. A clean clone of `02d197e` (the ECO's scripts and
+  checks; later commits added figures and documents) with an empty HOME
+  passed `.ci/run` in 10.7 minutes, against 25.5 for release 1.1's serial
+  CI.
 
-`make views` writes into build/flow/views: the abstract chan.lef (the L as
-built, signal pins as placed, VDD and VSS on M8 and M9, obstructions on M1 to
-M7), the netlist chan.v without physical-only cells, SPEF at the slow,
-typical and fast corners (one extraction, since the kit has one rule set),
-the SDC of each mode, Liberty models of func and shift at each corner with
-an early twin for hold, and the scan chain listing. For release 1.1 the
-views were made from run 09's database, and `make check-timing-model` found
-every group of every mode within 1 ps at SS and FF; its bad case failed as it
-must. The GDS is build/flow/6_final.gds, where the kit's fake SRAMs are empty
-cells. The interface is [doc/interface.rst](doc/interface.rst), integration
-notes are [doc/integration.rst](doc/integration.rst), scan and MBIST are
-[doc/test.rst](doc/test.rst), and the SRAM power estimates are
-[doc/power.rst](doc/power.rst).
+The views of release 1.2 come from the ECO's database:
+
+    make signoff                  # release 1.1, then the ECO, each signed off
+    make eco-views                # hand-off views in build/eco/flow/views
+    make eco-check-timing-model eco-check-timing-model-fail
+
+`make eco-views` ran on run 10's ECO database and wrote the abstract
+chan.lef (the L as built, 116 signal pins, VDD and VSS on M8 and M9), the
+netlist chan.v (52,759 instances without physical-only cells), SPEF at the
+slow, typical and fast corners (one extraction, since the kit has one rule
+set), the SDC of each mode, Liberty models of func and shift at each corner
+(one corner a session) with an early twin for hold, and the scan chain
+listing. `make eco-check-timing-model` found every group of every mode within
+1 ps at SS and FF, and its bad case failed as it must. The GDS is build/eco/flow/6_final.gds, where the kit's fake
+SRAMs are empty cells. The interface is [doc/interface.rst](doc/interface.rst),
+integration notes are [doc/integration.rst](doc/integration.rst) (section
+1.3 for release 1.2), scan and MBIST are [doc/test.rst](doc/test.rst), and
+the SRAM power estimates are [doc/power.rst](doc/power.rst).
 
 Open items and known weaknesses:
 
-- Run 09 was not rebuilt from an empty folder at its last commit: the
-  stages up to detailed routing were built at `47afd01` and found up to date
-  at `2962b3b`, where only the post-route stage's files differed.
-- The timing models match the block's own timing (1 ps tolerance, both from
-  OpenSTA); they have not been used at a top level or compared with flat
-  top-level timing, and the typical models are not checked.
-- The post-route stage routes the whole die again (44 minutes in run 09).
-  Its guard against a delay cell that costs setup never triggered.
+- The ECO costs the block 58 ps of setup margin at SS: the requantizer's
+  status flop is now the worst endpoint (+26.0 ps), which the threshold
+  swaps hold at the stage's target of 20 ps with 6 ps to spare.
+- The bench cannot see a status pulse in the reset cycle itself, because
+  STATUS is reset in the same cycles; equivalence is the only cover of that
+  cycle (ER-3). The bench's "same cycle" split saturation is very likely but
+  not shown at the ports.
+- The four-state reset run was made on the patched copy's synthesized
+  netlist, not on the ECO's final netlist, where the scan_out ports show
+  chain flops without reset and stay unknown.
+- The [frozen] table has no exception: sign-off's placement keep leaves fill
+  out, so the 22 removed fill cells are named only in the ECO's report
+  (listed under except, they failed as names that match no change).
+- The ECO's detailed routing runs over the whole die (14 minutes).
+- The timing models match the block's own timing; they have not been used
+  at a top level or compared with flat top-level timing, and the typical
+  models are not checked.
 - The router's first pass still leaves about 10,000 markers, most of them
   pin access on M2 in the dense logic.
 - The lockup latches' hold margin is only what sign-off times. The DRC deck
@@ -109,6 +143,14 @@ Open items and known weaknesses:
   judged. LVS traces metal to pins only, since the kit has no LVS deck.
 - The power and IR figures rest on the kit's fake macro views.
 
+## Release 1.1
+
+Release 1.1 is commit `fcdb4f2` (tag `v1.1`, local), signed off on run 09
+and rebuilt unchanged in run 10: its final database there is byte for byte
+the same as that of a rebuild at `b367afc`, and sign-off printed the same
+figures (setup +84.1 ps at SS, hold +10.5 ps at FF, 52,721 routed cells,
+8,229.8 um2, 292,231 um of wire, 138.2 mW). `make signoff` still builds and
+signs it off, and `make views` writes its views into build/flow/views.
 
 ## RTL freeze
 
@@ -132,26 +174,29 @@ test command is
 
     make ci
 
-which runs the model's self-tests, checks that the committed slot package is
-what `model/sched_table.py` writes, runs `signoff run --only
+which runs, side by side, the model's self-tests, checks that the committed
+slot package is what `model/sched_table.py` writes, runs `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement with its
 checks (constraints, macros, supplies, `scripts/check_floorplan.tcl` and its
-bad macro and bad outline inputs), the four-state reset check, the branch-state latency check (each
-with its bad input), and `signoff run --early` on the placed database.
-`.ci/run` installs what is missing and calls it.
+bad macro and bad outline inputs), the four-state reset check, the
+branch-state latency check (each with its bad input), `signoff run --early`
+on the placed database, and for the ECO the patched model's tests with the
+ER-1 bad input, `signoff run signoff/chan_eco.toml --only lock,design,bench`
+on the patched copy and the new bench run on release 1.1's RTL, which must
+fail. `.ci/run` installs what is missing and calls it.
 
     make signoff
 
-rebuilds the block from a clean checkout to GDS (synthesis, floorplan, scan,
-placement, chains, clock trees, global and detailed routing, hold repair on
-the routed database, fill, GDS), draws the routed picture, runs `signoff run
-signoff/chan.toml` in all three modes, and then the own checks on the final
-database (`make own-checks`). In run 09 the flow took 57 minutes to the routed database and 44 for
-the post-route stage, and the sign-off command 20, on 8 threads a stage and
-12 for detailed routing, on a 15-core machine shared with other runs
-(release 1.0's rebuild on an idle machine took 42 minutes in all, without
-the post-route stage). Expect about two hours on a shared machine. The stages and checks are described
-in [doc/integration.rst](doc/integration.rst).
+rebuilds release 1.1 from a clean checkout to GDS (synthesis, floorplan,
+scan, placement, chains, clock trees, global and detailed routing, hold
+repair on the routed database, fill, GDS), then signs it off (routed
+picture, `signoff run signoff/chan.toml` in all three modes, `make
+own-checks`) while the ECO is built on its database, and then signs off the
+ECO (`make eco-signoff`: its picture, `signoff run signoff/chan_eco.toml`,
+`make eco-own-checks`). In run 10 the release flow took 48 minutes to GDS,
+the ECO 26, and the whole make 95.9 minutes on an otherwise idle 15-core
+machine. The stages and checks are described in
+[doc/integration.rst](doc/integration.rst).
 
 ## Contents
 
@@ -163,6 +208,7 @@ in [doc/integration.rst](doc/integration.rst).
 | tb/, tests/ | self-checking testbench, case generator and cases |
 | constraints/ | SDC by mode, clock and interface |
 | flow/, scripts/ | Tcl flow library, block files, stages and own checks |
-| signoff/ | sign-off configuration, locked limits and open items |
+| eco/ | the requantizer ECO: RTL, model and bench patches, the source-copy script, the ECO stages |
+| signoff/ | sign-off configurations of release 1.1 and the ECO, locked limits and open items |
 | doc/ | plan, interface, design review, integration notes, scan and MBIST, SRAM power estimates |
 | runs/ | table of runs, run records, layout pictures |
