@@ -95,8 +95,9 @@ Changes from release 1.1 (commit `fcdb4f2`):
 - `make ci` runs its checks side by side and adds the ECO's model, bench and
   frozen-RTL checks. A clean clone of `02d197e` (the ECO's scripts and
   checks; later commits added figures and documents) with an empty HOME
-  passed `.ci/run` in 10.7 minutes, against 25.5 for release 1.1's serial
-  CI.
+  passed `.ci/run` in 10.7 minutes, and a clean clone of `df046a8` (the
+  release 1.2 declaration) in 7.8 minutes, against 25.5 for release 1.1's
+  serial CI.
 
 The views of release 1.2 come from the ECO's database:
 
