@@ -52,7 +52,7 @@ run_stage = $(call run_stage_in,$(BUILD_DIR),$(1),$(2))
         check-chains-fail check-outline-fail signoff-early signoff own-checks check-final clean-flow model-check \
         sim-check ci views check-timing-model check-timing-model-fail eco-views eco-check-timing-model \
         eco-check-timing-model-fail eco-images-routed eco-synth eco-edit eco-route eco-final eco-signoff \
-        eco-own-checks eco-layout eco-sim-check release-signoff FORCE
+        eco-own-checks eco-layout eco-sim-check release-signoff recovery-report FORCE
 
 all: place reports
 
@@ -105,7 +105,8 @@ $(BUILD_DIR)/3_chains.odb: $(STAMP_DIR)/3_chains.hash $(BUILD_DIR)/3_place.odb
 	@cat $(REPORT_DIR)/scan_summary.txt
 
 $(STAMP_DIR)/4_cts.hash: $(STAMP_DIR)/3_chains.hash FORCE
-	@$(STAMP) $@ "$(SETTINGS)" $< $(SETUP_FILES) $(FLOW_SDC_FILES) flow/chan/clock.tcl flow/stages/4_cts.tcl flow/stages/clock_latency.tcl
+	@$(STAMP) $@ "$(SETTINGS)" $< $(SETUP_FILES) $(FLOW_SDC_FILES) flow/chan/clock.tcl flow/stages/4_cts.tcl flow/stages/clock_latency.tcl \
+	  flow/stages/scan_order.tcl
 
 $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.hash $(BUILD_DIR)/3_chains.odb
 	$(call run_stage,4_cts,$(OPENROAD) flow/stages/4_cts.tcl)
@@ -360,14 +361,27 @@ SIGNOFF_OUT ?= build/signoff/chan
 signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) --no-print-directory -k -j2 --output-sync=recurse release-signoff eco-layout; release=$$?; \
 	  $(MAKE) --no-print-directory eco-signoff; eco=$$?; \
-	  echo "release 1.1 exit $$release, ECO exit $$eco"; test $$release -eq 0 -a $$eco -eq 0
+	  echo "base exit $$release, ECO exit $$eco"; test $$release -eq 0 -a $$eco -eq 0
 
-# Release 1.1's database, which is also the ECO's start
+# The base database (release 1.3's frozen design), which is also the ECO's
+# start. The recovery report is a read-only measurement, not a check, but a
+# report that cannot be written fails the target.
 release-signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) --no-print-directory images-routed
 	signoff run signoff/chan.toml --out $(SIGNOFF_OUT); verdict=$$?; \
 	  $(MAKE) --no-print-directory -k own-checks SCAN_ODB=$(BUILD_DIR)/6_final.odb; checks=$$?; \
-	  echo "sign-off exit $$verdict, own checks exit $$checks"; test $$verdict -eq 0 -a $$checks -eq 0
+	  $(MAKE) --no-print-directory recovery-report; report=$$?; \
+	  echo "sign-off exit $$verdict, own checks exit $$checks, recovery report exit $$report"; \
+	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$report -eq 0
+
+# Hold cells by stage and endpoint class, the clock network by type and
+# level, clock arrival below the gates and outside, hold endpoints before
+# repair and the state read loop's setup (scripts/report_recovery.tcl)
+recovery-report: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	RECOVERY_BUILD=$(BUILD_DIR) RECOVERY_OUT=$(REPORT_DIR)/recovery.txt $(OPENROAD) scripts/report_recovery.tcl \
+	  > $(LOG_DIR)/recovery.log 2>&1 || (tail -20 $(LOG_DIR)/recovery.log; exit 1)
+	@cat $(REPORT_DIR)/recovery.txt
 
 own-checks: check-final check-outline-fail check-scan check-scan-fail check-reset-x check-reset-x-fail \
             check-state-latency check-state-latency-fail check-ir check-ir-fail

@@ -15,6 +15,49 @@ odb   = "$flow/6_final.odb"
 gds   = "$flow/6_final.gds"
 
 # -----------------------------------------------------------------------------
+# Recovery targets of release 1.3 (the project's own, not the locked limits)
+# -----------------------------------------------------------------------------
+
+# Standard-cell area of the database: release 1.2 had 8,233.2 um2, of which
+# some 470 um2 were hold cells and 500 um2 clock cells. Scan order by clock,
+# the smaller clock buffers and the macros' clock point remove most of both.
+[[goal]]
+figure = "cell_area_um2"
+max    = 8000
+
+# Setup at SS in every mode no worse than release 1.2's +26.0 ps, so that
+# the recovery costs no timing margin.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.026
+[[goal]]
+figure = "setup_slack_mbist_SS_ns"
+min    = 0.026
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.026
+
+# The flow's 10 ps hold margin held on routed parasitics at FF in every
+# mode, for flat timing at the chip level.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.010
+[[goal]]
+figure = "hold_slack_mbist_FF_ns"
+min    = 0.010
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.010
+
+# Logic and clock power at TT on the workload run (sign-off's power check):
+# release 1.2 had 8.74 + 11.43 + 7.49 = 27.65 mW. The macros' figure is the
+# kit's Liberty plus the specified powers and is left out.
+[[goal]]
+figure = "logic_clock_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 25.0
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 

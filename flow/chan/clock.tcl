@@ -4,13 +4,24 @@
 
 # core_clk enters at the top edge near x 0.58 W and reaches about 10,200
 # flops, 149 clock gates and 18 macros over the whole L. ring_clk enters
-# beside it and reaches the ring slave's 94 flops near the top edge. Both
-# trees use LVT buffers: BUFx12 for the branches and leaf clusters, BUFx24
-# at the root. Wires are estimated on M5 (19 ohm/um) instead of the
-# platform's 51 ohm/um, which otherwise makes the builder insert far more
-# buffers than the routed tree needs.
+# beside it and reaches the ring slave's 94 flops near the top edge. About
+# 5,860 core flops hang on the tree directly and 4,390 below the gates
+# (8 to 512 a gate, 40 at the median). Wires are estimated on M5
+# (19 ohm/um) instead of the platform's 51 ohm/um, which otherwise makes the
+# builder insert far more buffers than the routed tree needs.
+#
+# Both trees use LVT BUFx12 throughout. The builder puts the root buffer at
+# the root of every gated net and on its tree levels, so a BUFx24 root (up
+# to release 1.2) gave each gate of 8 to 40 flops three or four BUFx24. The
+# leaf clusters take up to 30 flops within 60 um (the builder's own choice
+# gave about 11 flops a leaf buffer): on the tree database this cut the
+# clock buffers from 1,345 to about 940 and the dummy loads from 704 to
+# about 260, with the flops below the gates and outside them arriving
+# within 7 ps of each other on average (runs/r11_recovery.rst).
 set clock_buffers     {BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size     30
+set clock_cluster_diameter 60
 set clock_wire_layer  M5
 
 set_wire_rc -clock -layer $clock_wire_layer
@@ -43,6 +54,8 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
   -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets
 
 # -----------------------------------------------------------------------------
@@ -91,10 +104,15 @@ proc leaf_drivers {nets} {
   return $leaves
 }
 
-# Each macro gets a buffer of its own, fed from the net that feeds the
-# nearest leaf buffer, so that it sits at the same depth as the flops. A
-# macro clock pin loads 25 fF, the load of some 40 flops, which would slow
-# a shared leaf and every flop on it.
+# Each macro gets a buffer of its own, so that its clock pin, which loads
+# 25 fF (the load of some 40 flops), slows no leaf and no flop on it. The
+# buffer is fed one level above the nearest leaf buffer: a macro then
+# captures a little before the registers that drive its inputs instead of
+# some 30 ps after them. Fed beside the leaf buffer (up to release 1.2), 365
+# to 390 macro data inputs were below the hold margin on the tree database;
+# fed one level up, 6 were (runs/r11_recovery.rst, which also gives the
+# setup cost on the state read loop).
+set macro_feed_levels_up 1
 set macro_pins {}
 foreach entry $macro_clock_pins {
   dict lappend macro_pins [[lindex $entry 0] getInst] $entry
@@ -127,6 +145,18 @@ dict for {macro entries} $macro_pins {
   }
   set leaf_buffer [lindex $best 1]
   set feed [[$leaf_buffer findITerm A] getNet]
+  for {set up 0} {$up < $macro_feed_levels_up} {incr up} {
+    set feed_driver ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set feed_driver [$iterm getInst]
+      }
+    }
+    if {$feed_driver eq "" || ![string match BUF* [[$feed_driver getMaster] getName]]} {
+      break
+    }
+    set feed [[$feed_driver findITerm A] getNet]
+  }
   set name "clkbuf_macro_[llength $hung]"
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
   $buffer setLocation $pin_x $pin_y

@@ -38,10 +38,12 @@ set eco_cut_ohms {
 # Cells and limits
 # -----------------------------------------------------------------------------
 
-# The HB delay cells are freed again as in the repair after the tree. The
-# smallest of them tops up the endpoints that repair_timing leaves short.
+# The HB delay cells are freed again as in the repair after the tree.
+# HB4xp67, which gives the most delay per area of them (about 370 ps/um2
+# at FF against 250 for HB1xp67), tops up the endpoints that repair_timing
+# leaves short; up to release 1.2 HB1xp67 did.
 set eco_hold_cells          {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-set eco_delay_cell          HB1xp67_ASAP7_75t_R
+set eco_delay_cell          HB4xp67_ASAP7_75t_R
 set eco_max_passes          3
 set eco_max_access_retries  4
 

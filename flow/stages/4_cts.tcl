@@ -18,6 +18,15 @@ chan_read_sdc_strict $flow_sdc
 
 source flow/chan/clock.tcl
 
+# -----------------------------------------------------------------------------
+# Scan order by clock
+# -----------------------------------------------------------------------------
+
+# The chains are ordered again from the tree's leaf nets (scan_order.tcl),
+# and the listing of the chains is written anew.
+source flow/stages/scan_order.tcl
+set scan_order_figures [scan_order::run 16 $report_dir/scan_chains.txt]
+
 # Port budgets count from the mean arrival at the registers once the tree
 # exists, so the constraints are read again.
 set ::clock_tree_built 1
@@ -43,6 +52,18 @@ proc clock_reports {name} {
 clock_reports 4_cts_tree.txt
 write_db $build_dir/4_1_tree.odb
 
+# The hold repair's margin. scan_en and test_mode are free in the flow's
+# constraints, so the shift paths along the chains are repaired too. The
+# margin covers the hold that the block loses in flat timing at the chip
+# level (4 to 6 ps) and the step from placement to routed parasitics.
+set hold_margin 10
+
+# Hold endpoints below the margin before any repair, at the fast corner, as
+# a figure for the log
+set short_ends [llength [find_timing_paths -path_delay min -corner fast -slack_max [expr {$hold_margin * 1e-12}] \
+  -group_path_count 100000 -endpoint_path_count 1]]
+puts "Hold endpoints below $hold_margin ps before repair (fast, placement parasitics): $short_ends"
+
 # -----------------------------------------------------------------------------
 # Setup repair
 # -----------------------------------------------------------------------------
@@ -54,12 +75,6 @@ detailed_placement
 # -----------------------------------------------------------------------------
 # Hold repair
 # -----------------------------------------------------------------------------
-
-# scan_en and test_mode are free in the flow's constraints, so the shift
-# paths along the chains are repaired here too. The margin covers the hold
-# that the block loses in flat timing at the chip level (4 to 6 ps) and the
-# step from placement to routed parasitics.
-set hold_margin 10
 
 # The kit's HB delay cells are barred for placement (*xp*), but for hold
 # they give a delay per area that plain buffers do not.
@@ -81,6 +96,9 @@ estimate_parasitics -placement
 clock_reports 4_cts_clock.txt
 chan_write_report 4_cts_timing.txt {
   puts "Hold repair added $hold_cells cells at a margin of $hold_margin ps"
+  puts "Hold endpoints below the margin before repair: $short_ends"
+  puts "Scan links between clock groups: [lindex $scan_order_figures 1] by location, [lindex $scan_order_figures 4] by clock;\
+    between leaves of a group: [lindex $scan_order_figures 2] and [lindex $scan_order_figures 5]"
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
   report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -49,6 +49,11 @@ global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+# Hold cells from the kit's HB delay cells, as after the tree: HB4xp67
+# gives the most delay per area of the kit's buffers and delay cells (about
+# 370 ps/um2 at FF against 230 for BUFx2), and up to release 1.2 this stage
+# added BUFx2 because the HB cells stayed barred here.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 global_route -start_incremental
 detailed_placement
