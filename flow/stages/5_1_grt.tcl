@@ -13,6 +13,36 @@ set ::clock_tree_built 1
 chan_read_sdc_strict $flow_sdc
 
 # -----------------------------------------------------------------------------
+# Guard band along the notch
+# -----------------------------------------------------------------------------
+
+# The notch is an obstruction on every layer, from the die's inner corner.
+# In the release 1.3 build a clock leaf net with flops on both sides of the
+# notch's corner ran down the 1.08 um margin beside the notch, and the
+# detailed router left one M2 spacing violation to the obstruction there
+# through 60 iterations, in both routings. The routing layers therefore stay
+# 0.216 um (four M2 tracks) clear of the notch, inside the margin, where no
+# cell or pin stands.
+set notch_guard [chan_dbu 0.216]
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+lassign [chan_notch_corner] core_x core_y
+set notch_x [expr {$core_x + [chan_dbu $die_margin]}]
+set notch_y [expr {$core_y - [chan_dbu $die_margin]}]
+set guards 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 1 ||
+      [$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $max_signal_layer] getRoutingLevel]} {
+    continue
+  }
+  odb::dbObstruction_create $block $layer [expr {$notch_x - $notch_guard}] [$die yMin] $notch_x $notch_y
+  odb::dbObstruction_create $block $layer [expr {$notch_x - $notch_guard}] $notch_y [$die xMax] \
+    [expr {$notch_y + $notch_guard}]
+  incr guards 2
+}
+puts "Notch guard band: $guards routing obstructions of [chan_um $notch_guard] um"
+
+# -----------------------------------------------------------------------------
 # Global routing
 # -----------------------------------------------------------------------------
 
