@@ -20,10 +20,12 @@ chan_read_sdc_strict $flow_sdc
 # In the release 1.3 build a clock leaf net with flops on both sides of the
 # notch's corner ran down the 1.08 um margin beside the notch, and the
 # detailed router left one M2 spacing violation to the obstruction there
-# through 60 iterations, in both routings. The routing layers therefore stay
-# 0.216 um (four M2 tracks) clear of the notch, inside the margin, where no
-# cell or pin stands.
+# through 60 iterations, in both routings. M1 to M3 therefore stay 0.216 um
+# (four M2 tracks) clear of the notch, inside the margin, where no cell
+# stands. M4 and up stay open: the smp_ pins stand on the notch's side on
+# M4, and a band there shorts with their wires.
 set notch_guard [chan_dbu 0.216]
+set notch_guard_top M3
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 lassign [chan_notch_corner] core_x core_y
@@ -32,7 +34,7 @@ set notch_y [expr {$core_y - [chan_dbu $die_margin]}]
 set guards 0
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 1 ||
-      [$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $max_signal_layer] getRoutingLevel]} {
+      [$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $notch_guard_top] getRoutingLevel]} {
     continue
   }
   odb::dbObstruction_create $block $layer [expr {$notch_x - $notch_guard}] [$die yMin] $notch_x $notch_y
@@ -40,7 +42,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
     [expr {$notch_y + $notch_guard}]
   incr guards 2
 }
-puts "Notch guard band: $guards routing obstructions of [chan_um $notch_guard] um"
+puts "Notch guard band: $guards routing obstructions of [chan_um $notch_guard] um on M1 to $notch_guard_top"
 
 # -----------------------------------------------------------------------------
 # Global routing
