@@ -419,18 +419,28 @@ foreach class $classes {
   }
 }
 
-# Setup of the state read loop at the slow corner: paths from the macros'
-# read data and into their inputs, where the macros' clock point decides.
-set macro_cells {}
-set macro_inputs {}
-foreach inst [chan_macros] {
-  set cell [sta::find_instance [$inst getName]]
-  lappend macro_cells $cell
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {![get_property $pin is_clock]} {
-      lappend macro_inputs $pin
+# Setup of the state read loop at the slow corner: paths from the branch
+# state macros' read data and into their inputs, and the same for every
+# macro, where the macros' clock point decides.
+proc macro_sets {pattern} {
+  set cells {}
+  set inputs {}
+  foreach inst [chan_macros] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set cell [sta::find_instance [$inst getName]]
+    lappend cells $cell
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![get_property $pin is_clock]} {
+        lappend inputs $pin
+      }
     }
   }
+  if {[llength $cells] == 0} {
+    fail "no macro matches $pattern"
+  }
+  return [list $cells $inputs]
 }
 proc worst_setup {args} {
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 {*}$args]
@@ -449,9 +459,13 @@ proc worst_setup {args} {
   return [format "%7.1f ps  %s -> %s" [expr {[$path slack] * 1e12}] $start [get_full_name [$path pin]]]
 }
 say "Setup at the slow corner on 4_1_tree (placement parasitics, before repair)"
-say "  from the macros' outputs: [worst_setup -from $macro_cells]"
-say "  into the macros' inputs:  [worst_setup -to $macro_inputs]"
-say "  block:                    [worst_setup]"
+lassign [macro_sets {*g_state*}] state_cells state_inputs
+lassign [macro_sets *] macro_cells macro_inputs
+say "  from the state macros' outputs: [worst_setup -from $state_cells]"
+say "  into the state macros' inputs:  [worst_setup -to $state_inputs]"
+say "  from every macro's outputs:     [worst_setup -from $macro_cells]"
+say "  into every macro's inputs:      [worst_setup -to $macro_inputs]"
+say "  block:                          [worst_setup]"
 
 file mkdir [file dirname $output]
 set handle [open $output w]
