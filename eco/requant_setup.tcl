@@ -20,16 +20,19 @@ set requant_start_spef $requant_eco_dir/start.spef
 # New cells
 # -----------------------------------------------------------------------------
 
-# LVT, because the new cells lengthen the stage-4 path, and none of the
+# SLVT, because the new cells lengthen the stage-4 path, and none of the
 # x*p* cells that the flow keeps out. The status term gathers four lanes,
-# so its cells drive the longer wires and are twice the size.
+# so its cells drive the longer wires and are twice the size. Up to release
+# 1.2 the new cells were LVT, and the threshold swaps took some of them to
+# SLVT; on the release 1.3 base the LVT cells left the path at +25.3 ps
+# after all 20 swaps that the ECO's goals allow.
 set requant_cells {
-  nor3  NOR3x1_ASAP7_75t_L
-  nand3 NAND3x1_ASAP7_75t_L
-  ao31  AO31x2_ASAP7_75t_L
-  oa22  OA22x2_ASAP7_75t_L
-  nand2 NAND2x2_ASAP7_75t_L
-  ao21  AO21x2_ASAP7_75t_L
+  nor3  NOR3x1_ASAP7_75t_SL
+  nand3 NAND3x1_ASAP7_75t_SL
+  ao31  AO31x2_ASAP7_75t_SL
+  oa22  OA22x2_ASAP7_75t_SL
+  nand2 NAND2x2_ASAP7_75t_SL
+  ao21  AO21x2_ASAP7_75t_SL
 }
 set requant_prefix eco_requant
 

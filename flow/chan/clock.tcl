@@ -177,6 +177,143 @@ foreach line $hung {
 }
 
 # -----------------------------------------------------------------------------
+# Leaf nets split where the clock edge is slow
+# -----------------------------------------------------------------------------
+
+# With clusters of up to 30 flops within 60 um, a few leaf nets are long
+# enough that the clock edge at their far flops exceeds sign-off's clock
+# slew limit of 60 ps at TT: run 11's first build had 6 flops at 71.1 ps,
+# all on leaf nets of some 30 flops over 57 x 26 um, where the slow corner
+# with placement parasitics read up to 73.9 ps. Such a leaf is split in
+# two along its longer side: the half nearer its buffer stays, and the
+# other half gets a buffer of the same type, fed from the same net, at its
+# centroid, so both halves keep the leaf's depth. The bound at the slow
+# corner before routing is 50 ps; release 1.2's tree read at most 49.5 ps
+# there and passed sign-off.
+set leaf_slew_bound_ps 50
+set leaf_split_rounds  3
+
+proc leaf_loads {net} {
+  set flops {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|CKINV|INV)} [[$load getMaster] getName]]} {
+      # A dummy load (no output net) stays on the leaf.
+      set output [$load findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        incr buffers
+      }
+    } else {
+      lappend flops $iterm
+    }
+  }
+  return [list $flops $buffers]
+}
+
+set split_nets {}
+for {set round 0} {$round < $leaf_split_rounds} {incr round} {
+  estimate_parasitics -placement
+  set slow_nets [dict create]
+  foreach clock {core_clk ring_clk} {
+    foreach cell [all_registers -cells -clock $clock] {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+          continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $leaf_slew_bound_ps} {
+          set net [[sta::sta_to_db_pin $pin] getNet]
+          if {![dict exists $slow_nets [$net getName]] || [dict get $slow_nets [$net getName]] < $slew} {
+            dict set slow_nets [$net getName] $slew
+          }
+        }
+      }
+    }
+  }
+  if {[dict size $slow_nets] == 0} {
+    break
+  }
+  dict for {name slew} $slow_nets {
+    set net [$block findNet $name]
+    lassign [leaf_loads $net] sinks buffers
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$buffers > 0 || [llength $sinks] < 2 || $driver eq "" ||
+        ![string match BUF* [[$driver getMaster] getName]]} {
+      puts [format "Leaf split: %s (%.1f ps) left as it is: not a leaf net of a buffer" $name $slew]
+      continue
+    }
+    # Halves along the longer side of the sinks' box
+    set points {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    set low  [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set box [$driver getBBox]
+    set driver_at [expr {$axis == 1 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    set low_end [lindex $low end $axis]
+    set moved [expr {$driver_at <= $low_end ? $high : $low}]
+    set sx 0
+    set sy 0
+    foreach point $moved {
+      incr sx [lindex $point 1]
+      incr sy [lindex $point 2]
+    }
+    set count [llength $moved]
+    set buffer_name "[$driver getName]_split$round"
+    set buffer [odb::dbInst_create $block [$driver getMaster] $buffer_name]
+    $buffer setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    set new_net [odb::dbNet_create $block "${name}_split$round"]
+    $new_net setSigType CLOCK
+    [$buffer findITerm Y] connect $new_net
+    foreach point $moved {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    lappend split_nets [format "%s (%.1f ps): %d of %d flops to %s" $name $slew $count [llength $sinks] $buffer_name]
+  }
+}
+estimate_parasitics -placement
+set slowest 0.0
+foreach clock {core_clk ring_clk} {
+  foreach cell [all_registers -cells -clock $clock] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $slowest} {
+          set slowest $slew
+        }
+      }
+    }
+  }
+}
+puts "Leaf nets split: [llength $split_nets]"
+foreach line $split_nets {
+  puts "  $line"
+}
+puts [format "Slowest clock edge at a register: %.1f ps (slow corner, placement parasitics, bound %d ps)" \
+  $slowest $leaf_slew_bound_ps]
+
+# -----------------------------------------------------------------------------
 # Non-default rule off the gated branches
 # -----------------------------------------------------------------------------
 
