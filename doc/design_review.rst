@@ -414,3 +414,106 @@ the reason for none, and the test or run that covers it.
        ECO's own targets are goals in the project's configuration, so the
        locked limits stay the specification's.
      - ``signoff run signoff/chan_eco.toml --only lock``
+
+7 Review of the hold-cell and clock-power recovery
+==================================================
+
+The recovery of release 1.3 (plan section 14) was reviewed against the
+requirements and the whole plan before any flow change. Two further
+findings, RR-6 and RR-7, came from the baseline measurement of release 1.2's
+databases (runs/r11_recovery.rst). The following table gives each finding
+with its severity, the fix or the reason for none, and the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - RR-1
+     - The worked hold path counted the reconvergence credit in the wrong
+       place: a capture clock 31.5 ps late after a credit of 13.2 ps gives
+       -16.1 ps, not the -2.9 ps quoted.
+     - minor
+     - The 31.5 ps are before the credit, so -2.9 ps and a need of about
+       13 ps of delay stand. The plan gives the figure before the credit.
+     - the path report of the baseline in runs/r11_recovery.rst
+   * - RR-2
+     - No planned change touched the 365 macro data-input endpoints. At
+       release 1.2's rate of 1.8 hold cells an endpoint they take about
+       650 cells, and at five buffers an input up to 1,825, so the 2,000-cell
+       total could be missed with the scan links mended.
+     - serious
+     - The baseline gives hold cells by endpoint class and stage, and the
+       total is split into a budget a class. Each macro's clock buffer is
+       fed one level above the nearest leaf buffer instead of beside it, so
+       that the macro captures before the registers that drive its inputs.
+       The macros' derates are unchanged.
+     - the hold-cell tables by class and stage of the baseline and of each
+       trial, and the state read loop's setup at SS, in
+       runs/r11_recovery.rst (``make recovery-report`` on each database)
+   * - RR-3
+     - Changing the flow from scan stitching to the post-route hold stage
+       makes ``make`` write a different ``build/flow/6_final.odb``, the
+       ECO's start, while the plan still declared release 1.1's database
+       frozen. The frozen check would hold the ECO against a base that
+       nothing declares frozen.
+     - serious
+     - The release 1.3 base (RTL ebc6386 with the flow at the release 1.3
+       commit) is the new frozen design, signed off by
+       ``signoff/chan.toml`` and named as the [frozen] start of
+       ``signoff/chan_eco.toml``; the plan, the integration notes and the
+       README say which commit builds which database.
+     - one clean ``make signoff`` at the release 1.3 commit with SIGNOFF
+       PASS for both configurations, and the frozen check's figures of the
+       ECO on the new base (README, release 1.3)
+   * - RR-4
+     - Fewer cells raise the SLVT share.
+     - not taken
+     - None needed: removing some 4,000 cells raises release 1.2's 0.7%
+       share by a few percent of itself, far from the 35% limit. The share
+       is listed with the judged figures.
+     - ``check-final`` (own check, SLVT share) and sign-off's limit on both
+       databases
+   * - RR-5
+     - With the chains ordered again after the tree, CI, which runs the
+       flow through global placement and the chains stage, sees the first
+       stitch only, and an order that unbalanced a chain would be found
+       only by ``make signoff``.
+     - minor
+     - The order after the tree keeps each chain's flops, ends, lockup
+       latches and ring section, so it cannot change a chain's length. The
+       chain targets are checked on both final databases by the own checks
+       of ``make signoff``; the plan and the test notes state CI's limit.
+     - ``check-final`` (chains) and ``check-scan`` (shift through all 16
+       chains) on both final databases in ``make signoff``
+   * - RR-6
+     - The plan said that nearly every core flop (10,248 of 10,349) sits
+       under one of the 149 clock gates and that the gated subtrees hold
+       682 BUFx24 and 604 BUFx12. On release 1.2's tree database 4,385
+       flops sit under the gates and 5,863 hang on the tree directly; the
+       10,248 is every core_clk flop. The gated subtrees hold 617 BUFx24 and
+       44 BUFx12, the main tree 83 BUFx24 and 601 BUFx12, and the builder
+       added 704 dummy loads.
+     - minor
+     - The recovery treats both parts of the tree: the root buffer (which
+       the builder uses at the root and on the levels of every gated net)
+       is BUFx12, and the leaf clusters of the main tree take up to 30
+       flops within 60 um.
+     - the clock-network tables of ``make recovery-report`` in
+       runs/r11_recovery.rst
+   * - RR-7
+     - The global-route stage's hold repair kept the HB delay cells barred
+       and added BUFx2 (43 in release 1.2), and the post-route stage topped
+       up with HB1xp67, against the plan's rule that hold cells come from
+       the delay cells with the most delay per area.
+     - minor
+     - Both stages take HB4xp67, which gives about 370 ps/um2 at FF against
+       250 for HB1xp67 and 230 for BUFx2 (the kit's FF Liberty at 10 ps
+       input slew and 0.72 fF).
+     - the hold-cell types of ``make recovery-report`` on the release 1.3
+       base

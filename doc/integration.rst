@@ -31,7 +31,8 @@ make ci-flow               the constraint, macro and supply checks and check_flo
 make signoff-early         ``signoff run --early`` on the placed database
 make chains                3_chains.odb: 16 scan chains stitched by location, and a
                            buffer on every scan_out port
-make cts                   4_cts.odb: clock trees, setup repair, hold repair
+make cts                   4_cts.odb: clock trees, scan order by clock, setup repair,
+                           hold repair
 make grt                   5_1_grt.odb: global routing on M2 to M7 and repair
 make route                 5_2_route.odb: detailed routing and antenna check
 make eco                   5_3_eco.odb: hold repair on the extracted routed database,
@@ -41,9 +42,13 @@ make timing                one report a mode and corner (TIMING_STAGE=...)
 make views                 the hand-off views (section 1.1)
 make ci                    the continuous-integration run (see the README), its
                            checks side by side
-make release-signoff       release 1.1's routed picture, ``signoff run
-                           signoff/chan.toml`` in all modes, then ``make
-                           own-checks`` on its final database
+make release-signoff       the base database's routed picture, ``signoff run
+                           signoff/chan.toml`` in all modes, ``make own-checks``
+                           on its final database, then ``make recovery-report``
+make recovery-report       reports/recovery.txt: hold cells by stage and endpoint
+                           class, the clock network, clock arrival under the
+                           gates and outside, the state read loop's setup (a
+                           read-only report, not a check)
 make signoff               every stage to GDS, then release-signoff while the ECO
                            (section 1.3) is built, then ``make eco-signoff``
 =========================  ==========================================================
@@ -61,7 +66,11 @@ for SDFHx1 by an odb script. Both store the inverted data, so the swap keeps
 the function. The chains are stitched by location after global placement in
 the chains stage (16 chains of equal length, a lockup latch on each side of
 the ring_clk section so that every chain starts and ends on core_clk), and
-until then each SI is tied to its own flop's D. The chains stage also places
+until then each SI is tied to its own flop's D. From release 1.3 the tree
+stage orders each chain again by the clock tree's gates and leaf nets,
+keeping its flops, ends, latches and ring section (plan section 14.2), so the
+final order is that of ``views/chan_scan_chains.txt``, not the chains
+stage's. The chains stage also places
 a BUFx2 beside each scan_out pin and drives the port from it alone. The
 chains, the shift procedure and the memory BIST are described in the
 document "Livingstonite-CHAN scan and memory BIST".
@@ -273,6 +282,35 @@ every view in ``build/eco/flow/views``, which the same scripts write as for
 release 1.1, so that the GDS, netlist, SPEF and models describe one design.
 The ECO adds 20 cells in the requantizer, none on a port path, so the port
 timing of section 1.2 holds for both releases.
+
+1.4 Release 1.3: a new base and which commit builds which database
+-------------------------------------------------------------------
+
+Release 1.3 keeps the RTL (ebc6386) and the requantizer ECO and changes the
+flow from the scan order to the post-route hold stage (plan section 14): the
+chains are ordered by the clock tree, the tree uses BUFx12 with leaf
+clusters of up to 30 flops, the macros' clock buffers hang one level above
+the nearest leaf, and every hold stage takes HB4xp67. This gives a new base
+database, which is the new frozen design: ``signoff/chan.toml`` signs it
+off and the [frozen] table of ``signoff/chan_eco.toml`` names it as the
+ECO's start. The hand-off of release 1.3 is again the ECO's database and its
+views (``make eco-views``). The following table gives which commit builds
+which database.
+
+=========  =====================================  ==========================================
+Release    Commit and command                     Database
+=========  =====================================  ==========================================
+1.1        6d0b1fe (tag v1.2), ``make signoff``   ``build/flow/6_final.odb``
+1.2        6d0b1fe (tag v1.2), ``make signoff``   ``build/eco/flow/6_final.odb``
+1.3 base   release 1.3 commit, ``make signoff``   ``build/flow/6_final.odb``
+1.3        release 1.3 commit, ``make signoff``   ``build/eco/flow/6_final.odb``
+=========  =====================================  ==========================================
+
+At the release 1.3 commit, ``make`` no longer rebuilds release 1.1 or 1.2:
+a checkout of 6d0b1fe does, with the figures of run 10. The clock tree,
+the scan order and the hold cells differ from release 1.2, so the clock
+latency and the models of sections 1.2 and 1.1 must be taken from release
+1.3's views, not from the tables above, which are release 1.1's.
 
 2 Outline and floorplan
 =======================

@@ -514,8 +514,12 @@ margin; P = 8 would leave none. The core side takes about 4 core cycles
 
 Release 1.2 changes only the requantizer's range (section 4). It is made as
 an ECO on the final database of release 1.1, which is signed off and frozen,
-so that release 1.1's RTL, scripts and database stay as they are. The
-following table gives the two releases.
+so that release 1.1's RTL, scripts and database stay as they are. Release
+1.3 changes the flow from the scan order to the post-route hold stage
+(section 14), which gives a new base database. That base is the new frozen
+design, and the same ECO is made on it. Releases 1.1 and 1.2 are built and
+signed off from commit 6d0b1fe, release 1.3 from its own commit (README).
+The following table gives the releases.
 
 =======  ==========================================  ======================  ============  =============================
 Release  Built from                                  Sign-off                Requantizer   Negative clip
@@ -523,13 +527,20 @@ Release  Built from                                  Sign-off                Req
 1.1      commit fcdb4f2 (``rtl/``, ``flow/``)        signoff/chan.toml       -128 to +127  v of -129 or below gives -128
 1.2      release 1.1's ``build/flow/6_final.odb``,   signoff/chan_eco.toml   -127 to +127  v of -128 or below gives -127
          edited by the ECO, and the patches in
-         ``eco/``
+         ``eco/`` (commit 6d0b1fe)
+base     the release 1.3 base: RTL ebc6386 with      signoff/chan.toml       -128 to +127  v of -129 or below gives -128
+         the flow at the release 1.3 commit
+1.3      the release 1.3 base's                      signoff/chan_eco.toml   -127 to +127  v of -128 or below gives -127
+         ``build/flow/6_final.odb``, edited by the
+         same ECO
 =======  ==========================================  ======================  ============  =============================
 
-Both releases clip at +127 in the same way. Release 1.1 stays buildable and
-signed off, since ``make`` still rebuilds it from the frozen sources and
-``signoff/chan.toml`` still judges it. ``make signoff`` builds and signs off
-release 1.1 first and then runs the ECO and its own configuration. Release
+All releases clip at +127 in the same way. Release 1.1 stays buildable and
+signed off at commit 6d0b1fe, where ``make`` rebuilds it from the frozen
+sources and ``signoff/chan.toml`` judges it. From release 1.3 on,
+``make signoff`` builds and signs off the release 1.3 base first and then
+runs the ECO on it and its own configuration; in sections 13.2 to 13.5,
+"release 1.1's database" then reads "the base database". Release
 1.2 is the ECO's final database in ``build/eco/flow``, and every hand-off view
 of release 1.2 is made from it. The ports, the register map (the ID and TAPS
 values included), the latency and the throughput are the same in both
@@ -682,3 +693,99 @@ equiv before placement             step 6 of section 13.3
 
 Mutants and coverage run on the patched copy. The gate simulations, the MBIST
 run, the scan shift and the four-state reset run repeat on the ECO's netlist.
+
+14 Release 1.3: hold cells and clock power
+==========================================
+
+14.1 Where the cells went
+-------------------------
+
+Release 1.3 recovers area and power without touching the RTL, which stays
+frozen at ebc6386, and the requantizer change stays the ECO of section 13.
+Release 1.2 has 52,741 routed cells. About 4,635 of them are hold cells
+(4,374 from the repair after the tree, 43 at global route and 218 in the
+post-route hold stage), and its clock network holds 700 BUFx24, 645 BUFx12,
+149 clock gates and 704 dummy loads. The following figures come from
+``make recovery-report`` on run 10's databases (runs/r11_recovery.rst).
+
+On the tree database (flow constraints, placement parasitics, FF) 2,398
+endpoints are below the flow's 10 ps hold margin: 1,999 scan SI pins, 365
+macro data inputs and 34 flop D pins. The chains were cut from strips by
+location, so that consecutive flops were neighbours but most hung under
+different clock gates and leaf buffers. A typical link runs from the QN of
+``u_sched.g_parent[21].g_entry[1].lo_q[9]`` into the SI of
+``u_sched.g_parent[23].g_entry[1].lo_q[9]``. The capture clock arrives
+31.5 ps after the launch clock (derated, before the credit), 13.2 ps of that
+come back as reconvergence credit, and with 29.3 ps of clock to QN, 5.9 ps
+of hold time and 8 ps of uncertainty the link is at -2.9 ps and needs about
+13 ps of delay to reach the margin.
+
+Of the 10,248 core_clk flops, 4,385 sit under the 149 clock gates (8 to 512
+a gate, 40 at the median) and 5,863 hang on the tree directly. The builder
+uses the root buffer at the root of every gated net and on its tree levels,
+so with a BUFx24 root a gate of 8 flops got three BUFx24: the gated
+subtrees held 617 BUFx24 and 44 BUFx12. The main tree's leaf clusters took
+about 11 flops a BUFx12 (514 leaves). The macros' clock buffers hung beside
+the nearest leaf buffer, so a macro captured about 30 ps after the
+registers that drive its inputs.
+
+14.2 Changes
+------------
+
+Each change was judged on the tree database by the hold endpoints below the
+margin and the hold cells added, by endpoint class, before any routing
+(runs/r11_recovery.rst gives every trial).
+
+Scan order by clock. The chains stage still stitches by location before the
+tree, and the tree stage orders each chain again from the tree's leaf nets
+(``flow/stages/scan_order.tcl``). A chain keeps its flops, its first and
+last flop beside its scan pins, its lockup latches and its ring section.
+The flops between are grouped by the clock gate above them, or for a flop
+outside the gates by the net that feeds its leaf buffer, and within a group
+by leaf net. Groups run in a serpentine over the chain's strip, leaves and
+flops by nearest neighbour, so that only group and leaf boundaries cross
+between clock branches. The chain listing is written again. This took the
+links between groups from 4,487 to 806.
+
+Clock tree for its load. Both trees use BUFx12 throughout, root included,
+and the main tree's leaf clusters take up to 30 flops within 60 um. Smaller
+leaf buffers (BUFx8) and larger clusters (40 flops within 80 um) were tried
+and gave more power at the flops, through slower clock edges, than they
+saved in the tree. Without dummy loads the gated flops arrived up to 84 ps
+apart, so the builder keeps them. On the tree database the flops under the
+gates arrive at 341.0 ps on average and those outside at 355.3 ps (SS, late),
+within the tree's spread of 74.8 ps.
+
+Macro clock point (RR-2). Each macro's clock buffer is fed one level above
+the nearest leaf buffer. The macros then capture at 326.9 ps on average,
+before the registers that drive them, and the macro data inputs below the
+margin fell from 365 to none. The state macros' setup at SS before repair
+moved from +249.9 to +219.1 ps on their inputs and from +543.9 to
++601.1 ps from their read data.
+
+Hold repair at its margin. The margins, uncertainty, derates and
+constraints are unchanged: 10 ps after the tree and +10 ps routed at FF.
+Every hold stage takes the kit's HB4xp67, which gives the most delay per
+area of the kit's buffers and delay cells (about 370 ps/um2 at FF, against
+250 for HB1xp67 and 230 for BUFx2).
+
+14.3 Freeze and the ECO
+-----------------------
+
+The release 1.3 base (RTL ebc6386 with the flow at the release 1.3 commit)
+is the new frozen design. ``signoff/chan.toml`` signs it off, and the
+[frozen] table of ``signoff/chan_eco.toml`` names its final database as the
+ECO's start. The ECO's scripts run on it unchanged, since they find every
+object by query, with the same goals (section 13.4).
+
+14.4 Targets
+------------
+
+The job's own targets are goals in both configurations (the locked limits
+do not change): cell_area_um2 at most 8,000 um\ :sup:`2`; clock, sequential
+and combinational power at TT on the workload run at most 25.0 mW
+(logic_clock_power_mw); setup slack at SS at least +26.0 ps in every mode;
+hold slack at FF at least +10 ps in every mode. The hold cells of all stages
+together, at most 2,000, are counted by ``make recovery-report``, which
+``make signoff`` runs on the base database; the report is a measurement and
+not a check. The SLVT share stays within its limit (RR-4).

@@ -17,6 +17,21 @@ count from left to right, and each chain runs down the left half of its strip
 and back up the right half, so that both of its ends lie near the top edge,
 where its scan_in and scan_out pins stand side by side.
 
+From release 1.3 the tree stage orders each chain again once the clock tree
+exists (``flow/stages/scan_order.tcl``, plan section 14.2). A chain keeps its
+flops, so its length, its first and last flop (beside its scan pins), its
+lockup latches and its ring section do not change. The flops between are
+ordered by the clock gate above them (or, outside the gates, by the net that
+feeds their leaf buffer), then by leaf buffer, and by location within a leaf,
+so that consecutive flops share a gate and mostly a leaf buffer. On the
+release 1.3 tree database the links between clock groups fell from 4,487 to
+806 and the scan SI pins below the hold margin from 1,999 to 174
+(runs/r11_recovery.rst). The order on the final database is therefore not
+the order that the chains stage writes: CI, which runs the flow through the
+chains stage, sees only the first stitch, and the chain targets are checked
+on both final databases by ``make signoff``'s own checks (check-final and
+check-scan).
+
 1.1 Chains
 ----------
 
@@ -54,9 +69,11 @@ later. Every chain therefore starts and ends on a core_clk flop.
 
 Every flop inverts and a latch does not, so a chain of odd length delivers
 its data inverted. In run 08 that is chain 0. The lengths follow from the
-flop count, which the frozen RTL fixes. The membership and order of every
-chain, and the chain that carries the ring_clk section, follow the placement
-and are stitched again in run 08 on the new outline.
+flop count, which the frozen RTL fixes. The membership of every chain, and
+the chain that carries the ring_clk section, follow the placement and were
+stitched again in run 08 on the new outline; from release 1.3 the order
+within a chain follows the clock tree as well. The ring_clk section keeps
+its location order.
 
 1.2 Shift procedure
 -------------------
@@ -128,9 +145,11 @@ electrical check failed on all 16 ports. Run 08 has the buffers, and its
 sign-off finds no port without one.
 
 ``make views`` writes the order of every chain to
-``views/chan_scan_chains.txt`` under the build folder. It lists each chain
+``views/chan_scan_chains.txt`` under the build folder, traced in the routed
+database, so that it gives the order after the tree. It lists each chain
 from scan_in to scan_out, every flop and lockup latch with its clock, and
-the chain's length, lockup count and inversion.
+the chain's length, lockup count and inversion. The tree stage also writes
+its order, with each flop's leaf net, to ``reports/scan_chains.txt``.
 
 2 Memory BIST
 =============
