@@ -756,6 +756,17 @@ apart, so the builder keeps them. On the tree database the flops under the
 gates arrive at 341.0 ps on average and those outside at 355.3 ps (SS, late),
 within the tree's spread of 74.8 ps.
 
+Leaf nets split where the clock edge is slow. With clusters of up to 60
+um, run 11's first build had 6 flops whose clock edge read 71.1 ps at TT
+after routing, over sign-off's limit of 60 ps, all on leaf nets of some 30
+flops over about 57 x 26 um. The tree stage therefore splits each leaf net
+whose far flops read above 50 ps at the slow corner with placement
+parasitics (release 1.2's tree read at most 49.5 ps there): the half of the
+flops farther from the leaf buffer, along the longer side, gets a buffer of
+the same type fed from the same net, so both halves keep the leaf's depth.
+On the tree database this split 7 leaves and left the slowest edge at
+49.7 ps.
+
 Macro clock point (RR-2). Each macro's clock buffer is fed one level above
 the nearest leaf buffer. The macros then capture at 326.9 ps on average,
 before the registers that drive them, and the macro data inputs below the
@@ -769,14 +780,25 @@ Every hold stage takes the kit's HB4xp67, which gives the most delay per
 area of the kit's buffers and delay cells (about 370 ps/um2 at FF, against
 250 for HB1xp67 and 230 for BUFx2).
 
+Notch guard band. One leaf net of the first build took flops on both
+sides of the notch's corner and ran down the margin beside the notch, and
+detailed routing left one M2 spacing violation to the notch's obstruction.
+M1 to M3 therefore stay 0.216 um clear of the notch inside the margin, where
+no cell stands; M4 and up stay open, because the smp\_ pins stand on the
+notch's side on M4.
+
 14.3 Freeze and the ECO
 -----------------------
 
 The release 1.3 base (RTL ebc6386 with the flow at the release 1.3 commit)
 is the new frozen design. ``signoff/chan.toml`` signs it off, and the
 [frozen] table of ``signoff/chan_eco.toml`` names its final database as the
-ECO's start. The ECO's scripts run on it unchanged, since they find every
-object by query, with the same goals (section 13.4).
+ECO's start. The ECO's scripts run on it, since they find every object by
+query, with the same goals (section 13.4). On run 11's first build the
+ECO's stage-4 path went from +158.8 ps before the edit to +5.8 ps after
+routing and +25.3 ps after all 20 swaps that the goals allow, short of the
+job's +26.0 ps; its 20 new cells are therefore SLVT instead of LVT (the
+swaps had taken some of them to SLVT anyway in release 1.2).
 
 14.4 Targets
 ------------

@@ -36,10 +36,14 @@ set requant_cells {
 }
 set requant_prefix eco_requant
 
-# The stage-4 path's setup slack at SS after the ECO. Sign-off's slack on
-# the routed block equalled the flow's within 1 ps, so 20 ps keeps it clear
-# of zero with room for that difference and for the swaps' own estimate.
-set requant_setup_target 20
+# The stage-4 path's setup slack at SS after the ECO. From release 1.3 the
+# block's setup WNS at SS must not fall below release 1.2's +26.0 ps (a goal
+# of both configurations), and this path is the block's worst. Sign-off's
+# slack on the routed block equalled the flow's within 1 ps (25.283 against
+# 25.3 ps on run 11's first build), so the swaps stop at 27 ps. Up to
+# release 1.2 the target was 20 ps, which that build's swaps passed at
+# +25.3 ps.
+set requant_setup_target 27
 set requant_swap_passes  6
 
 # A new cell goes into the nearest run of fill cells at most this many rows
