@@ -302,11 +302,13 @@ Release    Commit and command                     Database
 =========  =====================================  ==========================================
 1.1        6d0b1fe (tag v1.2), ``make signoff``   ``build/flow/6_final.odb``
 1.2        6d0b1fe (tag v1.2), ``make signoff``   ``build/eco/flow/6_final.odb``
-1.3 base   release 1.3 commit, ``make signoff``   ``build/flow/6_final.odb``
-1.3        release 1.3 commit, ``make signoff``   ``build/eco/flow/6_final.odb``
+1.3 base   release 1.3 commit, ``make signoff``   ``build/flow/6_final.odb`` (not yet declared)
+1.3        release 1.3 commit, ``make signoff``   ``build/eco/flow/6_final.odb`` (not yet declared)
 =========  =====================================  ==========================================
 
-At the release 1.3 commit, ``make`` no longer rebuilds release 1.1 or 1.2:
+Release 1.3 is not yet declared: run 11 at 53f907b failed sign-off's hold
+goal at FF (+5.2 ps against +10 ps) and the record (plan section 14.5). At
+main, ``make`` no longer rebuilds release 1.1 or 1.2:
 a checkout of 6d0b1fe does, with the figures of run 10. The clock tree,
 the scan order and the hold cells differ from release 1.2, so the clock
 latency and the models of sections 1.2 and 1.1 must be taken from release

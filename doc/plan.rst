@@ -811,3 +811,18 @@ hold slack at FF at least +10 ps in every mode. The hold cells of all stages
 together, at most 2,000, are counted by ``make recovery-report``, which
 ``make signoff`` runs on the base database; the report is a measurement and
 not a check. The SLVT share stays within its limit (RR-4).
+
+14.5 Status
+-----------
+
+Run 11, one ``make signoff`` from an empty build folder at 53f907b, met
+every target but hold at FF (runs/r11_recovery.rst): 915 hold cells,
+7,586.2 um\ :sup:`2` of cells, 23.85 mW of logic and clock power, setup at
+SS +29.8 ps. Sign-off's hold at FF was +5.2 ps, on a path from scan_in[2],
+where the flow's own timing of the same database read +10.5 ps at worst:
+sign-off reads the routed parasitics before the constraints, the flow's
+post-route stage after them, so the two took different reference registers
+for the ports' input delays (``at_mean_arrival``). Release 1.3 is not
+declared until the post-route stage reads them in sign-off's order and a
+clean run passes.
+

@@ -24,6 +24,7 @@ Run    Commit       Stage         WNS (ps)   TNS (ps)  Hold    Overflow  DRC    
 08     01fbf55      sign-off      +85.5      0         +3.3    0         0      15,374        r08_die_outline_and_closure.rst
 09     2962b3b      sign-off      +84.1      0         +10.5   0         0      15,397        r09_regfile_grid_and_routed_hold.rst
 10     6d0b1fe      ECO sign-off  +26.0      0         +10.5   0         0      15,400        r10_requant_eco.rst
+11     53f907b      ECO sign-off  +29.8      0         +5.3    0         0      14,753        r11_recovery.rst
 =====  ===========  ============  =========  ========  ======  ========  =====  ============  =============================
 
 Area is the placed cell and macro area with taps, from report_cell_usage;
@@ -35,4 +36,7 @@ flow inputs (its record says which). Run 09 started from an empty build
 folder at 47afd01 and finished at 2962b3b, where only the post-route stage's
 files had changed (its record says how). Run 10 is one make from an empty
 folder that signs off release 1.1 (the same figures as run 09) and then the
-requantizer ECO on its database; its row gives the ECO's figures.
+requantizer ECO on its database; its row gives the ECO's figures. Run 11 is one make
+from an empty folder at 53f907b that built and signed off the release 1.3
+base and the ECO on it; both failed on the hold goal at FF and the record
+(its record says why), and its row gives the ECO's figures.

@@ -12,7 +12,14 @@ are in [doc/interface.rst](doc/interface.rst).
 
 ![Routed layout of release 1.2 (run 10): macros by role, pin groups on their edges, signal routing in grey, supplies off](runs/chan_eco_routed.png)
 
-Release 1.2 is **signed off**. Its database is the requantizer ECO's,
+Release 1.2 is **signed off** and is the release to hand off. Release 1.3
+(hold-cell and clock-power recovery on the frozen RTL) is **not signed off**:
+main now builds its candidate, whose run 11 met the area, power, hold-cell
+and setup targets but failed the hold goal at FF (+5.2 ps against +10 ps)
+and the record (section "Release 1.3, in progress" below). Releases 1.1 and
+1.2 are built and signed off from a checkout of commit `6d0b1fe`.
+
+At `6d0b1fe`, release 1.2's database is the requantizer ECO's,
 `build/eco/flow/6_final.odb`, made on release 1.1's final database
 `build/flow/6_final.odb`, which stays buildable and signed off. Run 10,
 one `make signoff` from an empty build folder at commit `6d0b1fe` on an
@@ -57,11 +64,78 @@ The table of runs is [runs/runs.rst](runs/runs.rst).
 | Power | reported | 138.2 mW at TT on `test=workload`, of which the macros' 110.6 mW are the kit's fake Liberty figure plus the specified 28.0 mW ([doc/power.rst](doc/power.rst)) | estimate |
 | Sign-off | SIGNOFF PASS in func, mbist, shift | release 1.2: SIGNOFF PASS, 29 passed; release 1.1: SIGNOFF PASS, 28 passed | met |
 
+## Release 1.3, in progress
+
+Release 1.3 keeps the RTL frozen at `ebc6386` and the requantizer ECO, and
+changes the flow from the scan order to the post-route hold stage (plan
+section 14, review rows RR-1 to RR-7 in doc/design_review.rst section 7,
+record [runs/r11_recovery.rst](runs/r11_recovery.rst)):
+
+- the tree stage orders each scan chain again by the clock tree's gates and
+  leaf nets, keeping its flops, ends, lockup latches and ring section
+  (`flow/stages/scan_order.tcl`): links between clock groups fell from 4,487
+  to 806;
+- both clock trees use BUFx12 throughout, leaf clusters take up to 30 flops
+  within 60 um, and leaves whose far flops are slow are split;
+- each macro's clock buffer hangs one level above the nearest leaf, so the
+  macros capture before the registers that drive them (RR-2);
+- every hold stage takes HB4xp67, the kit's delay cell with the most delay
+  per area, and the margins are unchanged;
+- M1 to M3 keep 0.216 um clear of the notch; the ECO's new cells are SLVT
+  and its swaps stop at 27 ps.
+
+`make recovery-report` (part of `make signoff`) counts hold cells by stage
+and endpoint class and reports the clock network; it is a measurement, not a
+check. The job's targets are goals in both configurations.
+
+Run 11, one `make signoff` from an empty build folder at `53f907b` in a clone
+with the shared lock beside it and an empty HOME, on an otherwise idle
+15-core machine, took 81 minutes and printed
+
+    SIGNOFF FAIL chan (not signed off): 27 passed; failed: goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL chan_eco (not signed off): 28 passed; failed: goals, record; not applicable: antenna, rebuilt, levels, faults
+    base exit 2, ECO exit 2
+
+with the lock passing and every own check passing on both databases. Its
+figures (the ECO's database, sign-off's figures, power at TT on
+`test=workload`) against release 1.2:
+
+| Target (the job's own) | Release 1.2 | Run 11 | Status |
+|---|---|---|---|
+| Hold cells, all stages, at most 2,000 (own report) | 4,635 | 915 (744 scan SI, 88 macro input, 57 flop D, 26 mixed) | met |
+| Cell area at most 8,000 um2 | 8,233.2 | 7,586.2 (48,174 cells) | met |
+| Clock + sequential + combinational power at most 25.0 mW | 8.74 + 11.42 + 7.49 = 27.65 | 5.07 + 11.40 + 7.37 = 23.85 (total 134.41 mW) | met |
+| Setup WNS at SS at least +26.0 ps, every mode | +26.0 | +29.8 func and mbist, +130.2 shift (base +90.2) | met |
+| Hold at FF at least +10 ps routed, every mode | +10.5 | +5.3 (base +5.2): scan_in[2] into the first flop of chain 2 | **missed** |
+| SLVT share within 35% | 0.7% | 0.3% (166 of 47,636 cells, own check on the ECO database) | met |
+| ECO: added 20, removed 0, moved 0, resized 20, rerouted 100 at most | 20, 0, 0, 15, 71 | 20, 0, 0, 0, 66 | met |
+| Clock buffers | 700 BUFx24, 645 BUFx12, 704 dummy loads | 944 BUFx12, 257 dummy loads | - |
+
+Open items of release 1.3, each with its cause:
+
+- Hold at FF: sign-off and the flow pick different reference registers for
+  the ports' input delays (`at_mean_arrival`; 154.8 against 160.9 ps at FF),
+  because sign-off reads the routed parasitics before the constraints and
+  the flow's post-route stage after them. The flow's own timing of run 11's
+  database reads +10.5 ps at FF, sign-off +5.2 ps, on a scan_in path. The
+  fix (read the SPEF before the constraints in the post-route hold stage
+  and the timing reports) is not yet made or run.
+- Record: the power goal's figure `logic_clock_power_mw` is not yet in
+  runs/signoff.csv; the other figures there are run 11's first build's.
+- Not yet done for release 1.3: `signoff run --release`, the views of the
+  ECO's database (`make eco-views`, `make eco-check-timing-model` and its
+  failing twin), the integration notes' latency tables, and the README's
+  targets table, which stays release 1.2's.
+- CI sees the chains as first stitched only; the order after the tree is
+  checked by `make signoff`'s own checks (check-final, check-scan) on both
+  final databases (RR-5).
+
 ## Release 1.2
 
 Release 1.2 is commit `6d0b1fe` (tag `v1.2`, local), where run 10 ran.
-Later commits change only the README, the run records, the pictures and
-the documents. Run 10's `make signoff` (95.9 minutes, 8 threads a stage and
+Commits up to `b1ec9a2` changed only the README, the run records, the
+pictures and the documents; from `7985ee1` on, main changes the flow for
+release 1.3, so release 1.2 is rebuilt from a checkout of `6d0b1fe`. Run 10's `make signoff` (95.9 minutes, 8 threads a stage and
 12 for both detailed routings, on an otherwise idle 15-core machine) printed
 
     SIGNOFF PASS chan: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
@@ -188,7 +262,9 @@ fail. `.ci/run` installs what is missing and calls it.
 
     make signoff
 
-rebuilds release 1.1 from a clean checkout to GDS (synthesis, floorplan,
+at main rebuilds the release 1.3 base and its ECO as described below (and
+runs `make recovery-report` on the base); at `6d0b1fe` it rebuilds release
+1.1 and 1.2. At `6d0b1fe` it rebuilds release 1.1 from a clean checkout to GDS (synthesis, floorplan,
 scan, placement, chains, clock trees, global and detailed routing, hold
 repair on the routed database, fill, GDS), then signs it off (routed
 picture, `signoff run signoff/chan.toml` in all three modes, `make
@@ -210,6 +286,6 @@ machine. The stages and checks are described in
 | constraints/ | SDC by mode, clock and interface |
 | flow/, scripts/ | Tcl flow library, block files, stages and own checks |
 | eco/ | the requantizer ECO: RTL, model and bench patches, the source-copy script, the ECO stages |
-| signoff/ | sign-off configurations of release 1.1 and the ECO, locked limits and open items |
+| signoff/ | sign-off configurations of the base design and the ECO, locked limits and open items |
 | doc/ | plan, interface, design review, integration notes, scan and MBIST, SRAM power estimates |
 | runs/ | table of runs, run records, layout pictures |
