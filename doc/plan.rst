@@ -822,7 +822,9 @@ SS +29.8 ps. Sign-off's hold at FF was +5.2 ps, on a path from scan_in[2],
 where the flow's own timing of the same database read +10.5 ps at worst:
 sign-off reads the routed parasitics before the constraints, the flow's
 post-route stage after them, so the two took different reference registers
-for the ports' input delays (``at_mean_arrival``). Release 1.3 is not
-declared until the post-route stage reads them in sign-off's order and a
-clean run passes.
+for the ports' input delays (``at_mean_arrival``). The post-route stage
+and the flow's timing reports now read the parasitics first; in that order
+the timing report of run 11's database reads +5.2 ps, sign-off's figure.
+Release 1.3 is not declared until a clean run with the changed post-route
+stage passes.
 

@@ -293,10 +293,12 @@ failures:
   constraints (its ``sta.tcl``), and the flow reads the constraints before
   the SPEF, so the flow chose the mean register without the routed
   parasitics. Up to release 1.2 no port path was the worst hold path, and
-  the two agreed. The fix, not yet made, is to read the parasitics before
-  the constraints in the post-route hold stage and the flow's timing
-  reports, as sign-off does, so that the hold repair sees the same port
-  references.
+  the two agreed. The post-route hold stage and the flow's timing reports
+  now read the parasitics before the constraints, as sign-off does. With
+  that order the timing report of run 11's database (func, FF) reads hold
+  WNS +5.2 ps and setup WNS +340.9 ps, sign-off's figures, with
+  ``u_engine_a.sum_re_q[10]/CLK`` as the reference. The post-route stage
+  has not yet run with the change.
 - Record: the power goal's figure ``logic_clock_power_mw`` is a figure of
   the run and must be written with ``--record`` as well; the recording runs
   used ``--only`` without the goals.

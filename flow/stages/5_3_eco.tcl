@@ -62,9 +62,15 @@ chan_set_rc
 chan_dont_use
 unset_dont_use [get_lib_cells [lmap cell $eco_hold_cells { string cat */ $cell _* }]]
 
-# Constraints come before the parasitics, as in sign-off, so that the port
-# delays count from the same reference registers.
+# The parasitics come before the constraints, as in sign-off, so that the
+# port delays count from the same reference registers: at_mean_arrival takes
+# the register nearest the mean clock arrival, which the routed parasitics
+# move. Up to run 11 the constraints came first, and sign-off's hold at FF
+# on a scan_in path read +5.2 ps where this stage's repair saw +11.3 ps
+# (reference registers 6.1 ps apart). The SPEF is read again after the
+# constraints.
 set ::clock_tree_built 1
+read_parasitics $routed_spef
 chan_read_sdc_strict $flow_sdc
 read_parasitics $routed_spef
 

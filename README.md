@@ -117,9 +117,11 @@ Open items of release 1.3, each with its cause:
   the ports' input delays (`at_mean_arrival`; 154.8 against 160.9 ps at FF),
   because sign-off reads the routed parasitics before the constraints and
   the flow's post-route stage after them. The flow's own timing of run 11's
-  database reads +10.5 ps at FF, sign-off +5.2 ps, on a scan_in path. The
-  fix (read the SPEF before the constraints in the post-route hold stage
-  and the timing reports) is not yet made or run.
+  database read +10.5 ps at FF, sign-off +5.2 ps, on a scan_in path. The
+  post-route hold stage and the timing reports now read the SPEF before the
+  constraints; the timing report in that order reads +5.2 ps on run 11's
+  database, sign-off's figure, but the post-route stage has not run with it,
+  so the hold repair of a new run is not yet seen.
 - Record: the power goal's figure `logic_clock_power_mw` is not yet in
   runs/signoff.csv; the other figures there are run 11's first build's.
 - Not yet done for release 1.3: `signoff run --release`, the views of the
