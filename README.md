@@ -128,6 +128,9 @@ Open items of release 1.3, each with its cause:
   ECO's database (`make eco-views`, `make eco-check-timing-model` and its
   failing twin), the integration notes' latency tables, and the README's
   targets table, which stays release 1.2's.
+- A clean clone of `a268314` with an empty HOME passed `.ci/run` in 7.7
+  minutes (CI runs the flow through the chains stage, so none of the flow
+  changes after it are part of CI).
 - CI sees the chains as first stitched only; the order after the tree is
   checked by `make signoff`'s own checks (check-final, check-scan) on both
   final databases (RR-5).
