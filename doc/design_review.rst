@@ -421,9 +421,9 @@ the reason for none, and the test or run that covers it.
 The recovery of release 1.3 (plan section 14) was reviewed against the
 requirements and the whole plan before any flow change. Two further
 findings, RR-6 and RR-7, came from the baseline measurement of release 1.2's
-databases (runs/r11_recovery.rst). The following table gives each finding
-with its severity, the fix or the reason for none, and the test or run that
-covers it.
+databases (runs/r11_recovery.rst), and RR-8 from run 11's sign-off. The
+following table gives each finding with its severity, the fix or the reason
+for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +470,9 @@ covers it.
        README say which commit builds which database.
      - one clean ``make signoff`` at the release 1.3 commit with SIGNOFF
        PASS for both configurations, and the frozen check's figures of the
-       ECO on the new base (README, release 1.3)
+       ECO on the new base (README, release 1.3): run 12 at db9b115 passed
+       both, frozen 20 added, 0 removed, 0 moved, 0 resized, 66 rerouted
+       (runs/r12_release13.rst)
    * - RR-4
      - Fewer cells raise the SLVT share.
      - not taken
@@ -517,3 +519,16 @@ covers it.
        input slew and 0.72 fF).
      - the hold-cell types of ``make recovery-report`` on the release 1.3
        base
+   * - RR-8
+     - Found by run 11, not by the review: the post-route hold stage read
+       the constraints before the routed SPEF, sign-off the SPEF first, so
+       ``at_mean_arrival`` gave the ports' input delays another reference
+       register (160.9 against 154.8 ps at FF). The stage repaired a
+       scan_in path that it read at +11.3 ps and sign-off read at +5.2 ps,
+       below the +10 ps goal.
+     - serious
+     - The post-route stage and the flow's timing reports read the SPEF,
+       then the constraints, then the SPEF again (a268314).
+     - run 12 at db9b115: hold at FF +10.45 ps on the base and +10.31 ps
+       on the ECO in every mode, sign-off's goals passing
+       (runs/r12_release13.rst)

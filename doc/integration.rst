@@ -55,9 +55,11 @@ make signoff               every stage to GDS, then release-signoff while the EC
 
 The stages after placement are not part of CI. Detailed routing runs on 12
 threads (ROUTE_THREADS), a count pinned in its stamp, because it takes most
-of a full run's time (37 minutes in run 09, 48 in run 08, about 3 h 10 min
-in run 07). The post-route hold stage routes the whole die again and took
-44 minutes in run 09.
+of a full run's time (15 minutes in run 12, 37 in run 09, 48 in run 08,
+about 3 h 10 min in run 07). The post-route hold stage routes the whole die
+again and took 18 minutes in run 12 (44 in run 09). Since release 1.3 it
+reads the routed SPEF before the constraints, as sign-off does, so that the
+ports' input delays count from the same reference register.
 
 Synthesis is flat, keeps every flop's name, maps for delay with LVT and RVT
 cells, and leaves DFFHQx4 unused because it has no scan twin. Clock gates
@@ -193,34 +195,38 @@ shift models in scan shift. scan_en and test_mode have no arcs in the func
 models, because that mode holds them at 0. Each arc counts from the block's
 clock pin and holds the block's own clock tree. The tree itself stands in
 the models as clock tree paths. The following table gives their range in
-run 09's func models, rising and falling edges together.
+release 1.3's func models (``make eco-views`` on run 12's ECO database, as
+``make eco-check-timing-model`` reports them, nominal), rising and falling
+edges together. Release 1.1's models (run 09) read 206.5 to 290.2 ps slow
+and 130.7 to 186.1 ps fast at core_clk.
 
 =========  ======  ====================
 Clock      Model   Tree path (ps)
 =========  ======  ====================
-core_clk   slow    206.5 to 290.2
-core_clk   fast    130.7 to 186.1
-ring_clk   slow    56.4 to 62.6
-ring_clk   fast    37.2 to 42.1
+core_clk   slow    195.2 to 278.2
+core_clk   fast    124.2 to 178.5
+ring_clk   slow    56.0 to 62.4
+ring_clk   fast    34.7 to 39.1
 =========  ======  ====================
 
 The specification's port budgets (smp\_ input delay 360 ps, bin\_ output
 delay 470 ps, ring ports 3.6 ns each way) count from the clock edge at the
 block's port registers, not at its clock pin. The following table gives the
-mean latency of the port registers from sign-off of run 08, with extracted
-parasitics and 5% OCV. Run 09 has the same placement and clock trees, and
-these figures were not read again from it. The skew is the largest distance of a port register
-from that mean, and sign-off's limit for it is 47.05 ps at core_clk.
+mean latency of the port registers from run 12's sign-off of release 1.3's
+ECO database (its clocks check), with extracted parasitics and 5% OCV. The
+skew is the largest distance of a port register from that mean, and
+sign-off's limit for it is 47.05 ps at core_clk. Release 1.1 and 1.2 (run
+08's sign-off) read 300.7, 221.2 and 177.2 ps at core_clk.
 
 =========  ======  ==============  ===========  ==============
 Clock      Corner  Latency (ps)    Skew (ps)    Port registers
 =========  ======  ==============  ===========  ==============
-core_clk   SS      300.7           30.5         92
-core_clk   TT      221.2           24.9         92
-core_clk   FF      177.2           21.5         92
-ring_clk   SS      85.3            0.6          18
-ring_clk   TT      62.6            0.6          18
-ring_clk   FF      50.3            0.7          18
+core_clk   SS      286.8           31.9         92
+core_clk   TT      209.0           27.3         92
+core_clk   FF      166.2           24.9         92
+ring_clk   SS      80.5            0.7          18
+ring_clk   TT      58.1            0.6          18
+ring_clk   FF      45.5            0.6          18
 =========  ======  ==============  ===========  ==============
 
 The core_clk port registers are those of the samples, the bins and the scan
@@ -232,9 +238,10 @@ treat the core_clk pin of each chan as a sink with the model's tree path as
 its insertion delay. The ring clock is asynchronous to the core clock, and
 only the ring neighbours need to be balanced against ring_clk.
 
-Run 09's hold margin is +10.5 ps at FF in every mode (a gain register into
-the requantizer's active gain), after the post-route stage repaired hold on
-the extracted database to the flow's 10 ps. That margin is meant to cover the
+Release 1.3's hold margin is +10.3 ps at FF in every mode (run 12, a
+requantizer tag register; release 1.1 and 1.2: +10.5 ps), after the
+post-route stage repaired hold on the extracted database to the flow's
+10 ps. That margin is meant to cover the
 4 to 6 ps that a block loses in flat timing at the chip level. Hold inside
 the block should still be checked flat, with chan.v and its SPEF read under
 the instance's path, as well as through the model.
@@ -281,7 +288,7 @@ The hand-off of release 1.2 is the ECO's: ``build/eco/flow/6_final.gds`` and
 every view in ``build/eco/flow/views``, which the same scripts write as for
 release 1.1, so that the GDS, netlist, SPEF and models describe one design.
 The ECO adds 20 cells in the requantizer, none on a port path, so the port
-timing of section 1.2 holds for both releases.
+timing of release 1.1 (the figures named in section 1.2) holds for release 1.2 too.
 
 1.4 Release 1.3: a new base and which commit builds which database
 -------------------------------------------------------------------
@@ -302,17 +309,22 @@ Release    Commit and command                     Database
 =========  =====================================  ==========================================
 1.1        6d0b1fe (tag v1.2), ``make signoff``   ``build/flow/6_final.odb``
 1.2        6d0b1fe (tag v1.2), ``make signoff``   ``build/eco/flow/6_final.odb``
-1.3 base   release 1.3 commit, ``make signoff``   ``build/flow/6_final.odb`` (not yet declared)
-1.3        release 1.3 commit, ``make signoff``   ``build/eco/flow/6_final.odb`` (not yet declared)
+1.3 base   db9b115, ``make signoff``              ``build/flow/6_final.odb``
+1.3        db9b115, ``make signoff``              ``build/eco/flow/6_final.odb``
 =========  =====================================  ==========================================
 
-Release 1.3 is not yet declared: run 11 at 53f907b failed sign-off's hold
-goal at FF (+5.2 ps against +10 ps) and the record (plan section 14.5). At
-main, ``make`` no longer rebuilds release 1.1 or 1.2:
-a checkout of 6d0b1fe does, with the figures of run 10. The clock tree,
-the scan order and the hold cells differ from release 1.2, so the clock
-latency and the models of sections 1.2 and 1.1 must be taken from release
-1.3's views, not from the tables above, which are release 1.1's.
+Release 1.3 is declared at db9b115: run 12, one ``make signoff`` from an
+empty build folder there, printed SIGNOFF PASS for both databases in func,
+mbist and shift, and ``signoff run signoff/chan_eco.toml --release`` on the
+ECO's database printed SIGNOFF PASS, 30 passed (runs/r12_release13.rst).
+Its views were written by ``make eco-views`` on that database (chan.v with
+48,195 instances, chan.lef with 116 signal pins, the chain listing in the
+order after the tree), and ``make eco-check-timing-model`` found every port
+group within 1 ps at SS and FF, with its failing twin failing. At main,
+``make`` no longer rebuilds release 1.1 or 1.2: a checkout of 6d0b1fe
+does, with the figures of run 10. The clock tree, the scan order and the
+hold cells differ from release 1.2, so a top takes release 1.3's views and
+the latency tables of section 1.2, which are release 1.3's.
 
 2 Outline and floorplan
 =======================

@@ -816,15 +816,20 @@ not a check. The SLVT share stays within its limit (RR-4).
 -----------
 
 Run 11, one ``make signoff`` from an empty build folder at 53f907b, met
-every target but hold at FF (runs/r11_recovery.rst): 915 hold cells,
-7,586.2 um\ :sup:`2` of cells, 23.85 mW of logic and clock power, setup at
-SS +29.8 ps. Sign-off's hold at FF was +5.2 ps, on a path from scan_in[2],
-where the flow's own timing of the same database read +10.5 ps at worst:
-sign-off reads the routed parasitics before the constraints, the flow's
-post-route stage after them, so the two took different reference registers
-for the ports' input delays (``at_mean_arrival``). The post-route stage
-and the flow's timing reports now read the parasitics first; in that order
-the timing report of run 11's database reads +5.2 ps, sign-off's figure.
-Release 1.3 is not declared until a clean run with the changed post-route
-stage passes.
+every target but hold at FF (runs/r11_recovery.rst): sign-off read +5.2 ps
+on a path from scan_in[2], where the flow's own timing of the same database
+read +10.5 ps at worst. Sign-off reads the routed parasitics before the
+constraints, the flow's post-route stage read them after, so the two took
+different reference registers for the ports' input delays
+(``at_mean_arrival``). The post-route stage and the flow's timing reports
+now read the parasitics first.
+
+Run 12, one ``make signoff`` from an empty build folder at db9b115 with
+that order, printed SIGNOFF PASS for the release 1.3 base (29 passed) and
+the ECO (30 passed) in func, mbist and shift, and ``signoff run --release``
+on the ECO's database printed SIGNOFF PASS, 30 passed
+(runs/r12_release13.rst). On the ECO's database: 918 hold cells, 7,586.5
+um\ :sup:`2` of cells, 23.85 mW of clock, sequential and combinational
+power, setup +29.8 ps at SS, hold +10.3 ps at FF in every mode. Release 1.3
+is declared at db9b115.
 

@@ -25,6 +25,7 @@ Run    Commit       Stage         WNS (ps)   TNS (ps)  Hold    Overflow  DRC    
 09     2962b3b      sign-off      +84.1      0         +10.5   0         0      15,397        r09_regfile_grid_and_routed_hold.rst
 10     6d0b1fe      ECO sign-off  +26.0      0         +10.5   0         0      15,400        r10_requant_eco.rst
 11     53f907b      ECO sign-off  +29.8      0         +5.3    0         0      14,753        r11_recovery.rst
+12     db9b115      ECO sign-off  +29.8      0         +10.3   0         0      14,754        r12_release13.rst
 =====  ===========  ============  =========  ========  ======  ========  =====  ============  =============================
 
 Area is the placed cell and macro area with taps, from report_cell_usage;
@@ -39,4 +40,8 @@ folder that signs off release 1.1 (the same figures as run 09) and then the
 requantizer ECO on its database; its row gives the ECO's figures. Run 11 is one make
 from an empty folder at 53f907b that built and signed off the release 1.3
 base and the ECO on it; both failed on the hold goal at FF and the record
-(its record says why), and its row gives the ECO's figures.
+(its record says why), and its row gives the ECO's figures. Run 12 is one make from an empty folder at db9b115
+that built and signed off the release 1.3 base and the ECO on it, both
+SIGNOFF PASS, with the post-route stage reading the routed parasitics before
+the constraints; its row gives the ECO's figures, and the release run on
+that database is in its record.
