@@ -182,6 +182,10 @@ Open items and known weaknesses:
   DRC deck ran on 65 of the die's 325 windows and its stock-class markers
   are not judged; LVS traces metal to pins only, since the kit has no LVS
   deck; the power and IR figures rest on the kit's fake macro views.
+- CI runs the flow through the chains stage only, so none of release
+  1.3's flow changes after it are part of CI; a clean clone of `c51596d`
+  (the release 1.3 declaration) with an empty HOME passed `.ci/run` in 7.7
+  minutes.
 - The tags v1.1, v1.2 and v1.3 are local to the project's checkout.
 
 ## Release 1.2
