@@ -37,7 +37,11 @@ check-scan).
 
 The following table gives the chains of run 08, as the scan shift run traced
 them on its final netlist. The 10,337 scan flops give lengths of 646 and 647,
-within 0.2% of each other against the limit of 10%.
+within 0.2% of each other against the limit of 10%. Release 1.3's chain
+listing (``make eco-views`` on run 12's ECO database, in the order after the
+tree) gives the same scan pins, lengths, lockup latches and inversion for
+every chain; it also counts the buffers on each chain's links, 9 to 88 a
+chain and 764 in all.
 
 =====  ============  =============  ==============  ==================  ==============
 Chain  Scan input    Scan output    Length (flops)  Clock domains       Lockup latches
