@@ -418,8 +418,9 @@ eco-sim-check: $(ECO_SRC_STAMP)
 
 # The checks are independent, so they run side by side, each with its
 # output kept together.
-CI_CHECKS := model-check sim-check ci-flow check-reset-x check-reset-x-fail check-state-latency \
-             check-state-latency-fail signoff-early eco-model-check eco-sim-check eco-bench-frozen-fail
+CI_CHECKS := model-check sim-check ci-flow check-chains check-chains-fail check-reset-x check-reset-x-fail \
+             check-state-latency check-state-latency-fail signoff-early eco-model-check eco-sim-check \
+             eco-bench-frozen-fail
 
 ci:
 	$(MAKE) --no-print-directory -j4 --output-sync=target $(CI_CHECKS)

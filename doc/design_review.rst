@@ -483,15 +483,17 @@ for none, and the test or run that covers it.
        databases
    * - RR-5
      - With the chains ordered again after the tree, CI, which runs the
-       flow through global placement and the chains stage, sees the first
-       stitch only, and an order that unbalanced a chain would be found
-       only by ``make signoff``.
+       flow through global placement and the chains stage, judges the
+       chains of the first stitch only, and an order that unbalanced a
+       chain would be found only by ``make signoff``.
      - minor
      - The order after the tree keeps each chain's flops, ends, lockup
-       latches and ring section, so it cannot change a chain's length. The
-       chain targets are checked on both final databases by the own checks
-       of ``make signoff``; the plan and the test notes state CI's limit.
-     - ``check-final`` (chains) and ``check-scan`` (shift through all 16
+       latches and ring section, so it cannot change a chain's length. CI
+       checks the chain targets on the chains stage's database, and the own
+       checks of ``make signoff`` on both final databases. The test notes
+       state CI's limit.
+     - ``check-chains`` and ``check-chains-fail`` (a forked chain) in CI;
+       ``check-final`` (chains) and ``check-scan`` (shift through all 16
        chains) on both final databases in ``make signoff``
    * - RR-6
      - The plan said that nearly every core flop (10,248 of 10,349) sits

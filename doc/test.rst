@@ -27,9 +27,14 @@ so that consecutive flops share a gate and mostly a leaf buffer. On the
 release 1.3 tree database the links between clock groups fell from 4,487 to
 806 and the scan SI pins below the hold margin from 1,999 to 174
 (runs/r11_recovery.rst). The order on the final database is therefore not
-the order that the chains stage writes: CI, which runs the flow through the
-chains stage, sees only the first stitch, and the chain targets are checked
-on both final databases by ``make signoff``'s own checks (check-final and
+the order that the chains stage writes.
+
+CI builds the chains stage and holds its database to the scan targets
+(``make check-chains``). The check counts the chains, compares their
+lengths and requires every scan flop on a chain with no forked link, and
+``make check-chains-fail`` must see it refuse a database in which chain 5
+forks at its 100th flop. The order after the tree is not part of CI. It is checked on both
+final databases by ``make signoff``'s own checks (check-final and
 check-scan).
 
 1.1 Chains

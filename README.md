@@ -169,9 +169,10 @@ Open items and known weaknesses:
   before the SPEF, so their stage-4 slack reports may count port delays
   from another reference register than sign-off; the stage-4 path has no
   port on it, and sign-off's figure (+29.8 ps) equals the ECO report's.
-- CI sees the chains as first stitched only; the order after the tree is
-  checked by `make signoff`'s own checks (check-final, check-scan) on both
-  final databases (RR-5).
+- CI holds the chains to the scan targets only as the chains stage
+  stitches them (`make check-chains`, and `make check-chains-fail` on a
+  forked chain). The order after the tree is checked by `make signoff`'s
+  own checks (check-final, check-scan) on both final databases (RR-5).
 - Carried over from release 1.2: the bench cannot see a status pulse in the
   reset cycle itself (ER-3); the four-state reset run is on the patched
   copy's synthesized netlist, not the final one; the ECO's detailed routing
@@ -312,7 +313,9 @@ which runs, side by side, the model's self-tests, checks that the committed
 slot package is what `model/sched_table.py` writes, runs `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement with its
 checks (constraints, macros, supplies, `scripts/check_floorplan.tcl` and its
-bad macro and bad outline inputs), the four-state reset check, the
+bad macro and bad outline inputs), the chains stage with the same script on
+the stitched database (chain count, balance and coverage) and its forked
+chain input, the four-state reset check, the
 branch-state latency check (each with its bad input), `signoff run --early`
 on the placed database, and for the ECO the patched model's tests with the
 ER-1 bad input, `signoff run signoff/chan_eco.toml --only lock,design,bench`
