@@ -20,6 +20,7 @@ FRAME_WORDS = 1024
 READ_START = 2
 WRITE_LATENCY_AFTER_SPLIT = 2
 STREAMS = 4
+LEVEL_ENGINE = {1: "a", 2: "b", 3: "a", 4: "b"}
 
 # Level-2 lo and hi children of stream s sit at these positions (+ s) of
 # every 16-tick block.  The lo child reads each pair exactly 8 ticks after
@@ -303,6 +304,180 @@ def corner_margin(table, latency, cycles, with_idle=False):
 
 
 # -----------------------------------------------------------------------------
+# Level pointers
+# -----------------------------------------------------------------------------
+
+AHEAD_LIMIT = 127
+FRAME_TICKS = 4096
+
+
+def simulate_pointers(table, latency, arrivals, run_ahead=True, guard=True, tail=3000):
+    """Run the RTL's level pointers over the input; return (faults, frames, margin).
+
+    arrivals holds one flag a cycle, True where a tick is taken. Level 1
+    issues on ticks. Levels 2 to 4 each keep a pointer that moves with the
+    tick position or, where its engine is free, runs ahead one slot a cycle
+    to a visit whose operands are visible (landed by the end of the cycle
+    before) and, for levels 2 and 3, whose child level's pointer is further
+    ahead. frames[f] is (cycle of the frame's last tick, fill cycle, last
+    read cycle); margin is the smallest free gap between the last read of a
+    half and the next write into it.
+    """
+    faults = []
+
+    def fault(text):
+        if len(faults) < 20:
+            faults.append(text)
+
+    def visit(position, level):
+        slot, period = position % SLOTS, position // SLOTS
+        row = table[LEVEL_ENGINE[level]][slot]
+        if row[0] != level or period < row[3]:
+            return None
+        return row[:3]
+
+    position = 0
+    pointer = {2: 0, 3: 0, 4: 0}
+    visits = {}
+    last_visit = {}
+    visible = {}
+    taken = {}
+    seen = {}
+    landed_at = {}
+    read_at = {}
+    writes = {}
+    fill = {}
+    last_read = {}
+    reader_free = None
+    tick_at = []
+
+    def operands_visible(edge, cycle):
+        stamps = visible.get(edge, [])
+        count = seen.get(edge, 0)
+        while count < len(stamps) and stamps[count] <= cycle:
+            count += 1
+        seen[edge] = count
+        return count - taken.get(edge, 0) >= 2
+
+    def issue(branch, cycle):
+        level, stream, path = branch
+        index = visits.get(branch, 0)
+        visits[branch] = index + 1
+        if branch in last_visit and cycle - last_visit[branch] < REVISIT_TICKS:
+            fault("branch %s revisited at cycle %d" % (branch, cycle))
+        last_visit[branch] = cycle
+        if level > 1:
+            edge = (level - 1, stream, path)
+            for sample in (2 * index, 2 * index + 1):
+                if landed_at.get((edge, sample), cycle + 1) >= cycle + 1:
+                    fault("edge %s sample %d read at cycle %d before landing" % (edge, sample, cycle + 1))
+                read_at[(edge, sample)] = cycle + 1
+            taken[edge] = taken.get(edge, 0) + 2
+        if level < 4:
+            for bit in (0, 1):
+                edge = (level, stream, (path << 1) | bit)
+                visible.setdefault(edge, []).append(cycle + latency + 1)
+                landed_at[(edge, index)] = cycle + latency
+        elif path & 1:
+            frame = index // 64
+            write = cycle + latency + WRITE_LATENCY_AFTER_SPLIT
+            writes.setdefault(frame, []).append(write)
+            if frame - 2 in last_read and write <= last_read[frame - 2]:
+                fault("frame %d written at cycle %d into a half read until %d" % (frame, write, last_read[frame - 2]))
+            if len(writes[frame]) == FRAME_WORDS:
+                fill[frame] = write
+
+    cycle = 0
+    while cycle < len(arrivals) + tail:
+        for frame in sorted(fill):
+            if frame not in last_read and fill[frame] < cycle:
+                start = fill[frame] + READ_START
+                if reader_free is not None:
+                    start = max(start, reader_free)
+                last_read[frame] = start + 4095
+                reader_free = start + 4096
+        tick = cycle < len(arrivals) and arrivals[cycle]
+        engine_busy = {"a": False, "b": False}
+        moved = set()
+        if tick:
+            tick_at.append(cycle)
+            branch = visit(position, 1)
+            if branch:
+                issue(branch, cycle)
+                engine_busy["a"] = True
+            for level in (2, 3, 4):
+                if pointer[level] == position:
+                    branch = visit(position, level)
+                    if branch:
+                        issue(branch, cycle)
+                        engine_busy[LEVEL_ENGINE[level]] = True
+                    pointer[level] += 1
+                    moved.add(level)
+            position += 1
+        if run_ahead:
+            for level in (4, 3, 2):
+                if level in moved or pointer[level] - position >= AHEAD_LIMIT:
+                    continue
+                branch = visit(pointer[level], level)
+                if branch is None:
+                    pointer[level] += 1
+                    continue
+                ready = operands_visible((level - 1, branch[1], branch[2]), cycle)
+                ready = ready and not engine_busy[LEVEL_ENGINE[level]]
+                if guard and level < 4:
+                    ready = ready and pointer[level + 1] > pointer[level]
+                if ready:
+                    issue(branch, cycle)
+                    engine_busy[LEVEL_ENGINE[level]] = True
+                    pointer[level] += 1
+        cycle += 1
+
+    for (edge, sample), landing in landed_at.items():
+        if sample >= FIFO_DEPTH:
+            older = read_at.get((edge, sample - FIFO_DEPTH))
+            if (older is None and landing < cycle - tail) or (older is not None and older > landing):
+                fault("edge %s sample %d overwritten at cycle %d (read %s)" % (edge, sample - FIFO_DEPTH, landing, older))
+    frames = {}
+    for frame, read in last_read.items():
+        last_tick = FRAME_TICKS * frame + FRAME_TICKS - 1
+        if last_tick < len(tick_at):
+            frames[frame] = (tick_at[last_tick], fill[frame], read)
+    for frame in range(len(tick_at) // FRAME_TICKS):
+        if frame not in frames:
+            fault("frame %d never filled its half" % frame)
+    margins = [min(words) - last_read[frame - 2] - 1 for frame, words in writes.items() if frame - 2 in last_read]
+    return faults, frames, (min(margins) if margins else None)
+
+
+def arrivals_from_gaps(ticks, gaps):
+    """Per-cycle tick flags for tick_cycles(ticks, gaps)."""
+    cycles = tick_cycles(ticks, gaps)
+    arrivals = [False] * (cycles[-1] + 1)
+    for cycle in cycles:
+        arrivals[cycle] = True
+    return arrivals
+
+
+def drain_cases(seed=7):
+    """Input that stops after a frame, or goes on at lower rates."""
+    rng = random.Random(seed)
+    cases = {"stop after frame 0": [True] * FRAME_TICKS}
+    for rate in (0.5, 0.25):
+        arrivals = [True] * FRAME_TICKS
+        while sum(arrivals) < 3 * FRAME_TICKS:
+            arrivals.append(rng.random() < rate)
+        cases["rate %.2f after frame 0" % rate] = arrivals
+    arrivals = [True] * (2 * FRAME_TICKS + 100)
+    while sum(arrivals) < 3 * FRAME_TICKS:
+        if rng.random() < 0.5:
+            arrivals += [True] * rng.randint(1, 64)
+        else:
+            arrivals += [False] * rng.randint(1, 900)
+    cases["bursts from frame 2"] = arrivals
+    return cases
+
+
+# -----------------------------------------------------------------------------
 # Gap patterns
 # -----------------------------------------------------------------------------
 
@@ -472,6 +647,15 @@ def main(argv=None):
             if latency <= span[1] and faults:
                 failed = True
         print("corner-turn margin with gaps: %s cycles" % corner_margin(table, SPLIT_LATENCY, cycles))
+        cases = {"gap pattern": arrivals_from_gaps(ticks, gaps), "continuous": [True] * (4 * FRAME_TICKS)}
+        cases.update(drain_cases())
+        for name, arrivals in cases.items():
+            faults, frames, margin = simulate_pointers(table, SPLIT_LATENCY, arrivals)
+            fills = [fill - last for last, fill, read in frames.values()]
+            print("level pointers, %-22s %d faults %s, fill %s to %s cycles after a frame's last tick, "
+                  "corner-turn margin %s cycles" % (name + ":", len(faults), faults[:2], min(fills), max(fills), margin))
+            if faults:
+                failed = True
 
     if not args.no_package and not failed:
         with open(args.package, "w") as handle:

@@ -303,6 +303,23 @@ def schedule_with_gaps():
 
 
 @test
+def level_pointers_drain_every_frame():
+    table = sched_table.build_table()
+    cases = sched_table.drain_cases()
+    gaps, ticks = sched_table.gap_pattern()
+    cases["gap pattern"] = sched_table.arrivals_from_gaps(ticks, gaps)
+    for name, arrivals in cases.items():
+        faults, frames, margin = sched_table.simulate_pointers(table, sched_table.SPLIT_LATENCY, arrivals)
+        expect(not faults, "%s: %s" % (name, faults[:3]))
+        late = {frame: fill - last for frame, (last, fill, read) in frames.items() if fill - last > 128}
+        expect(not late, "%s: halves filled later than 128 cycles after the last tick: %s" % (name, late))
+        expect(margin is None or margin >= 1, "%s: corner-turn margin %s cycles" % (name, margin))
+    faults, frames, margin = sched_table.simulate_pointers(table, sched_table.SPLIT_LATENCY,
+                                                           cases["stop after frame 0"], run_ahead=False)
+    expect(faults, "frame 0 filled its half without the pointers running ahead")
+
+
+@test
 def package_is_current():
     with open(PACKAGE) as handle:
         committed = handle.read()
