@@ -123,44 +123,53 @@ module chan_split_sched
   localparam int LEVEL3 = 1;
   localparam int LEVEL4 = 2;
 
+  typedef struct packed {
+    logic       visit;
+    logic       window;
+    logic [1:0] stream;
+    logic [2:0] path;
+    logic [5:0] edge_index;
+  } pointer_entry_t;
+
+  // The table entry of a pointer's slot is kept in flops and loaded with the
+  // next slot's entry as the pointer moves, to keep the table decode out of
+  // the run decision.
+  function automatic pointer_entry_t table_entry(int level, logic [5:0] slot, logic [PERIOD_BITS-1:0] period);
+    pointer_entry_t entry;
+    entry = '0;
+    if (level == LEVEL3) begin
+      entry.visit      = A_LEVEL_UPPER[slot] && (int'(period) >= int'(A_FIRST_PERIOD[slot]));
+      entry.stream     = 2'(A_STREAM[slot]);
+      entry.path       = 3'(A_PATH[slot]);
+      entry.edge_index = 6'(LEVEL3_EDGE_BASE) + 6'({entry.stream, entry.path[1:0]});
+    end else begin
+      entry.stream = 2'(B_STREAM[slot]);
+      entry.path   = 3'(B_PATH[slot]);
+      if (level == LEVEL2) begin
+        entry.visit      = !B_LEVEL_UPPER[slot] && (int'(period) >= int'(B_FIRST_PERIOD[slot]));
+        entry.edge_index = 6'({entry.stream, entry.path[0]});
+      end else begin
+        entry.visit      = B_LEVEL_UPPER[slot] && (int'(period) >= int'(B_FIRST_PERIOD[slot]));
+        entry.window     = (int'(slot) == WINDOW_FIRST_SLOT) && (int'(period) >= WINDOW_FIRST_PERIOD);
+        entry.edge_index = 6'(LEVEL4_EDGE_BASE) + 6'({entry.stream, entry.path});
+      end
+    end
+    return entry;
+  endfunction
+
   logic [5:0]             pointer_slot_q   [3];
   logic [PERIOD_BITS-1:0] pointer_period_q [3];
+  logic [5:0]             next_slot        [3];
+  logic [PERIOD_BITS-1:0] next_period      [3];
+  pointer_entry_t         pointer_q        [3];
   logic [6:0]             pointer_ahead_q  [3];
   logic                   level_with_tick  [3];
-  logic                   pointer_visit    [3];
-  logic [5:0]             pointer_edge     [3];
   logic                   pointer_ready    [3];
   logic                   pointer_run      [3];
   logic                   pointer_move     [3];
   logic                   level_fire       [3];
-  logic [1:0]             pointer_stream   [3];
-  logic [2:0]             pointer_path     [3];
   logic [1:0]             occupancy_q      [EDGES];
   logic                   edge_read        [EDGES];
-
-  always_comb begin
-    for (int level = 0; level < 3; level++) begin
-      level_with_tick[level] = pointer_ahead_q[level] == '0;
-    end
-
-    pointer_stream[LEVEL2] = 2'(B_STREAM[pointer_slot_q[LEVEL2]]);
-    pointer_path[LEVEL2]   = 3'(B_PATH[pointer_slot_q[LEVEL2]]);
-    pointer_visit[LEVEL2]  = !B_LEVEL_UPPER[pointer_slot_q[LEVEL2]]
-                          && (int'(pointer_period_q[LEVEL2]) >= int'(B_FIRST_PERIOD[pointer_slot_q[LEVEL2]]));
-    pointer_edge[LEVEL2]   = 6'({pointer_stream[LEVEL2], pointer_path[LEVEL2][0]});
-
-    pointer_stream[LEVEL3] = 2'(A_STREAM[pointer_slot_q[LEVEL3]]);
-    pointer_path[LEVEL3]   = 3'(A_PATH[pointer_slot_q[LEVEL3]]);
-    pointer_visit[LEVEL3]  = A_LEVEL_UPPER[pointer_slot_q[LEVEL3]]
-                          && (int'(pointer_period_q[LEVEL3]) >= int'(A_FIRST_PERIOD[pointer_slot_q[LEVEL3]]));
-    pointer_edge[LEVEL3]   = 6'(LEVEL3_EDGE_BASE) + 6'({pointer_stream[LEVEL3], pointer_path[LEVEL3][1:0]});
-
-    pointer_stream[LEVEL4] = 2'(B_STREAM[pointer_slot_q[LEVEL4]]);
-    pointer_path[LEVEL4]   = 3'(B_PATH[pointer_slot_q[LEVEL4]]);
-    pointer_visit[LEVEL4]  = B_LEVEL_UPPER[pointer_slot_q[LEVEL4]]
-                          && (int'(pointer_period_q[LEVEL4]) >= int'(B_FIRST_PERIOD[pointer_slot_q[LEVEL4]]));
-    pointer_edge[LEVEL4]   = 6'(LEVEL4_EDGE_BASE) + 6'({pointer_stream[LEVEL4], pointer_path[LEVEL4]});
-  end
 
   // Ahead of the tick position a visit also needs its two operands landed,
   // with no read of its edge still pending, and a level that feeds another
@@ -175,26 +184,32 @@ module chan_split_sched
       edge_ready[e] = occupancy_q[e] >= 2'd2 && !edge_read[e];
     end
     for (int level = 0; level < 3; level++) begin
-      pointer_ready[level] = edge_ready[pointer_edge[level]];
+      level_with_tick[level] = pointer_ahead_q[level] == '0;
+      pointer_ready[level]   = edge_ready[pointer_q[level].edge_index];
     end
     pointer_ready[LEVEL2] = pointer_ready[LEVEL2] && pointer_ahead_q[LEVEL3] > pointer_ahead_q[LEVEL2];
     pointer_ready[LEVEL3] = pointer_ready[LEVEL3] && pointer_ahead_q[LEVEL4] > pointer_ahead_q[LEVEL3];
 
-    a_busy = level1_fire || (tick && level_with_tick[LEVEL3] && pointer_visit[LEVEL3]);
-    b_busy = tick && ((level_with_tick[LEVEL2] && pointer_visit[LEVEL2])
-                   || (level_with_tick[LEVEL4] && pointer_visit[LEVEL4]));
+    a_busy = level1_fire || (tick && level_with_tick[LEVEL3] && pointer_q[LEVEL3].visit);
+    b_busy = tick && ((level_with_tick[LEVEL2] && pointer_q[LEVEL2].visit)
+                   || (level_with_tick[LEVEL4] && pointer_q[LEVEL4].visit));
 
     pointer_run[LEVEL4] = !restart && !(tick && level_with_tick[LEVEL4]) && pointer_ahead_q[LEVEL4] != '1
-                       && (!pointer_visit[LEVEL4] || (pointer_ready[LEVEL4] && !b_busy));
+                       && (!pointer_q[LEVEL4].visit || (pointer_ready[LEVEL4] && !b_busy));
     pointer_run[LEVEL3] = !restart && !(tick && level_with_tick[LEVEL3]) && pointer_ahead_q[LEVEL3] != '1
-                       && (!pointer_visit[LEVEL3] || (pointer_ready[LEVEL3] && !a_busy));
+                       && (!pointer_q[LEVEL3].visit || (pointer_ready[LEVEL3] && !a_busy));
     pointer_run[LEVEL2] = !restart && !(tick && level_with_tick[LEVEL2]) && pointer_ahead_q[LEVEL2] != '1
-                       && (!pointer_visit[LEVEL2] || (pointer_ready[LEVEL2] && !b_busy
-                                                      && !(pointer_run[LEVEL4] && pointer_visit[LEVEL4])));
+                       && (!pointer_q[LEVEL2].visit || (pointer_ready[LEVEL2] && !b_busy
+                                                        && !(pointer_run[LEVEL4] && pointer_q[LEVEL4].visit)));
 
     for (int level = 0; level < 3; level++) begin
       pointer_move[level] = (tick && level_with_tick[level]) || pointer_run[level];
-      level_fire[level]   = pointer_move[level] && pointer_visit[level];
+      level_fire[level]   = pointer_move[level] && pointer_q[level].visit;
+      next_slot[level]    = pointer_slot_q[level] + 6'd1;
+      next_period[level]  = pointer_period_q[level];
+      if (pointer_slot_q[level] == 6'd63 && int'(pointer_period_q[level]) != PERIOD_LIMIT) begin
+        next_period[level] = pointer_period_q[level] + 1'b1;
+      end
     end
   end
 
@@ -203,15 +218,15 @@ module chan_split_sched
       for (int level = 0; level < 3; level++) begin
         pointer_slot_q[level]   <= '0;
         pointer_period_q[level] <= '0;
+        pointer_q[level]        <= table_entry(level, '0, '0);
         pointer_ahead_q[level]  <= '0;
       end
     end else begin
       for (int level = 0; level < 3; level++) begin
         if (pointer_move[level]) begin
-          pointer_slot_q[level] <= pointer_slot_q[level] + 6'd1;
-          if (pointer_slot_q[level] == 6'd63 && int'(pointer_period_q[level]) != PERIOD_LIMIT) begin
-            pointer_period_q[level] <= pointer_period_q[level] + 1'b1;
-          end
+          pointer_slot_q[level]   <= next_slot[level];
+          pointer_period_q[level] <= next_period[level];
+          pointer_q[level]        <= table_entry(level, next_slot[level], next_period[level]);
         end
         if (pointer_run[level] && !tick) begin
           pointer_ahead_q[level] <= pointer_ahead_q[level] + 7'd1;
@@ -237,31 +252,29 @@ module chan_split_sched
   always_comb begin
     a_fire   = level1_fire || level_fire[LEVEL3];
     a_upper  = !level1_fire;
-    a_stream = level1_fire ? level1_stream : pointer_stream[LEVEL3];
-    a_path   = level1_fire ? 3'd0 : pointer_path[LEVEL3];
+    a_stream = level1_fire ? level1_stream : pointer_q[LEVEL3].stream;
+    a_path   = level1_fire ? 3'd0 : pointer_q[LEVEL3].path;
     b_fire   = level_fire[LEVEL2] || level_fire[LEVEL4];
     b_upper  = level_fire[LEVEL4];
-    b_stream = level_fire[LEVEL4] ? pointer_stream[LEVEL4] : pointer_stream[LEVEL2];
-    b_path   = level_fire[LEVEL4] ? pointer_path[LEVEL4] : pointer_path[LEVEL2];
+    b_stream = level_fire[LEVEL4] ? pointer_q[LEVEL4].stream : pointer_q[LEVEL2].stream;
+    b_path   = level_fire[LEVEL4] ? pointer_q[LEVEL4].path : pointer_q[LEVEL2].path;
   end
 
   // ---------------------------------------------------------------------------
   // Level-4 window count
   // ---------------------------------------------------------------------------
-  logic       window_start;
+  // The level-4 pointer's visit takes the next window number when its slot
+  // opens a window, whether or not it issues in this cycle.
   logic [6:0] window_index_q;
   logic [6:0] window_index;
 
-  assign window_start = pointer_move[LEVEL4]
-                     && (int'(pointer_slot_q[LEVEL4]) == WINDOW_FIRST_SLOT)
-                     && (int'(pointer_period_q[LEVEL4]) >= WINDOW_FIRST_PERIOD);
-  assign window_index = window_start ? window_index_q + 7'd1 : window_index_q;
+  assign window_index = pointer_q[LEVEL4].window ? window_index_q + 7'd1 : window_index_q;
 
   // The count rests at all ones, so that the first window is number 0.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       window_index_q <= '1;
-    end else begin
+    end else if (pointer_move[LEVEL4]) begin
       window_index_q <= window_index;
     end
   end
@@ -318,7 +331,7 @@ module chan_split_sched
       end
       if (b_fire) begin
         b_issue_addr              <= b_upper ? 6'(8 + 8 * b_stream + b_path) : 6'(2 * b_stream + b_path[0]);
-        b_issue_tag.window_first  <= window_start;
+        b_issue_tag.window_first  <= b_upper && pointer_q[LEVEL4].window;
         b_issue_tag.upper         <= b_upper;
         b_issue_tag.stream        <= b_stream;
         b_issue_tag.path          <= b_path;
