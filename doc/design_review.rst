@@ -117,10 +117,20 @@ plusargs (``test=NAME``), model checks by their script.
        with the frame (see SR-6).
      - ``test=fft_scaling``
    * - DR-15
-     - The last FFT frame stays in the pipeline when input stops.
-     - minor
-     - The FFT advances every cycle and drains by itself (see SR-2).
-     - ``test=drain``
+     - The last frame stays in the block when the input stops. The FFT
+       drains by itself (see SR-2), but the split schedule issued every
+       visit on an input tick, and the level-2 to level-4 visits that make a
+       frame's last level-4 samples lie about 100 ticks after its last
+       sample, so the corner-turn half never filled. At half or quarter rate
+       the last bin left up to 4,573 cycles after the frame's last sample.
+     - serious
+     - Levels 2 to 4 each walk the slot table with a pointer of their own,
+       which runs ahead of the tick position, one slot a cycle, to visits
+       whose operands have landed (plan section 3.4). Every frame's last bin
+       leaves at most 4,096 + 256 cycles after that frame's last sample.
+     - ``test=stop`` and ``test=rate`` in the drain and gaps run of the
+       patched bench; ``level_pointers_drain_every_frame`` in
+       ``model/test_model.py``; ``test=drain``
 
 2 Second review
 ===============
