@@ -238,6 +238,10 @@ treat the core_clk pin of each chan as a sink with the model's tree path as
 its insertion delay. The ring clock is asynchronous to the core clock, and
 only the ring neighbours need to be balanced against ring_clk.
 
+At power-up both clocks run with both resets low, and ring_clk gives at least
+four edges with ring_rst_n low before core_rst_n rises. Section 4.5 of the
+document "Livingstonite-CHAN interface" gives the other reset rules.
+
 Release 1.3's hold margin is +10.3 ps at FF in every mode (run 12, a
 requantizer tag register; release 1.1 and 1.2: +10.5 ps), after the
 post-route stage repaired hold on the extracted database to the flow's

@@ -73,8 +73,9 @@ samples, so every stream loses one sample and the streams stay aligned.
 
 A bin is valid on every core_clk edge with bin_valid high. There is no
 backpressure. bin_re, bin_im and bin_chan hold their last value while bin_valid
-is low, through BIST too, and a core reset clears them. bin_valid falls within
-four core_clk edges of core_rst_n falling or of a BIST start. With the input
+is low, through BIST too. bin_valid falls within four core_clk edges of
+core_rst_n falling or of a BIST start, and a core reset clears bin_re, bin_im
+and bin_chan within the same four edges. With the input
 stopped, the last bin of the last frame leaves at most 4,096 + 256 cycles after
 the last sample, because the last level-4 samples complete a corner-turn half
 and the FFT then reads it in 4,096 cycles. Bins of one subband leave as a group of 64 in bit-reversed bin
@@ -110,10 +111,11 @@ cannot tell them apart.
 -----------
 
 A packet is one unbroken run of bytes with ring_in_valid high. Packets are
-separated by at least one idle cycle. Every slave forwards every byte two
-ring_clk cycles after it arrives, changing only the bytes named below. Every
-packet has P = 12 pad bytes and is 6 + P = 18 bytes long. The following table
-gives the layout.
+separated by at least one idle cycle. Every slave forwards every byte,
+changing only the bytes named below. A byte taken from ring_in_data at one
+ring_clk edge is driven on ring_out_data after the next edge. Every packet has
+P = 12 pad bytes and is 6 + P = 18 bytes long. The following table gives the
+layout.
 
 ========  ===============  ============================================================
 Byte      Field            Value
@@ -123,14 +125,18 @@ Byte      Field            Value
 2         address          register address
 3         write data       data for a write, 0 for a read
 4 to 15   pad              0, forwarded unchanged
-16        read data        sent as 0; the addressed slave puts the register value here
+16        read data        sent as 0, replaced by the register value only in a read
+                           answered OK, otherwise forwarded unchanged
 17        status           sent as 0; the addressed slave puts its status here
 ========  ===============  ============================================================
 
 The command executes once bytes 0 to 3 have arrived in one run. A run that
 ends before byte 3 executes nothing. A packet cut after byte 3 has executed its
-command and loses its answer. Every write in the map can be repeated without
-harm, so the master may simply send it again.
+command and loses its answer. Every write but a STATUS clear and a BIST_CTRL
+write with both bits set can be repeated without harm. A repeated clear can
+erase a STATUS bit that an event set again, and a repeated BIST_CTRL write of
+0x03 aborts the run that the first one started, or starts one after the first
+aborted. Before repeating either, the master reads STATUS or BIST_STATUS.
 
 4.2 Hop count
 -------------
@@ -146,11 +152,12 @@ Hop          Action                      Forwarded hop
 0xFF         broadcast, see below        0xFF
 ===========  ==========================  =============
 
-A broadcast executes only a write of 1 to BIST_CTRL bit 0 (the power-on BIST
-start). Other broadcasts are forwarded and not executed. A broadcast leaves the
-read-data and status bytes unchanged. A broadcast start that arrives while the
-core is not ready is held in the ring domain and executed once core-ready
-rises. A second broadcast start while one is held is merged with it.
+A broadcast write to BIST_CTRL whose data has bit 0 set acts as a start alone
+(the power-on BIST start), and its other bits are ignored. Other broadcasts
+are forwarded and not executed. A broadcast leaves the read-data and status
+bytes unchanged. A broadcast start that arrives while the core is not ready is
+held in the ring domain and executed once core-ready rises. A second broadcast
+start while one is held is merged with it.
 
 4.3 Status
 ----------
@@ -163,9 +170,14 @@ Code    Name        Meaning
 0x00    unserved    no slave executed the packet
 0x01    OK          executed; for a read, byte 16 holds the value
 0x02    not ready   the core is in reset or in the clear pass after a reset
-0x03    busy        the handshake did not complete before byte 16
+0x03    busy        refused, or not acknowledged by byte 16
 0x04    error       bad command, unmapped address, or write to a read-only register
 ======  ==========  ============================================================
+
+Busy means that the access was refused because an earlier command still
+waited (nothing executed), or that its handshake did not end by byte 16, in
+which case it may still execute. Beyond the promise of 4.4 for back-to-back
+packets, when busy arises is free.
 
 4.4 Register handshake
 ----------------------
@@ -178,7 +190,9 @@ the acknowledge arrives or core-ready falls. The core side, after its own
 reset, ignores the request until it has seen it low, and it executes nothing
 while its core-ready is low. It performs each access once, holds the read data
 and the error flag, and raises the acknowledge. An access that is answered
-with not ready has therefore never been executed.
+with not ready has therefore never been executed. With no earlier access in
+progress and core_clk at its rated 941 ps, the core executes an access within
+three ring_clk cycles after the slave takes byte 3.
 
 The pad count covers one full handshake, including the previous access's
 return to zero, plus the round trip through the slave. Back-to-back packets to
@@ -188,13 +202,20 @@ answer.
 4.5 Resets
 ----------
 
+Each reset must be held low over at least two rising edges of its own clock.
+At power-up both clocks run with both resets low, and ring_clk gives at least
+four edges with ring_rst_n low before core_rst_n rises. Until then the ring
+side's flip-flops hold no defined value and can raise a request, which a
+running core would execute.
+
 A ring reset stops ring_out_valid within four ring_clk edges (two
 synchronizer stages and the slave's reset register). After the reset the slave
 decodes and forwards nothing until it has seen ring_in_valid low, so the tail
 of a cut packet never reaches the next slave. A packet that starts fewer than
 four ring cycles after ring_rst_n rises is dropped whole, and one that starts
-four or more cycles after it is served. A core reset makes the slave answer every
-access to this slice with not ready, while it keeps forwarding.
+four or more cycles after it is served. A ring reset drops a held broadcast
+start. A core reset makes the slave answer every access to this slice with
+not ready, while it keeps forwarding.
 
 5 Register map
 ==============
@@ -216,9 +237,12 @@ Address      Name          Access  Reset    Bits
 0x40..0x7F   GAIN          RW      0x40     gain of {stream, path} = address - 0x40
 ===========  ============  ======  =======  ======================================================
 
-STATUS[1] is set by a clip in any split, or by a clip in the requantizer on a
-valid sample. In release 1.2 a rounded requantizer value of exactly -128 is a
-clip and sets it (section 3).
+Bits that the table does not name read 0, and writes to them are ignored.
+
+A stray tag sets STATUS[0] two core_clk edges after the edge that takes the
+sample. STATUS[1] is set by a clip in any split, or by a clip in the
+requantizer on a valid sample. In release 1.2 a rounded requantizer value of
+exactly -128 is a clip and sets it (section 3).
 
 Macros are numbered engine A state RAMs first, then engine B, then the
 corner-turn banks 0 to 7 (bank = half x 4 + stream), then the FFT delay RAM.
@@ -239,11 +263,13 @@ BIST start while BIST runs                                    ignored
 BIST abort while BIST is idle                                 ignored
 start and abort written together                              abort if running, else start
 gain write during a frame                                     applies from the next corner-turn frame
-FFT_SHIFT write during a frame                                applies from the next frame entering stage 1
+FFT_SHIFT write during a frame                                a group takes the value held 76 core_clk cycles before
+                                                              its first bin leaves
 access while the previous one is returning to zero            waits, within the pad bytes
 access while an earlier command still waits for its request   busy, nothing executed
 access during the clean start after a core reset              not ready, nothing executed
 access while the core is in reset                             not ready, nothing executed
+bad access while the core is not ready                        error for a bad command, otherwise not ready
 core reset during an access                                   the access completes once or answers not ready
 two packets for one slave in flight on the ring               served in ring order, one handshake each
 corner-turn read and write                                    never in one bank (different halves)

@@ -258,12 +258,10 @@ each block of 2S samples starting at b and n from 0 to S-1:
 * y'[b+n] = sat\ :sub:`14`\ (rnd(a + v, sh\ :sub:`i`)) and
   y'[b+n+S] = sat\ :sub:`14`\ (rnd(a - v, sh\ :sub:`i`)).
 
-With 8-bit inputs no value inside the pipeline can reach the 14-bit limit: each
-stage at most doubles the magnitude and the largest twiddle magnitude is
-1024.58/1024. The RTL therefore widens each stage by one bit instead of
-saturating, which gives the same result and the same overflow flag, and
-assertions check the bound on valid data. Only the final 12-bit saturation can
-act.
+With 8-bit inputs only stage 6 can pass the 14-bit limit, and the 12-bit
+output clamp that follows it gives the same bin and overflow flag, so the RTL
+widens each stage instead of saturating. Assertions check on valid data that
+every twiddle product fits its word.
 
 After stages 2 and 4 each element n is multiplied by W\ :sub:`64`\ :sup:`e`.
 After stage 2, e = (n AND 15) x bitrev\ :sub:`2`\ ((n >> 4) AND 3). After stage
@@ -271,6 +269,8 @@ After stage 2, e = (n AND 15) x bitrev\ :sub:`2`\ ((n >> 4) AND 3). After stage
 (round(1024 cos 2 pi e/64), round(-1024 sin 2 pi e/64)), and the product is
 sat\ :sub:`14`\ ((p + 512) >> 10) for each part. Output position n carries bin
 k = bitrev\ :sub:`6`\ (n) with value sat\ :sub:`12`\ (y\ :sub:`6`\ [n]).
+The first bin of a frame leaves 76 core_clk cycles after its first sample
+enters stage 1.
 
 The scaling shifts sh\ :sub:`i` are bits i-1 of the FFT scaling register. They
 are captured for the whole frame when its first sample enters stage 1 and
@@ -313,13 +313,17 @@ alone does.
 Event                   Behaviour
 ======================  =====================================================================
 core_rst_n alone        datapath and registers to reset values, bin_valid low, samples
-                        refused, core-ready low until the clear pass after it ends; the ring
-                        slave keeps forwarding and answers this slice's accesses with not ready
+                        refused. Core-ready rises at the 83rd core_clk edge after core_rst_n
+                        rises, as the clear pass ends, and the first sample taken is the one
+                        at the 84th edge. The ring slave keeps forwarding and answers this
+                        slice's accesses with not ready.
 ring_rst_n alone        ring output stops, the core keeps running with its register values,
-                        the handshake restarts from request low; after its reset the slave
-                        decodes and forwards nothing until it has seen ring_in_valid low
-BIST start              samples refused, bin_valid low, registers kept; at the end (done or
-                        aborted) the clean start runs
+                        and the handshake restarts from request low. A command taken before
+                        the reset may execute or not, never twice. After its reset the slave
+                        decodes and forwards nothing until it has seen ring_in_valid low.
+BIST start              samples refused, bin_valid low, registers kept. At the end of the
+                        march, or on an abort, the clean start runs, and done (or aborted) is
+                        set when it ends.
 ======================  =====================================================================
 
 The collar select changes twice in a BIST run. After each change every macro

@@ -331,7 +331,8 @@ Case                                               Outcome
 =================================================  ====================================================
 start while a run is in progress                   ignored
 abort during the march                             march stops, 16 cycles of select settling and the
-                                                   clean start follow, then done and aborted are set
+                                                   clean start follow, and done and aborted are set
+                                                   81 core cycles after the core executes the abort
 abort while idle, or after the march has ended     ignored
 start and abort in one write (03 to BIST_CTRL)     abort during the march, start when idle, else
                                                    ignored
