@@ -53,7 +53,8 @@ make signoff               every stage to GDS, then release-signoff while the EC
                            (section 1.3) is built, then ``make eco-signoff``
 =========================  ==========================================================
 
-The stages after placement are not part of CI. Detailed routing runs on 12
+CI builds the flow through the chains stage, and the later stages are not part
+of it. Detailed routing runs on 12
 threads (ROUTE_THREADS), a count pinned in its stamp, because it takes most
 of a full run's time (15 minutes in run 12, 37 in run 09, 48 in run 08,
 about 3 h 10 min in run 07). The post-route hold stage routes the whole die

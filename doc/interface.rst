@@ -75,11 +75,10 @@ A bin is valid on every core_clk edge with bin_valid high. There is no
 backpressure. bin_re, bin_im and bin_chan hold their last value while bin_valid
 is low, through BIST too. bin_valid falls within four core_clk edges of
 core_rst_n falling or of a BIST start, and a core reset clears bin_re, bin_im
-and bin_chan within the same four edges. With the input
-stopped, the last bin of the last frame leaves at most 4,096 + 256 cycles after
-the last sample, because the last level-4 samples complete a corner-turn half
-and the FFT then reads it in 4,096 cycles. Bins of one subband leave as a group of 64 in bit-reversed bin
-order, and the subbands leave in the order stream, then path. bin_chan names
+and bin_chan within the same four edges. The last bin of
+every frame leaves at most 4,096 + 256 cycles after that frame's last sample,
+whether the input stops or goes on. Bins of one subband leave as a group of 64
+in bit-reversed bin order, and the subbands leave in the order stream, then path. bin_chan names
 each bin, so no reorder buffer is needed downstream. bin_valid stays low during
 reset, the clear pass and BIST.
 
@@ -100,9 +99,11 @@ Release  Range         Rounded value -128       Rounded value -129       Sign-of
 =======  ============  =======================  =======================  ======================
 
 Release 1.1 stays buildable and signed off, and release 1.2 is an ECO on its
-final database. The ports, the register map, the latency and the throughput
-are the same in both releases. ID reads 0xC4 in both, so a read of the map
-cannot tell them apart.
+final database. Releases 1.3 and 1.4 have release 1.2's requantizer. The
+ports, the register map and the throughput are the same in every release, and
+so is the latency with continuous input. Before release 1.4 a frame left only
+after about 100 further samples, so the bound above holds from release 1.4 on.
+ID reads 0xC4 in every release, so a read of the map cannot tell them apart.
 
 4 Register ring
 ===============
