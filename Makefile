@@ -420,7 +420,7 @@ eco-sim-check: $(ECO_SRC_STAMP)
 # output kept together.
 CI_CHECKS := model-check sim-check ci-flow check-chains check-chains-fail check-reset-x check-reset-x-fail \
              check-state-latency check-state-latency-fail signoff-early eco-model-check eco-sim-check \
-             eco-bench-frozen-fail
+             eco-bench-frozen-fail eco-bench-unmended-fail
 
 ci:
 	$(MAKE) --no-print-directory -j4 --output-sync=target $(CI_CHECKS)

@@ -287,6 +287,8 @@ make eco-model-check         the patched model's tests, and the ER-1 mean test o
 make eco-sim-check           ``signoff run signoff/chan_eco.toml --only
                              lock,design,bench`` on the patched copy
 make eco-bench-frozen-fail   test=symmetric on release 1.1's RTL, which must fail
+make eco-bench-unmended-fail the stop and rate tests on the split schedule without
+                             level pointers, which must fail
 ===========================  =======================================================
 
 The hand-off of release 1.2 is the ECO's: ``build/eco/flow/6_final.gds`` and

@@ -751,11 +751,12 @@ equiv before placement             step 6 of section 13.3
 ``test=stop``                      from release 1.4: the input stops exactly after a frame's
                                    last sample, and every bin of that frame must leave, correct,
                                    at most 4,352 cycles after that sample, with no bin after it.
-                                   It failed on the RTL before the level pointers.
+                                   It must fail on the schedule without level pointers
+                                   (``make eco-bench-unmended-fail``, in CI).
 ``test=rate``                      from release 1.4: after a frame at full rate the input goes on
                                    at half rate, in irregular bursts and at quarter rate, with
-                                   the same bound for every frame. It failed on the RTL before
-                                   the level pointers.
+                                   the same bound for every frame. It must fail on the schedule
+                                   without level pointers (same check).
 =================================  ============================================================
 
 The tests stop and rate share one bench run with drain and gaps

@@ -63,6 +63,15 @@ def apply_patches(target):
     return patches
 
 
+def unmend_schedule(target):
+    path = os.path.join(ROOT, "eco", "unmended", "chan_split_sched.patch")
+    output = run(["patch", "-p1", "--forward", "--fuzz=0", "--no-backup-if-mismatch", "-i", path], target)
+    for line in output.splitlines():
+        if "fuzz" in line or "reject" in line.lower() or "offset" in line:
+            fail("%s does not apply cleanly: %s" % (os.path.relpath(path, ROOT), line))
+    print("applied %s" % os.path.relpath(path, ROOT))
+
+
 def restore_frozen_rtl(target):
     shutil.rmtree(os.path.join(target, "rtl"))
     shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(target, "rtl"), ignore=SKIPPED)
@@ -119,6 +128,8 @@ def main():
     parser.add_argument("target", help="copy folder under build/, from the project root, e.g. build/eco/src")
     parser.add_argument("--frozen-rtl", action="store_true",
                         help="keep release 1.1's RTL and only the bench runs that the patches add or change")
+    parser.add_argument("--unmended-schedule", action="store_true",
+                        help="put back the split schedule without level pointers, with the same runs as --frozen-rtl")
     args = parser.parse_args()
 
     # The folder is removed first, so it must lie inside the build folder.
@@ -130,8 +141,10 @@ def main():
     apply_patches(target)
     if args.frozen_rtl:
         restore_frozen_rtl(target)
+    if args.unmended_schedule:
+        unmend_schedule(target)
     generate_cases(target)
-    write_design(target, args.frozen_rtl)
+    write_design(target, args.frozen_rtl or args.unmended_schedule)
     return 0
 
 

@@ -12,8 +12,11 @@ ECO_SRC_STAMP  := $(ECO_STAMPS)/src.built
 ECO_FROZEN_RTL := $(ECO_DIR)/frozen_rtl
 ECO_SRC_LOGS   := $(ECO_DIR)/logs
 ECO_FROZEN_OUT ?= build/signoff-eco-frozen
+ECO_UNMENDED     := $(ECO_DIR)/unmended
+ECO_UNMENDED_OUT ?= build/signoff-eco-unmended
+ECO_UNMENDED_RUN_LOG = $(ECO_UNMENDED_OUT)/bench/run.test=drain,stop,gaps,rate,cases=cases.log
 
-.PHONY: eco-src eco-model-check eco-bench-frozen-fail
+.PHONY: eco-src eco-model-check eco-bench-frozen-fail eco-bench-unmended-fail
 
 # =============================================================================
 # Copy
@@ -75,4 +78,25 @@ eco-bench-frozen-fail: $(ECO_STAMPS)/src.hash
 	  echo "another item failed on release 1.1's RTL"; exit 1; \
 	else \
 	  echo "the symmetric run failed on release 1.1's RTL, as it must"; \
+	fi
+
+# The stop and rate tests on the split schedule without level pointers must
+# fail: the frame that the input stops after never leaves, and at lower rates
+# the last bin leaves later than 4,352 cycles after the frame's last sample.
+# The symmetric run must still pass there.
+eco-bench-unmended-fail: $(ECO_STAMPS)/src.hash
+	@mkdir -p $(ECO_SRC_LOGS)
+	@$(PYTHON) eco/make_source.py --unmended-schedule $(ECO_UNMENDED) > $(ECO_SRC_LOGS)/make_unmended.log 2>&1 || \
+	  (cat $(ECO_SRC_LOGS)/make_unmended.log; echo "make_source failed"; exit 1)
+	@if signoff run signoff/chan_eco.toml --only lock,design,bench -D src=$(ECO_UNMENDED) --out $(ECO_UNMENDED_OUT) \
+	    > $(ECO_SRC_LOGS)/bench_unmended_fail.log 2>&1; then \
+	  echo "the stop and rate tests passed on the schedule without level pointers"; exit 1; \
+	elif ! grep -E "^BENCH FAIL stop @[0-9]+: stop: frame 0 has 0 of 4096 bins" "$(ECO_UNMENDED_RUN_LOG)" || \
+	     ! grep -E "^BENCH FAIL rate @[0-9]+: rate: frame [0-9] left [0-9]+ cycles after its last sample, over 4352" \
+	       "$(ECO_UNMENDED_RUN_LOG)"; then \
+	  cat $(ECO_SRC_LOGS)/bench_unmended_fail.log; echo "the bench stopped without the expected stop and rate lines"; exit 1; \
+	elif grep -E "^ +fail " $(ECO_SRC_LOGS)/bench_unmended_fail.log | grep -v "run/test=drain,stop,gaps,rate,"; then \
+	  echo "another item failed on the schedule without level pointers"; exit 1; \
+	else \
+	  echo "the stop and rate tests failed on the schedule without level pointers, as they must"; \
 	fi
