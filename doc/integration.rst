@@ -261,35 +261,35 @@ scripts and database stay as they are. Its sources are a patched copy in
 write to ``build/eco``. Each stage runs again only when the content of its
 inputs changes, as in the main flow. The following table lists its targets.
 
-===========================  =======================================================
-Target                       Result
-===========================  =======================================================
-make eco-src                 build/eco/src: rtl/, tb/, model/, tests/ and sim/ with
-                             the patches of eco/ applied, and its own design.json
-make eco-synth               build/eco/synth/1_synth.v, the patched copy's netlist
-make eco-edit                the edit on release 1.1's database, unplaced, proved
-                             with ``signoff run --only equiv`` against eco-synth
-make eco-route               eco_route.odb: the edit placed into fill windows,
-                             routed, refilled and extracted
-make eco-final               6_final.odb, .def, .v: threshold swaps on the stage-4
-                             path until its setup slack at SS is 20 ps
-make eco-layout              the ECO's GDS
-make eco-signoff             the ECO's routed picture (runs/chan_eco_routed.png),
-                             ``signoff run signoff/chan_eco.toml`` and
-                             ``make eco-own-checks``
-make eco-own-checks          the own checks on the ECO's database, its patched
-                             netlist and the patched RTL
-make eco-views               release 1.2's hand-off views in build/eco/flow/views
-make eco-check-timing-model  the models' check on the ECO's database, and its
-                             failing twin (``-fail``)
-make eco-model-check         the patched model's tests, and the ER-1 mean test on
-                             release 1.1's requantizer, which must fail
-make eco-sim-check           ``signoff run signoff/chan_eco.toml --only
-                             lock,design,bench`` on the patched copy
-make eco-bench-frozen-fail   test=symmetric on release 1.1's RTL, which must fail
-make eco-bench-unmended-fail the stop and rate tests on the split schedule without
-                             level pointers, which must fail
-===========================  =======================================================
+============================= =======================================================
+Target                        Result
+============================= =======================================================
+make eco-src                  build/eco/src: rtl/, tb/, model/, tests/ and sim/ with
+                              the patches of eco/ applied, and its own design.json
+make eco-synth                build/eco/synth/1_synth.v, the patched copy's netlist
+make eco-edit                 the edit on release 1.1's database, unplaced, proved
+                              with ``signoff run --only equiv`` against eco-synth
+make eco-route                eco_route.odb: the edit placed into fill windows,
+                              routed, refilled and extracted
+make eco-final                6_final.odb, .def, .v: threshold swaps on the stage-4
+                              path until its setup slack at SS is 20 ps
+make eco-layout               the ECO's GDS
+make eco-signoff              the ECO's routed picture (runs/chan_eco_routed.png),
+                              ``signoff run signoff/chan_eco.toml`` and
+                              ``make eco-own-checks``
+make eco-own-checks           the own checks on the ECO's database, its patched
+                              netlist and the patched RTL
+make eco-views                release 1.2's hand-off views in build/eco/flow/views
+make eco-check-timing-model   the models' check on the ECO's database, and its
+                              failing twin (``-fail``)
+make eco-model-check          the patched model's tests, and the ER-1 mean test on
+                              release 1.1's requantizer, which must fail
+make eco-sim-check            ``signoff run signoff/chan_eco.toml --only
+                              lock,design,bench`` on the patched copy
+make eco-bench-frozen-fail    test=symmetric on release 1.1's RTL, which must fail
+make eco-bench-unmended-fail  the stop and rate tests on the split schedule without
+                              level pointers, which must fail
+============================= =======================================================
 
 The hand-off of release 1.2 is the ECO's: ``build/eco/flow/6_final.gds`` and
 every view in ``build/eco/flow/views``, which the same scripts write as for
