@@ -27,15 +27,7 @@ SETUP_FILES      := flow/chan/setup.tcl flow/lib/chan_flow.tcl
 CONSTRAINT_FILES := $(wildcard constraints/*.sdc)
 FLOW_SDC_FILES   := $(filter-out constraints/chan_func.sdc constraints/chan_mbist.sdc constraints/chan_shift.sdc,$(CONSTRAINT_FILES))
 
-# The requantizer ECO's folders. Its patched source copy has rules of its
-# own.
-ECO_DIR    := build/eco
-ECO_STAMPS := $(ECO_DIR)/stamps
-ECO_SYNTH  := $(ECO_DIR)/synth
-ECO_FLOW   := $(ECO_DIR)/flow
-ECO_SETUP  := $(SETUP_FILES) flow/chan/eco.tcl eco/requant_setup.tcl
-ECO_START  := REQUANT_START=$(BUILD_DIR)/6_final.odb BUILD_DIR=$(ECO_FLOW)
-
+# The bench's patches make a source copy, which sign-off reads as the design.
 include eco/source.mk
 
 # Runs one stage with its log, and shows the log's end when it fails.
@@ -50,9 +42,7 @@ run_stage = $(call run_stage_in,$(BUILD_DIR),$(1),$(2))
 .PHONY: all synth floorplan scan place reports chains cts grt route eco final gds images \
         images-routed timing ci-flow check-floorplan check-floorplan-fail check-chains \
         check-chains-fail check-outline-fail signoff-early signoff own-checks check-final clean-flow model-check \
-        sim-check ci views check-timing-model check-timing-model-fail eco-views eco-check-timing-model \
-        eco-check-timing-model-fail eco-images-routed eco-synth eco-edit eco-route eco-final eco-signoff \
-        eco-own-checks eco-layout eco-sim-check release-signoff recovery-report FORCE
+        sim-check ci views check-timing-model check-timing-model-fail release-signoff recovery-report FORCE
 
 all: place reports
 
@@ -185,8 +175,7 @@ gds:       $(BUILD_DIR)/6_final.gds
 # Layout stream, hand-off views and routed picture
 # =============================================================================
 
-# Each final database gets these rules: the release flow's in $(BUILD_DIR)
-# and the requantizer ECO's in $(ECO_FLOW).
+# The final database in $(1) gets these rules.
 VIEW_MODES   := func mbist shift
 VIEW_CORNERS := slow typical fast
 
@@ -350,23 +339,17 @@ check-chains-fail: $(BUILD_DIR)/3_chains.odb
 	  echo "check_floorplan stopped without a chain FAIL line"; exit 1; \
 	fi
 
-# Full sign-off from a clean checkout: release 1.1's flow to GDS, its
-# routed picture, the sign-off command in every mode and the project's own
-# checks on its final database, while the requantizer ECO is built on that
-# database; then the same for the ECO's database. Every own check runs even
-# when the sign-off run or another check before it fails, and the target
-# fails if any of them did.
+# Full sign-off from a clean checkout: the flow to GDS, the routed picture,
+# the sign-off command in every mode on the patched source copy and the final
+# database, and the project's own checks. Every own check runs even when the
+# sign-off run or another check before it fails, and the target fails if any
+# of them did. The recovery report is a read-only measurement, not a check,
+# but a report that cannot be written fails the target.
 SIGNOFF_OUT ?= build/signoff/chan
 
-signoff: $(BUILD_DIR)/6_final.gds
-	$(MAKE) --no-print-directory -k -j2 --output-sync=recurse release-signoff eco-layout; release=$$?; \
-	  $(MAKE) --no-print-directory eco-signoff; eco=$$?; \
-	  echo "base exit $$release, ECO exit $$eco"; test $$release -eq 0 -a $$eco -eq 0
+signoff: release-signoff
 
-# The base database (release 1.3's frozen design), which is also the ECO's
-# start. The recovery report is a read-only measurement, not a check, but a
-# report that cannot be written fails the target.
-release-signoff: $(BUILD_DIR)/6_final.gds
+release-signoff: $(BUILD_DIR)/6_final.gds $(ECO_SRC_STAMP)
 	$(MAKE) --no-print-directory images-routed
 	signoff run signoff/chan.toml --out $(SIGNOFF_OUT); verdict=$$?; \
 	  $(MAKE) --no-print-directory -k own-checks SCAN_ODB=$(BUILD_DIR)/6_final.odb; checks=$$?; \
@@ -391,7 +374,7 @@ FINAL_ODB ?= $(BUILD_DIR)/6_final.odb
 check-final: $(FINAL_ODB)
 	CHAN_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
-signoff-early: $(BUILD_DIR)/3_place.odb
+signoff-early: $(BUILD_DIR)/3_place.odb $(ECO_SRC_STAMP)
 	signoff run signoff/chan.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff-early
 
 # =============================================================================
@@ -408,18 +391,13 @@ model-check:
 	@tail -2 build/model/sched_check.log
 	cmp build/model/chan_sched_pkg.sv rtl/chan_sched_pkg.sv
 
-sim-check:
+sim-check: $(ECO_SRC_STAMP)
 	signoff run signoff/chan.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
-
-# The ECO's patched copy: its model tests, its bench through sign-off, and
-# the new run on release 1.1's RTL, which must fail
-eco-sim-check: $(ECO_SRC_STAMP)
-	signoff run signoff/chan_eco.toml --only lock,design,bench --out build/signoff-eco-ci
 
 # The checks are independent, so they run side by side, each with its
 # output kept together.
 CI_CHECKS := model-check sim-check ci-flow check-chains check-chains-fail check-reset-x check-reset-x-fail \
-             check-state-latency check-state-latency-fail signoff-early eco-model-check eco-sim-check \
+             check-state-latency check-state-latency-fail signoff-early eco-model-check \
              eco-bench-frozen-fail eco-bench-unmended-fail
 
 ci:
@@ -541,93 +519,3 @@ check-scan-fail: $(SCAN_ODB)
 	else \
 	  echo "check_scan stopped without the expected FAIL line"; exit 1; \
 	fi
-
-# =============================================================================
-# Requantizer ECO
-# =============================================================================
-
-# Release 1.1's RTL and scripts stay as they are. The change is a patch set
-# applied to a copy of the sources, and a script on release 1.1's final,
-# filled database, in a build folder of its own.
-
-# Synthesis of the patched copy, which sign-off's equivalence proof takes
-# as the reference
-$(ECO_STAMPS)/synth.hash: $(ECO_SRC_STAMP) FORCE
-	@$(STAMP) $@ "$(SETTINGS)" $< flow/chan/setup.tcl flow/stages/1_synth.tcl flow/stages/abc_delay.script
-
-$(ECO_SYNTH)/1_synth.v: $(ECO_STAMPS)/synth.hash $(ECO_SRC_STAMP)
-	$(call run_stage_in,$(ECO_SYNTH),1_synth,BUILD_DIR=$(ECO_SYNTH) \
-	  RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')" \
-	  $(YOSYS) -c flow/stages/1_synth.tcl)
-	@cat $(ECO_SYNTH)/reports/synth_stat.txt
-
-# Parasitics of the start database
-$(ECO_STAMPS)/start.hash: $(STAMP_DIR)/6_final.hash FORCE
-	@$(STAMP) $@ "$(SETTINGS)" $< $(ECO_SETUP) eco/requant_extract.tcl
-
-$(ECO_FLOW)/start.spef: $(ECO_STAMPS)/start.hash $(BUILD_DIR)/6_final.odb
-	$(call run_stage_in,$(ECO_FLOW),eco_extract,$(ECO_START) REQUANT_ODB=$(BUILD_DIR)/6_final.odb \
-	  REQUANT_SPEF=$@ $(OPENROAD) eco/requant_extract.tcl)
-
-# The edited netlist, unplaced, proved against the patched copy's netlist
-# before the routing stage places any new cell
-$(ECO_STAMPS)/edit.hash: $(STAMP_DIR)/6_final.hash FORCE
-	@$(STAMP) $@ "$(SETTINGS)" $< $(ECO_SETUP) $(FLOW_SDC_FILES) eco/requant_edit.tcl
-
-$(ECO_FLOW)/eco_edit.odb: $(ECO_STAMPS)/edit.hash $(BUILD_DIR)/6_final.odb
-	$(call run_stage_in,$(ECO_FLOW),eco_edit,$(ECO_START) $(OPENROAD) eco/requant_edit.tcl)
-	@sed -n 1p $(ECO_FLOW)/reports/eco_edit.txt
-
-$(ECO_STAMPS)/proof.hash: $(ECO_STAMPS)/edit.hash $(ECO_STAMPS)/synth.hash FORCE
-	@$(STAMP) $@ "" $(ECO_STAMPS)/edit.hash $(ECO_STAMPS)/synth.hash signoff/chan_eco.toml signoff/chan.limits.toml
-
-$(ECO_FLOW)/eco_edit.proved: $(ECO_STAMPS)/proof.hash $(ECO_FLOW)/eco_edit.odb $(ECO_SYNTH)/1_synth.v
-	signoff run signoff/chan_eco.toml --only equiv -D odb=$(ECO_FLOW)/eco_edit.odb \
-	  --out build/signoff/chan_eco_edit > $(ECO_FLOW)/logs/eco_equiv.log 2>&1; status=$$?; \
-	  grep -E "^(PASS|FAIL|ERROR|SIGNOFF)|^        " $(ECO_FLOW)/logs/eco_equiv.log; exit $$status
-	grep "^SIGNOFF" $(ECO_FLOW)/logs/eco_equiv.log > $@
-
-# Placement, routing and fill. Detailed routing runs over the whole die, so
-# it takes ROUTE_THREADS, which is part of the stamp.
-# The proof gates the stage but is not one of its inputs, so that a change
-# of the sign-off configuration proves the edit again without routing it
-# again.
-$(ECO_STAMPS)/route.hash: $(ECO_STAMPS)/edit.hash $(ECO_STAMPS)/start.hash FORCE
-	@$(STAMP) $@ "$(SETTINGS) route_threads=$(ROUTE_THREADS)" $(ECO_STAMPS)/edit.hash $(ECO_STAMPS)/start.hash \
-	  $(ECO_SETUP) $(FLOW_SDC_FILES) eco/requant_edit.tcl eco/requant_route.tcl
-
-$(ECO_FLOW)/eco_route.odb: $(ECO_STAMPS)/route.hash $(ECO_FLOW)/start.spef | $(ECO_FLOW)/eco_edit.proved
-	$(call run_stage_in,$(ECO_FLOW),eco_route,$(ECO_START) NUM_THREADS=$(ROUTE_THREADS) \
-	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) eco/requant_route.tcl)
-	@sed -n '/^Stage-4/,/^Total/p' $(ECO_FLOW)/reports/eco_route.txt
-
-# Threshold swaps on the stage-4 path, which keep every wire
-$(ECO_STAMPS)/size.hash: $(ECO_STAMPS)/route.hash FORCE
-	@$(STAMP) $@ "$(SETTINGS)" $< $(ECO_SETUP) $(FLOW_SDC_FILES) eco/requant_size.tcl
-
-$(ECO_FLOW)/6_final.odb: $(ECO_STAMPS)/size.hash $(ECO_FLOW)/eco_route.odb
-	$(call run_stage_in,$(ECO_FLOW),eco_size,$(ECO_START) $(OPENROAD) eco/requant_size.tcl)
-	@sed -n '/^Stage-4/,/^Threshold/p' $(ECO_FLOW)/reports/eco_size.txt
-
-$(eval $(call handoff_rules,$(ECO_FLOW),eco-,chan_eco_routed.png))
-
-eco-synth: $(ECO_SYNTH)/1_synth.v
-eco-edit:  $(ECO_FLOW)/eco_edit.proved
-eco-route: $(ECO_FLOW)/eco_route.odb
-eco-final: $(ECO_FLOW)/6_final.odb
-eco-layout: $(ECO_FLOW)/6_final.gds
-
-# Sign-off of the ECO's database, then the own checks on it: its netlist,
-# chains, supplies and the patched RTL's branch-state latency
-ECO_SIGNOFF_OUT ?= build/signoff/chan_eco
-
-eco-signoff: $(ECO_FLOW)/6_final.gds $(ECO_SYNTH)/1_synth.v
-	$(MAKE) --no-print-directory eco-images-routed
-	signoff run signoff/chan_eco.toml --out $(ECO_SIGNOFF_OUT); verdict=$$?; \
-	  $(MAKE) --no-print-directory -k eco-own-checks; checks=$$?; \
-	  echo "ECO sign-off exit $$verdict, own checks exit $$checks"; test $$verdict -eq 0 -a $$checks -eq 0
-
-eco-own-checks: $(ECO_FLOW)/6_final.odb $(ECO_SRC_STAMP)
-	$(MAKE) --no-print-directory -k own-checks FINAL_ODB=$(ECO_FLOW)/6_final.odb SCAN_ODB=$(ECO_FLOW)/6_final.odb \
-	  IR_ODB=$(ECO_FLOW)/6_final.odb IR_POWER=$(ECO_SIGNOFF_OUT)/power/instances.tsv \
-	  RESET_X_NETLIST=$(ECO_SYNTH)/1_synth.v STATE_SOURCE=$(ECO_SRC) VERIFY_DIR=build/verify/eco

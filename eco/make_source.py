@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# make_source.py          Patched source copy of the ECO
+# make_source.py          Patched source copy for the bench
 # =============================================================================
 
 import argparse
@@ -63,19 +63,17 @@ def apply_patches(target):
     return patches
 
 
-def unmend_schedule(target):
-    path = os.path.join(ROOT, "eco", "unmended", "chan_split_sched.patch")
-    output = run(["patch", "-p1", "--forward", "--fuzz=0", "--no-backup-if-mismatch", "-i", path], target)
+# A bad input for the bench: one patch applied exactly, forward or reversed
+def apply_bad_patch(target, name, reverse=False):
+    path = os.path.join(ROOT, "eco", name)
+    command = ["patch", "-p1", "--forward", "--fuzz=0", "--no-backup-if-mismatch", "-i", path]
+    if reverse:
+        command.insert(1, "--reverse")
+    output = run(command, target)
     for line in output.splitlines():
         if "fuzz" in line or "reject" in line.lower() or "offset" in line:
-            fail("%s does not apply cleanly: %s" % (os.path.relpath(path, ROOT), line))
-    print("applied %s" % os.path.relpath(path, ROOT))
-
-
-def restore_frozen_rtl(target):
-    shutil.rmtree(os.path.join(target, "rtl"))
-    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(target, "rtl"), ignore=SKIPPED)
-    print("rtl/ restored to release 1.1")
+            fail("%s does not apply cleanly: %s" % (name, line))
+    print("applied %s%s" % (name, " in reverse" if reverse else ""))
 
 
 # -----------------------------------------------------------------------------
@@ -124,10 +122,11 @@ def write_design(target, frozen_rtl):
 # -----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Build the patched source copy of the ECO")
+    parser = argparse.ArgumentParser(description="Build the patched source copy of the sources")
     parser.add_argument("target", help="copy folder under build/, from the project root, e.g. build/eco/src")
     parser.add_argument("--frozen-rtl", action="store_true",
-                        help="keep release 1.1's RTL and only the bench runs that the patches add or change")
+                        help="take back release 1.2's requantizer change, keeping only the bench runs that the "
+                             "patches add or change")
     parser.add_argument("--unmended-schedule", action="store_true",
                         help="put back the split schedule without level pointers, with the same runs as --frozen-rtl")
     args = parser.parse_args()
@@ -140,9 +139,9 @@ def main():
     copy_sources(target)
     apply_patches(target)
     if args.frozen_rtl:
-        restore_frozen_rtl(target)
+        apply_bad_patch(target, "requant/01_requant_rtl.patch", reverse=True)
     if args.unmended_schedule:
-        unmend_schedule(target)
+        apply_bad_patch(target, "unmended/chan_split_sched.patch")
     generate_cases(target)
     write_design(target, args.frozen_rtl or args.unmended_schedule)
     return 0

@@ -223,8 +223,14 @@ def subbands(u_re, u_im, coef, frac=COEF_FRAC, levels=4):
 # Requantizer
 # -----------------------------------------------------------------------------
 
-def requant(x, gain):
+# From the ECO on, the code -128 is never given, so that heavy clipping of a
+# symmetric signal leaves no negative mean. symmetric=False is release 1.1.
+def requant(x, gain, symmetric=True):
     out, flag = saturate((x * gain + 128) >> 8, REQUANT_BITS)
+    if symmetric:
+        low = out == -(1 << (REQUANT_BITS - 1))
+        out = np.where(low, out + 1, out)
+        flag |= bool(np.any(low))
     return out, flag
 
 

@@ -3,10 +3,13 @@
 # =============================================================================
 
 include = "signoff/chan.limits.toml"
-design  = "design.json"
+design  = "$src/design.json"
 
-# The flow's build folder, which a run in another folder names by -D flow=...
+# The bench's tests after the lock are patches in eco/, so the design is the
+# patched source copy (make eco-src), whose RTL is rtl/ unchanged. The flow's
+# build folder is named by -D flow=... from another folder.
 [vars]
+src  = "build/eco/src"
 flow = "build/flow"
 
 [files]
