@@ -87,23 +87,22 @@ in the symmetric range -127 to +127 (plan section 4). A rounded value above
 +127 gives +127 (0x7F), and a value of -128 or below gives -127 (0x81). The
 code -128 never enters the FFT, so a signal that clips symmetrically adds no
 offset to bin 0 of its subband. The FFT's 12-bit output clamp is the same in
-both releases. The following table gives the requantizer of each release for
+every release. The following table gives the requantizer of each release for
 a valid sample.
 
-=======  ============  =======================  =======================  ======================
-Release  Range         Rounded value -128       Rounded value -129       Sign-off
-                                                or below
-=======  ============  =======================  =======================  ======================
-1.1      -128 to +127  -128, no clip            -128, STATUS[1] set      signoff/chan.toml
-1.2      -127 to +127  -127, STATUS[1] set      -127, STATUS[1] set      signoff/chan_eco.toml
-=======  ============  =======================  =======================  ======================
+==========  ============  =======================  =======================
+Release     Range         Rounded value -128       Rounded value -129
+                                                   or below
+==========  ============  =======================  =======================
+1.1         -128 to +127  -128, no clip            -128, STATUS[1] set
+1.2 to 1.4  -127 to +127  -127, STATUS[1] set      -127, STATUS[1] set
+==========  ============  =======================  =======================
 
-Release 1.1 stays buildable and signed off, and release 1.2 is an ECO on its
-final database. Releases 1.3 and 1.4 have release 1.2's requantizer. The
-ports, the register map and the throughput are the same in every release, and
-so is the latency with continuous input. Before release 1.4 a frame left only
-after about 100 further samples, so the bound above holds from release 1.4 on.
-ID reads 0xC4 in every release, so a read of the map cannot tell them apart.
+The ports, the register map and the throughput are the same in every
+release, and so is the latency with continuous input. Before release 1.4 a
+frame left only after about 100 further samples, so the bound above holds
+from release 1.4 on. ID reads 0xC4 in every release, so a read of the map
+cannot tell them apart.
 
 4 Register ring
 ===============

@@ -496,11 +496,12 @@ Core L area          25,171.3 um\ :sup:`2`
 ===================  ==========================================================
 
 A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit. The symmetric requantizer of release 1.2 is made
-as an ECO on the frozen design's database (section 13). The level pointers
-of the split schedule (section 3.4, DR-15) are the one change to ``rtl/``
-since the freeze, made at commits 9b6e86c and 404dfec after a failing test,
-and the outline stays the frozen one.
+test, named in its commit. Releases 1.2 and 1.3 make the symmetric
+requantizer as an ECO on the frozen design's database (section 13). Release
+1.4 changes ``rtl/`` after a failing test: the level pointers of the split
+schedule (section 3.4, DR-15, commits 9b6e86c and 404dfec), and the
+requantizer change of release 1.2 applied in place (commit 6cb2c72). The
+outline stays the frozen one.
 
 12.4 Schedule and corner-turn margins
 -------------------------------------
@@ -565,48 +566,38 @@ Release 1.2 changes only the requantizer's range (section 4). It is made as
 an ECO on the final database of release 1.1, which is signed off and frozen,
 so that release 1.1's RTL, scripts and database stay as they are. Release
 1.3 changes the flow from the scan order to the post-route hold stage
-(section 14), which gives a new base database. That base is the new frozen
-design, and the same ECO is made on it. Release 1.4 adds the level pointers
-of the split schedule to ``rtl/`` (section 3.4), so that every frame leaves
-within the bound of interface section 3 when the input stops or slows,
-which again gives a new base, and the same ECO is made on it. Releases 1.1
-and 1.2 are built and signed off from commit 6d0b1fe, releases 1.3 and 1.4
-from their own commits (README). The following table gives the releases.
+(section 14), which gives a new base database, and the same ECO is made on
+it. Release 1.4 adds the level pointers of the split schedule (section 3.4),
+so that every frame leaves within the bound of interface section 3 when the
+input stops or slows. The bench that sees them is a patch (section 13.5),
+and the locked bench of the base configuration cannot see them (its mutants
+fell to 80%, review row RR-9), so release 1.4 is one design: ``rtl/`` holds
+the requantizer change too, and the block is laid out anew from it. The
+following table gives the releases and the commits that build them.
 
-=======  ==========================================  ======================  ============  =============================
-Release  Built from                                  Sign-off                Requantizer   Negative clip
-=======  ==========================================  ======================  ============  =============================
-1.1      commit fcdb4f2 (``rtl/``, ``flow/``)        signoff/chan.toml       -128 to +127  v of -129 or below gives -128
-1.2      release 1.1's ``build/flow/6_final.odb``,   signoff/chan_eco.toml   -127 to +127  v of -128 or below gives -127
-         edited by the ECO, and the patches in
-         ``eco/`` (commit 6d0b1fe)
-base     the release 1.3 base: RTL ebc6386 with      signoff/chan.toml       -128 to +127  v of -129 or below gives -128
-         the flow at the release 1.3 commit
-1.3      the release 1.3 base's                      signoff/chan_eco.toml   -127 to +127  v of -128 or below gives -127
-         ``build/flow/6_final.odb``, edited by the
-         same ECO
-base     the release 1.4 base: RTL 404dfec with      signoff/chan.toml       -128 to +127  v of -129 or below gives -128
-         the flow at the release 1.4 commit
-1.4      the release 1.4 base's                      signoff/chan_eco.toml   -127 to +127  v of -128 or below gives -127
-         ``build/flow/6_final.odb``, edited by the
-         same ECO
-=======  ==========================================  ======================  ============  =============================
+=======  ==============================================  =============================  ============
+Release  Built from                                      Sign-off                       Requantizer
+=======  ==============================================  =============================  ============
+1.1      ``rtl/`` and ``flow/`` at commit 6d0b1fe         signoff/chan.toml at 6d0b1fe   -128 to +127
+1.2      release 1.1's final database edited by the      signoff/chan_eco.toml at       -127 to +127
+         ECO, with the patches in ``eco/`` (6d0b1fe)     6d0b1fe
+1.3      the release 1.3 base (RTL ebc6386, flow at      signoff/chan_eco.toml at       -127 to +127
+         db9b115) edited by the same ECO                 db9b115
+1.4      ``rtl/`` and ``flow/`` at the release commit    signoff/chan.toml              -127 to +127
+         (README), with the bench patches of ``eco/``
+=======  ==============================================  =============================  ============
 
-All releases clip at +127 in the same way. Release 1.1 stays buildable and
-signed off at commit 6d0b1fe, where ``make`` rebuilds it from the frozen
-sources and ``signoff/chan.toml`` judges it. From release 1.3 on,
-``make signoff`` builds and signs off the base first and then runs the ECO on
-it and its own configuration; in sections 13.2 to 13.5, "release 1.1's
-database" then reads "the base database". Each release from 1.2 on is the
-ECO's final database in ``build/eco/flow``, and every hand-off view of it is
-made from it. The ports, the register map (the ID and TAPS values included)
-and the throughput are the same in every release. With continuous input the
-latency is the same too, and from release 1.4 on a frame no longer waits
-for further samples when the input stops or slows.
+All releases clip at +127 in the same way. A rounded value of -129 or below
+gives -128 in release 1.1, and -128 or below gives -127 from release 1.2 on.
+The ECO's patches, scripts and configuration are kept in ``eco/requant/``
+and run at the commits above. Sections 13.2 to 13.4 describe that ECO. The
+ports, the register map (the ID and TAPS values included) and the
+throughput are the same in every release. With continuous input the latency
+is the same too, and from release 1.4 on a frame no longer waits for further
+samples when the input stops or slows.
 
 Note that this ECO is not the post-route hold stage (``make eco``,
-``5_3_eco``). That stage belongs to release 1.1's flow, and release 1.2
-inherits its result.
+``5_3_eco``). That stage belongs to the main flow.
 
 13.2 Netlist change
 -------------------
@@ -648,12 +639,11 @@ slack reaches 20 ps. The figures of each run are in its record in runs/.
 13.3 ECO flow
 -------------
 
-The ECO is a script on release 1.1's final database and writes only to its
-own folder, ``build/eco/``. The RTL, model and testbench changes are patches
-in ``eco/`` (``01_requant_rtl.patch``, ``02_requant_model.patch``,
-``03_requant_bench.patch``, and from release 1.4 ``04_drain_bench.patch``),
-which ``eco/make_source.py`` applies to a copy
-of the sources in ``build/eco/src``. Nothing under ``rtl/``, ``model/`` or
+At commits 6d0b1fe and db9b115 the ECO is a script on release 1.1's final
+database and writes only to its own folder, ``build/eco/``. The RTL, model
+and testbench changes are patches in ``eco/`` (``01_requant_rtl.patch``,
+``02_requant_model.patch``, ``03_requant_bench.patch``), which
+``eco/make_source.py`` applies to a copy of the sources in ``build/eco/src``. Nothing under ``rtl/``, ``model/`` or
 ``tb/`` changes. Its scripts are ``eco/requant_*.tcl``, which source release
 1.1's flow settings unchanged. The following table gives the make stages in
 order.
@@ -748,19 +738,8 @@ equiv before placement             step 6 of section 13.3
                                    frozen and goals included
 ``make eco-check-timing-model``    the timing-model check on the ECO's views, with its failing
                                    twin (``make eco-check-timing-model-fail``)
-``test=stop``                      from release 1.4: the input stops exactly after a frame's
-                                   last sample, and every bin of that frame must leave, correct,
-                                   at most 4,352 cycles after that sample, with no bin after it.
-                                   It must fail on the schedule without level pointers
-                                   (``make eco-bench-unmended-fail``, in CI).
-``test=rate``                      from release 1.4: after a frame at full rate the input goes on
-                                   at half rate, in irregular bursts and at quarter rate, with
-                                   the same bound for every frame. It must fail on the schedule
-                                   without level pointers (same check).
 =================================  ============================================================
 
-The tests stop and rate share one bench run with drain and gaps
-(``+test=drain,stop,gaps,rate``), because sign-off allows at most 12 runs.
 Mutants and coverage run on the patched copy. The gate simulations, the MBIST
 run, the scan shift and the four-state reset run repeat on the ECO's netlist.
 
@@ -903,3 +882,44 @@ um\ :sup:`2` of cells, 23.85 mW of clock, sequential and combinational
 power, setup +29.8 ps at SS, hold +10.3 ps at FF in every mode. Release 1.3
 is declared at db9b115.
 
+15 Release 1.4: the split tree drains
+=====================================
+
+15.1 Changes
+------------
+
+Release 1.4 is laid out anew from ``rtl/``, which holds the level pointers
+of the split schedule (section 3.4) and the symmetric requantizer of
+section 4. The flow is release 1.3's. The bench's later tests stay patches,
+because the bench files are locked: ``eco/03_requant_bench.patch`` and
+``eco/04_drain_bench.patch`` make the copy ``build/eco/src`` (``make
+eco-src``), whose RTL is ``rtl/`` unchanged, and ``signoff/chan.toml`` reads
+that copy as its design. ``make signoff`` builds the flow to GDS, signs the
+final database off with ``signoff/chan.toml`` in every mode and runs the
+own checks.
+
+15.2 Tests
+----------
+
+The following table gives the runs that cover the change.
+
+=================================  ============================================================
+Run                                Requirement
+=================================  ============================================================
+``test=stop``                      the input stops exactly after a frame's last sample, and
+                                   every bin of that frame must leave, correct, at most 4,352
+                                   cycles after that sample, with no bin after it
+``test=rate``                      after a frame at full rate the input goes on at half rate,
+                                   in irregular bursts and at quarter rate, with the same bound
+                                   for every frame
+``make eco-bench-unmended-fail``   stop and rate must fail on the schedule without level
+                                   pointers (``eco/unmended/chan_split_sched.patch``), in CI
+``make eco-bench-frozen-fail``     ``test=symmetric`` must fail on release 1.1's requantizer
+                                   (release 1.2's RTL patch taken back), in CI
+``level_pointers_drain_every_``    the pointer model of section 12.4 on its six cases, and the
+``frame`` (``model/test_model``)   tick-only schedule must leave frame 0 unfilled
+=================================  ============================================================
+
+The tests stop and rate share one bench run with drain and gaps
+(``+test=drain,stop,gaps,rate``), because sign-off allows at most 12 runs.
+Coverage and mutants run on the patched copy in CI and in ``make signoff``.
