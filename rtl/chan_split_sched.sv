@@ -174,18 +174,16 @@ module chan_split_sched
   // Ahead of the tick position a visit also needs its two operands landed,
   // with no read of its edge still pending, and a level that feeds another
   // stays behind that level's pointer, so that no FIFO takes a sample before
-  // the slot in which the table has its oldest one read.
-  logic edge_ready [EDGES];
+  // the slot in which the table has its oldest one read. Readiness is kept
+  // in flops, computed from the occupancy and reads of the cycle before.
+  logic edge_ready_q [EDGES];
   logic a_busy;
   logic b_busy;
 
   always_comb begin
-    for (int e = 0; e < EDGES; e++) begin
-      edge_ready[e] = occupancy_q[e] >= 2'd2 && !edge_read[e];
-    end
     for (int level = 0; level < 3; level++) begin
       level_with_tick[level] = pointer_ahead_q[level] == '0;
-      pointer_ready[level]   = edge_ready[pointer_q[level].edge_index];
+      pointer_ready[level]   = edge_ready_q[pointer_q[level].edge_index];
     end
     pointer_ready[LEVEL2] = pointer_ready[LEVEL2] && pointer_ahead_q[LEVEL3] > pointer_ahead_q[LEVEL2];
     pointer_ready[LEVEL3] = pointer_ready[LEVEL3] && pointer_ahead_q[LEVEL4] > pointer_ahead_q[LEVEL3];
@@ -340,6 +338,20 @@ module chan_split_sched
     end
   end
 
+  logic edge_read_next [EDGES];
+
+  always_comb begin
+    for (int e = 0; e < LEVEL3_EDGE_BASE; e++) begin
+      edge_read_next[e] = level_fire[LEVEL2] && pointer_q[LEVEL2].edge_index == 6'(e);
+    end
+    for (int e = LEVEL3_EDGE_BASE; e < LEVEL4_EDGE_BASE; e++) begin
+      edge_read_next[e] = level_fire[LEVEL3] && pointer_q[LEVEL3].edge_index == 6'(e);
+    end
+    for (int e = LEVEL4_EDGE_BASE; e < EDGES; e++) begin
+      edge_read_next[e] = level_fire[LEVEL4] && pointer_q[LEVEL4].edge_index == 6'(e);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       for (int i = 0; i < 16; i++) begin
@@ -353,13 +365,13 @@ module chan_split_sched
       end
     end else begin
       for (int i = 0; i < 16; i++) begin
-        level3_read_q[i] <= a_fire && a_upper && ({a_stream, a_path[1:0]} == 4'(i));
+        level3_read_q[i] <= edge_read_next[LEVEL3_EDGE_BASE + i];
       end
       for (int i = 0; i < 8; i++) begin
-        level2_read_q[i] <= b_fire && !b_upper && ({b_stream, b_path[0]} == 3'(i));
+        level2_read_q[i] <= edge_read_next[i];
       end
       for (int i = 0; i < 32; i++) begin
-        level4_read_q[i] <= b_fire && b_upper && ({b_stream, b_path} == 5'(i));
+        level4_read_q[i] <= edge_read_next[LEVEL4_EDGE_BASE + i];
       end
     end
   end
@@ -465,17 +477,27 @@ module chan_split_sched
     end
   end
 
-  // Occupancy
+  // Occupancy and readiness
+  logic [1:0] occupancy_next [EDGES];
+
+  always_comb begin
+    for (int e = 0; e < EDGES; e++) begin
+      occupancy_next[e] = occupancy_q[e] + {1'b0, land[e / 2]} - {edge_read[e], 1'b0};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       for (int e = 0; e < EDGES; e++) begin
-        occupancy_q[e] <= '0;
+        occupancy_q[e]  <= '0;
+        edge_ready_q[e] <= 1'b0;
       end
     end else begin
       for (int e = 0; e < EDGES; e++) begin
         assert (!edge_read[e] || occupancy_q[e] >= 2'd2);
         assert (!land[e / 2] || edge_read[e] || occupancy_q[e] != 2'd3);
-        occupancy_q[e] <= occupancy_q[e] + {1'b0, land[e / 2]} - {edge_read[e], 1'b0};
+        occupancy_q[e]  <= occupancy_next[e];
+        edge_ready_q[e] <= occupancy_next[e] >= 2'd2 && !edge_read_next[e];
       end
     end
   end
