@@ -307,7 +307,10 @@ the form of section 1.
 
 The requantizer ECO of release 1.2 (plan section 13) was reviewed against
 the requirements and the whole plan. The case of ER-4 is completed from the
-plan. The following table gives each finding with its severity, the fix or
+plan. The ECO builds releases 1.2 and 1.3 at their commits (6d0b1fe and
+db9b115), where its configuration is ``signoff/chan_eco.toml``, and the
+covers below that name the ECO's runs ran there. From release 1.4 the
+change is in ``rtl/`` and ``model/`` (section 8). The following table gives each finding with its severity, the fix or
 the reason for none, and the test or run that covers it.
 
 .. list-table::
@@ -327,9 +330,10 @@ the reason for none, and the test or run that covers it.
      - The reason is the bias of one-sided clipping. A symmetric signal
        clipped on most samples gets a mean of up to -0.5 code, a spike in
        bin 0 of every subband. The FFT's 12-bit output clamp stays as it is.
-     - ``make eco-model-check``, the model test in the patched copy, with
-       the output mean of a heavily clipped symmetric input before and
-       after the change
+     - the output mean of a heavily clipped symmetric input in
+       ``model/test_model.py``, passing after the change (``make
+       model-check``) and failing on release 1.1's requantizer (``make
+       eco-model-check``), both in CI
    * - ER-2
      - The rq_data and saturated flops are SDFHx1 with only QN, so their D
        pins carry the complement of the RTL's next value. A rule written in
@@ -343,10 +347,10 @@ the reason for none, and the test or run that covers it.
        RTL's next value in true polarity after the reset gating, and the
        edit is written in that polarity. The proof passed on the first
        edit.
-     - ``signoff run signoff/chan_eco.toml --only equiv`` on the edited,
-       unplaced database, run by the ECO's make rule, against the patched
-       copy's synthesized netlist; sign-off's equiv on the ECO's final
-       database
+     - at 6d0b1fe and db9b115, ``signoff run signoff/chan_eco.toml --only
+       equiv`` on the edited, unplaced database (``make eco-edit``)
+       against the patched copy's synthesized netlist, and sign-off's
+       equiv on the ECO's final database. Release 1.4 has no netlist edit.
    * - ER-3
      - The reset is an AND inside each D cone, so a term tapped from a clamp
        net ahead of it loads lane 0 = 0x01 and saturated = 1 in the first
@@ -388,9 +392,11 @@ the reason for none, and the test or run that covers it.
        chip timing misses the new cells' delay.
      - serious
      - Every hand-off view comes from the ECO's database.
-     - ``make eco-views``; ``make eco-check-timing-model`` and its failing
-       twin ``make eco-check-timing-model-fail``; sign-off's LVS of the
-       ECO's GDS against its netlist
+     - at 6d0b1fe and db9b115, ``make eco-views``, ``make
+       eco-check-timing-model`` and its failing twin ``make
+       eco-check-timing-model-fail``, and sign-off's LVS of the ECO's GDS
+       against its netlist. Release 1.4's views come from its own database
+       (``make views``, ``make check-timing-model`` and its ``-fail``).
    * - ER-7
      - The [frozen] exception named only the removed filler cells, so the
        decap cells removed under the new cells fail the placement keep,
@@ -544,3 +550,61 @@ for none, and the test or run that covers it.
      - run 12 at db9b115: hold at FF +10.45 ps on the base and +10.31 ps
        on the ECO in every mode, sign-off's goals passing
        (runs/r12_release13.rst)
+
+8 Release 1.4
+=============
+
+Sign-off's mutant runs on the level pointers of release 1.4 (plan section
+3.4), and a reading of plan sections 5 and 12.4 against the pointers, gave
+three findings. The following table gives each with its severity, the fix or
+the reason for none, and the test or run that covers it. The mutants are
+named as sign-off's mutant list names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - LP-1
+     - The locked bench of the base configuration cannot see the level
+       pointers. Sign-off's mutants on ``signoff/chan.toml`` with that
+       bench, on the RTL of 404dfec, caught 24 of 30 (80%, limit 85%).
+       Three survivors were in chan_split_sched: '!edge_read[e]' stuck at
+       0 in edge_ready, tick stuck at 1 in the level-4 run condition, and
+       land[24] stuck at 1 in the FIFO occupancy.
+     - serious
+     - One design. Release 1.4 is a new layout from ``rtl/``, which holds
+       the requantizer change as well, signed off on the patched copy,
+       whose bench has the stop and rate tests (integration notes, section
+       1.5).
+     - ``make sim-check`` in CI (coverage and mutants on the patched copy);
+       ``make signoff``. At 6cb2c72 ``make sim-check`` caught 26 of 30
+       (86.7%), the edge_read and tick mutants among them (by the drain,
+       stop, gaps and rate run). land[24] stuck at 1 still survives there
+       and has no test yet.
+   * - LP-2
+     - A control mutant survives on the patched copy: pointer_move[0] stuck
+       at 1 in the logic of pointer_period_q.
+     - not taken
+     - None, because no test can see it. The mutant differs from the design
+       only while the level-2 pointer waits at slot 63, which has no level-2
+       visit. The pointer waits there only in a restart cycle, which the
+       next cycle's reset overrides, or at the 127-slot limit, which it
+       never reaches.
+     - the reasoning, recorded here
+   * - LP-3
+     - In input gaps the corner-turn writer is no longer only slowed,
+       because the level pointers run ahead of the tick position, so the
+       margin argument "gaps only slow the writer" no longer holds.
+     - minor
+     - Plan sections 5 and 12.4 rest on the pointer model
+       (``simulate_pointers`` in ``model/sched_table.py``), which finds the
+       corner-turn margin no smaller than continuous input's 8 cycles in
+       its cases.
+     - ``test=gaps``, ``test=stop`` and ``test=rate`` in the drain and gaps
+       run of the patched bench; the corner turn's RTL assertion that a
+       frame never lands in a half that is still full

@@ -40,17 +40,20 @@ make eco                   5_3_eco.odb: hold repair on the extracted routed data
 make final, make gds       6_final.odb, .def, .v with fill; the streamed GDS
 make timing                one report a mode and corner (TIMING_STAGE=...)
 make views                 the hand-off views (section 1.1)
+make check-timing-model    the models against the block's own timing (section 1.1),
+                           and its failing twin (``-fail``)
 make ci                    the continuous-integration run (see the README), its
                            checks side by side
-make release-signoff       the base database's routed picture, ``signoff run
-                           signoff/chan.toml`` in all modes, ``make own-checks``
-                           on its final database, then ``make recovery-report``
+make release-signoff       the final database's routed picture, ``signoff run
+                           signoff/chan.toml`` in all modes on the patched copy
+                           (section 1.3) and the final database, ``make
+                           own-checks`` on the final database, then ``make
+                           recovery-report``
 make recovery-report       reports/recovery.txt: hold cells by stage and endpoint
                            class, the clock network, clock arrival under the
                            gates and outside, the state read loop's setup (a
                            read-only report, not a check)
-make signoff               every stage to GDS, then release-signoff while the ECO
-                           (section 1.3) is built, then ``make eco-signoff``
+make signoff               every stage to GDS, then ``make release-signoff``
 =========================  ==========================================================
 
 CI builds the flow through the chains stage, and the later stages are not part
@@ -195,11 +198,16 @@ A top reads the slow model (SS, 0.63 V, 100 C) for setup and the fast model
 shift models in scan shift. scan_en and test_mode have no arcs in the func
 models, because that mode holds them at 0. Each arc counts from the block's
 clock pin and holds the block's own clock tree. The tree itself stands in
-the models as clock tree paths. The following table gives their range in
-release 1.3's func models (``make eco-views`` on run 12's ECO database, as
-``make eco-check-timing-model`` reports them, nominal), rising and falling
-edges together. Release 1.1's models (run 09) read 206.5 to 290.2 ps slow
-and 130.7 to 186.1 ps fast at core_clk.
+the models as clock tree paths.
+
+The figures of this section are release 1.3's, from the views and sign-off
+of run 12's ECO database at db9b115. Release 1.4 is a new layout (section
+1.5), whose tree paths, port latencies and hold margin are not yet
+recorded, and a top must not take release 1.3's figures for it. The
+following table gives the tree paths' range in release 1.3's func models
+(nominal, as that release's timing-model check reports them), rising and
+falling edges together. Release 1.1's models (run 09) read 206.5 to
+290.2 ps slow and 130.7 to 186.1 ps fast at core_clk.
 
 =========  ======  ====================
 Clock      Model   Tree path (ps)
@@ -251,65 +259,86 @@ post-route stage repaired hold on the extracted database to the flow's
 the block should still be checked flat, with chan.v and its SPEF read under
 the instance's path, as well as through the model.
 
-1.3 Release 1.2: the requantizer ECO
-------------------------------------
+1.3 Patched source copy and the requantizer ECO
+-----------------------------------------------
 
-Release 1.2 is release 1.1 with the symmetric requantizer (plan section 13),
-made as an ECO on release 1.1's final database, so that release 1.1's RTL,
-scripts and database stay as they are. Its sources are a patched copy in
-``build/eco/src``, its scripts are ``eco/requant_*.tcl``, and its stages
-write to ``build/eco``. Each stage runs again only when the content of its
-inputs changes, as in the main flow. The following table lists its targets.
+The testbench files are locked, so the bench's later tests are patches
+(``eco/03_requant_bench.patch`` and ``eco/04_drain_bench.patch``).
+``eco/make_source.py`` applies them to a copy of rtl/, tb/, model/, tests/
+and sim/ in ``build/eco/src``, which gets its own design.json. The copy's RTL
+is ``rtl/`` unchanged. ``signoff/chan.toml`` reads the copy's design.json as
+its design, so sign-off's bench, coverage and mutants run on the patched
+bench, and ``make signoff``, ``make sim-check`` and ``make signoff-early``
+make the copy first. The copy is made again when the content of any file
+it is made from changes. The following table lists the targets of the copy
+and its checks.
 
 ============================= =======================================================
 Target                        Result
 ============================= =======================================================
-make eco-src                  build/eco/src: rtl/, tb/, model/, tests/ and sim/ with
-                              the patches of eco/ applied, and its own design.json
-make eco-synth                build/eco/synth/1_synth.v, the patched copy's netlist
-make eco-edit                 the edit on release 1.1's database, unplaced, proved
-                              with ``signoff run --only equiv`` against eco-synth
-make eco-route                eco_route.odb: the edit placed into fill windows,
-                              routed, refilled and extracted
-make eco-final                6_final.odb, .def, .v: threshold swaps on the stage-4
-                              path until its setup slack at SS is 20 ps
-make eco-layout               the ECO's GDS
-make eco-signoff              the ECO's routed picture (runs/chan_eco_routed.png),
-                              ``signoff run signoff/chan_eco.toml`` and
-                              ``make eco-own-checks``
-make eco-own-checks           the own checks on the ECO's database, its patched
-                              netlist and the patched RTL
-make eco-views                release 1.2's hand-off views in build/eco/flow/views
-make eco-check-timing-model   the models' check on the ECO's database, and its
-                              failing twin (``-fail``)
-make eco-model-check          the patched model's tests, and the ER-1 mean test on
-                              release 1.1's requantizer, which must fail
-make eco-sim-check            ``signoff run signoff/chan_eco.toml --only
-                              lock,design,bench`` on the patched copy
-make eco-bench-frozen-fail    test=symmetric on release 1.1's RTL, which must fail
-make eco-bench-unmended-fail  the stop and rate tests on the split schedule without
-                              level pointers, which must fail
+make eco-src                  build/eco/src, the patched copy with its design.json
+make eco-model-check          the ER-1 mean test on model/ with release 1.1's
+                              requantizer (``--bad symmetric``), which must fail
+make eco-bench-frozen-fail    test=symmetric on a copy whose RTL has release 1.2's
+                              requantizer patch taken back (``patch --reverse``),
+                              which must fail at the first isolated -128
+make eco-bench-unmended-fail  the stop and rate tests on a copy with
+                              ``eco/unmended/chan_split_sched.patch`` (the split
+                              schedule without level pointers), which must fail
 ============================= =======================================================
 
-The hand-off of release 1.2 is the ECO's: ``build/eco/flow/6_final.gds`` and
-every view in ``build/eco/flow/views``, which the same scripts write as for
-release 1.1, so that the GDS, netlist, SPEF and models describe one design.
-The ECO adds 20 cells in the requantizer, none on a port path, so the port
-timing of release 1.1 (the figures named in section 1.2) holds for release 1.2 too.
+Each of the three checks passes only when its own failing lines are printed
+and no other item fails, and all three run in CI. The two bench checks make
+copies of their own and run their bench through ``signoff/chan.toml`` with
+``--only lock,design,bench``.
 
-1.4 Release 1.3: a new base and which commit builds which database
--------------------------------------------------------------------
+Releases 1.2 and 1.3 were made as an ECO, so that the base's RTL, scripts
+and database stayed as they were. At their commits (6d0b1fe and db9b115)
+the ECO applied ``eco/01_requant_rtl.patch`` and ``eco/02_requant_model.patch``
+to the copy, edited the base's final database with ``eco/requant_*.tcl``,
+wrote to ``build/eco/flow`` and was signed off by ``signoff/chan_eco.toml``.
+There, ``make signoff`` built and signed off the base and then the ECO
+(``make eco-signoff``), and ``make eco-views`` wrote the hand-off views of
+the ECO's database into ``build/eco/flow/views``. The ECO added 20 cells in
+the requantizer, none on a port path, so the port timing of release 1.1
+held for release 1.2. Since release 1.4 the requantizer change is in
+``rtl/chan_requant.sv`` and ``model/``, and the ECO's patches, scripts and
+configuration are kept in ``eco/requant/``. Neither make nor CI builds or
+runs them, so a checkout of the release's commit builds releases 1.2 and
+1.3 (section 1.5).
 
-Release 1.3 keeps the RTL (ebc6386) and the requantizer ECO and changes the
-flow from the scan order to the post-route hold stage (plan section 14): the
-chains are ordered by the clock tree, the tree uses BUFx12 with leaf
-clusters of up to 30 flops, the macros' clock buffers hang one level above
-the nearest leaf, and every hold stage takes HB4xp67. This gives a new base
-database, which is the new frozen design: ``signoff/chan.toml`` signs it
-off and the [frozen] table of ``signoff/chan_eco.toml`` names it as the
-ECO's start. The hand-off of release 1.3 is again the ECO's database and its
-views (``make eco-views``). The following table gives which commit builds
-which database.
+1.4 Release 1.3
+---------------
+
+Release 1.3 kept the RTL of ebc6386 and the requantizer ECO, and changed the
+flow from the scan order to the post-route hold stage (plan section 14).
+That flow is the one at main. Its base database was signed off by
+``signoff/chan.toml`` and was the ECO's frozen start, and its hand-off was
+the ECO's database and views. Release 1.3 is declared at db9b115: run 12,
+one ``make signoff`` from an empty build folder there, printed SIGNOFF PASS
+for both databases in func, mbist and shift, and ``signoff run
+signoff/chan_eco.toml --release`` on the ECO's database printed SIGNOFF
+PASS, 30 passed (runs/r12_release13.rst). Its views held chan.v with 48,195
+instances, chan.lef with 116 signal pins and the chain listing in the order
+after the tree, and its timing-model check found every port group within
+1 ps at SS and FF, with its failing twin failing.
+
+1.5 Release 1.4
+---------------
+
+Release 1.4 adds the level pointers of the split schedule (plan section
+3.4), and its RTL holds the symmetric requantizer of releases 1.2 and 1.3.
+With the level pointers in ``rtl/``, the locked bench alone no longer sees
+the design (design review, section 8), so release 1.4 is one design signed
+off on the patched copy, not an ECO on a base. It is a new layout of
+``rtl/`` at the release commit, made by the flow of release 1.3 unchanged.
+``make signoff`` builds it to GDS in ``build/flow`` and signs it off with
+``signoff/chan.toml``. The hand-off is ``build/flow/6_final.gds`` and the
+views that ``make views`` writes into ``build/flow/views`` (section 1.1),
+held to the block's own timing by ``make check-timing-model`` and ``make
+check-timing-model-fail``. The clock tree, the placement and the scan order
+are those of the new layout, so a top takes release 1.4's own views. The
+following table gives which commit builds which database.
 
 =========  =====================================  ==========================================
 Release    Commit and command                     Database
@@ -318,20 +347,11 @@ Release    Commit and command                     Database
 1.2        6d0b1fe (tag v1.2), ``make signoff``   ``build/eco/flow/6_final.odb``
 1.3 base   db9b115, ``make signoff``              ``build/flow/6_final.odb``
 1.3        db9b115, ``make signoff``              ``build/eco/flow/6_final.odb``
+1.4        main, ``make signoff``                 ``build/flow/6_final.odb``
 =========  =====================================  ==========================================
 
-Release 1.3 is declared at db9b115: run 12, one ``make signoff`` from an
-empty build folder there, printed SIGNOFF PASS for both databases in func,
-mbist and shift, and ``signoff run signoff/chan_eco.toml --release`` on the
-ECO's database printed SIGNOFF PASS, 30 passed (runs/r12_release13.rst).
-Its views were written by ``make eco-views`` on that database (chan.v with
-48,195 instances, chan.lef with 116 signal pins, the chain listing in the
-order after the tree), and ``make eco-check-timing-model`` found every port
-group within 1 ps at SS and FF, with its failing twin failing. At main,
-``make`` no longer rebuilds release 1.1 or 1.2: a checkout of 6d0b1fe
-does, with the figures of run 10. The clock tree, the scan order and the
-hold cells differ from release 1.2, so a top takes release 1.3's views and
-the latency tables of section 1.2, which are release 1.3's.
+Releases 1.1 and 1.2 keep the figures of run 10 and release 1.3 those of
+run 12.
 
 2 Outline and floorplan
 =======================
@@ -497,10 +517,9 @@ make check-ir               analyze_power_grid on the final database, cells at t
 The ``-fail`` form of each target runs the check on its bad input and passes
 only when the check fails with its own message. ``make own-checks`` runs all
 of them, with check-scan on the final database, and ``make signoff`` runs it
-on both final databases. For release 1.2 (``make eco-own-checks``) the
-database checks take the ECO's database, the four-state run the patched
-copy's synthesized netlist, and the state-latency run the patched RTL. The
-four-state run is not made on a final netlist, where the scan_out ports show
+after sign-off. The four-state run takes the flow's synthesized netlist and
+the state-latency run ``rtl/``, both of which hold the requantizer change
+since release 1.4. The four-state run is not made on a final netlist, where the scan_out ports show
 chain flops that have no reset and stay unknown.
 
 5 Known limits of the checks

@@ -33,9 +33,9 @@ CI builds the chains stage and holds its database to the scan targets
 (``make check-chains``). The check counts the chains, compares their
 lengths and requires every scan flop on a chain with no forked link, and
 ``make check-chains-fail`` must see it refuse a database in which chain 5
-forks at its 100th flop. The order after the tree is not part of CI. It is checked on both
-final databases by ``make signoff``'s own checks (check-final and
-check-scan).
+forks at its 100th flop. The order after the tree is not part of CI. It is
+checked on the final database by the own checks of ``make signoff``
+(check-final and check-scan).
 
 1.1 Chains
 ----------
@@ -43,8 +43,8 @@ check-scan).
 The following table gives the chains of run 08, as the scan shift run traced
 them on its final netlist. The 10,337 scan flops give lengths of 646 and 647,
 within 0.2% of each other against the limit of 10%. Release 1.3's chain
-listing (``make eco-views`` on run 12's ECO database, in the order after the
-tree) gives the same scan pins, lengths, lockup latches and inversion for
+listing (the views of run 12's ECO database at db9b115, in the order after
+the tree) gives the same scan pins, lengths, lockup latches and inversion for
 every chain; it also counts the buffers on each chain's links, 9 to 88 a
 chain and 764 in all.
 
@@ -78,7 +78,7 @@ later. Every chain therefore starts and ends on a core_clk flop.
 
 Every flop inverts and a latch does not, so a chain of odd length delivers
 its data inverted. In run 08 that is chain 0. The lengths follow from the
-flop count, which the frozen RTL fixes. The membership of every chain, and
+flop count, which the RTL fixes. The membership of every chain, and
 the chain that carries the ring_clk section, follow the placement and were
 stitched again in run 08 on the new outline; from release 1.3 the order
 within a chain follows the clock tree as well. The ring_clk section keeps
