@@ -571,7 +571,7 @@ it. Release 1.4 adds the level pointers of the split schedule (section 3.4),
 so that every frame leaves within the bound of interface section 3 when the
 input stops or slows. The bench that sees them is a patch (section 13.5),
 and the locked bench of the base configuration cannot see them (its mutants
-fell to 80%, review row RR-9), so release 1.4 is one design: ``rtl/`` holds
+fell to 80%, review row LP-1), so release 1.4 is one design: ``rtl/`` holds
 the requantizer change too, and the block is laid out anew from it. The
 following table gives the releases and the commits that build them.
 
