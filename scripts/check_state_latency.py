@@ -268,6 +268,7 @@ def main():
     totals = {}
     largest = {}
     by_phase = [{"fewest": None, "largest": -1, "cut": 0, "clear": None} for _ in PHASES]
+    event_cuts = {}
     print(f"{'Seed':8} {'cycles':>7} {'samples':>7} {'packets':>7} {'reset':>6} {'length':>6} {'ready':>6} "
           f"{'BIST':>6} {'abort':>6} {'done':>6} {'status':>6}")
     for seed in seeds:
@@ -318,8 +319,15 @@ def main():
                         note(f"branches not read {PHASES[phase]}", name)
                 if phase in CLEAN_START_PHASES and figures["clear"] < words:
                     note(f"no clear pass {PHASES[phase]}", name)
-                if phase in EVENT_PHASES and figures["cut"] == 0:
-                    note(f"no visit in flight at {EVENT_PHASES[phase]}", f"{name} ({seed})")
+                if phase in EVENT_PHASES:
+                    event_cuts[(name, phase)] = event_cuts.get((name, phase), 0) + figures["cut"]
+
+    # The level pointers can finish every owed visit before an event, so a
+    # visit in flight at the core reset and at the BIST start is required of
+    # every macro in some seed, not in each.
+    for (name, phase), cuts in sorted(event_cuts.items()):
+        if cuts == 0:
+            note(f"no visit in flight at {EVENT_PHASES[phase]} in any seed", name)
 
     # Table over every seed
     columns = ("pairs", "cut", "clear") + MACRO_FIELDS

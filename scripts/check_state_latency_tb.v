@@ -10,7 +10,7 @@ module check_state_latency_tb;
   localparam real    RING_HALF     = 4000.0;
   localparam integer RESET_CORE    = 24;
   localparam integer PHASE_CORE    = 1000;
-  localparam integer DRAIN_CORE    = 64;
+  localparam integer DRAIN_CORE    = 256;
   localparam integer STEADY_CORE   = 8;
   localparam integer GAP_CHANCE    = 40;
   localparam integer GAP_LONGEST   = 16;

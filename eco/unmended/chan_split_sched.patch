@@ -1,11 +1,12 @@
-The split schedule as it was before the level pointers: the reverse of
-commits 9b6e86c and 404dfec, generated with
-  git diff 404dfec ebc6386 -- rtl/chan_split_sched.sv
-and applied by eco/make_source.py --unmended-schedule. The bench's stop and
-rate tests must fail on it.
+The split schedule as it was before the level pointers: the reverse of every
+change to rtl/chan_split_sched.sv since ebc6386, generated with
+  git diff HEAD ebc6386 -- rtl/chan_split_sched.sv
+at the commit that last changed that file, and applied by
+eco/make_source.py --unmended-schedule. The bench's stop and rate tests must
+fail on it.
 
 diff --git a/rtl/chan_split_sched.sv b/rtl/chan_split_sched.sv
-index 0c438e3..fd19353 100644
+index e449d22..fd19353 100644
 --- a/rtl/chan_split_sched.sv
 +++ b/rtl/chan_split_sched.sv
 @@ -101,144 +101,7 @@ module chan_split_sched
@@ -85,18 +86,18 @@ index 0c438e3..fd19353 100644
 -  // Ahead of the tick position a visit also needs its two operands landed,
 -  // with no read of its edge still pending, and a level that feeds another
 -  // stays behind that level's pointer, so that no FIFO takes a sample before
--  // the slot in which the table has its oldest one read.
--  logic edge_ready [EDGES];
+-  // the slot in which the table has its oldest one read. Readiness is kept
+-  // in flops, computed from the occupancy and reads of the cycle before. No
+-  // pointer runs ahead while a reset or restart is asserted, so that no
+-  // visit starts in the cycle before the engines drop their state.
+-  logic edge_ready_q [EDGES];
 -  logic a_busy;
 -  logic b_busy;
 -
 -  always_comb begin
--    for (int e = 0; e < EDGES; e++) begin
--      edge_ready[e] = occupancy_q[e] >= 2'd2 && !edge_read[e];
--    end
 -    for (int level = 0; level < 3; level++) begin
 -      level_with_tick[level] = pointer_ahead_q[level] == '0;
--      pointer_ready[level]   = edge_ready[pointer_q[level].edge_index];
+-      pointer_ready[level]   = edge_ready_q[pointer_q[level].edge_index];
 -    end
 -    pointer_ready[LEVEL2] = pointer_ready[LEVEL2] && pointer_ahead_q[LEVEL3] > pointer_ahead_q[LEVEL2];
 -    pointer_ready[LEVEL3] = pointer_ready[LEVEL3] && pointer_ahead_q[LEVEL4] > pointer_ahead_q[LEVEL3];
@@ -105,11 +106,11 @@ index 0c438e3..fd19353 100644
 -    b_busy = tick && ((level_with_tick[LEVEL2] && pointer_q[LEVEL2].visit)
 -                   || (level_with_tick[LEVEL4] && pointer_q[LEVEL4].visit));
 -
--    pointer_run[LEVEL4] = !restart && !(tick && level_with_tick[LEVEL4]) && pointer_ahead_q[LEVEL4] != '1
+-    pointer_run[LEVEL4] = rst_n && !restart && !(tick && level_with_tick[LEVEL4]) && pointer_ahead_q[LEVEL4] != '1
 -                       && (!pointer_q[LEVEL4].visit || (pointer_ready[LEVEL4] && !b_busy));
--    pointer_run[LEVEL3] = !restart && !(tick && level_with_tick[LEVEL3]) && pointer_ahead_q[LEVEL3] != '1
+-    pointer_run[LEVEL3] = rst_n && !restart && !(tick && level_with_tick[LEVEL3]) && pointer_ahead_q[LEVEL3] != '1
 -                       && (!pointer_q[LEVEL3].visit || (pointer_ready[LEVEL3] && !a_busy));
--    pointer_run[LEVEL2] = !restart && !(tick && level_with_tick[LEVEL2]) && pointer_ahead_q[LEVEL2] != '1
+-    pointer_run[LEVEL2] = rst_n && !restart && !(tick && level_with_tick[LEVEL2]) && pointer_ahead_q[LEVEL2] != '1
 -                       && (!pointer_q[LEVEL2].visit || (pointer_ready[LEVEL2] && !b_busy
 -                                                        && !(pointer_run[LEVEL4] && pointer_q[LEVEL4].visit)));
 -
@@ -231,7 +232,45 @@ index 0c438e3..fd19353 100644
          b_issue_tag.upper         <= b_upper;
          b_issue_tag.stream        <= b_stream;
          b_issue_tag.path          <= b_path;
-@@ -397,6 +260,7 @@ module chan_split_sched
+@@ -340,20 +203,6 @@ module chan_split_sched
+     end
+   end
+ 
+-  logic edge_read_next [EDGES];
+-
+-  always_comb begin
+-    for (int e = 0; e < LEVEL3_EDGE_BASE; e++) begin
+-      edge_read_next[e] = level_fire[LEVEL2] && pointer_q[LEVEL2].edge_index == 6'(e);
+-    end
+-    for (int e = LEVEL3_EDGE_BASE; e < LEVEL4_EDGE_BASE; e++) begin
+-      edge_read_next[e] = level_fire[LEVEL3] && pointer_q[LEVEL3].edge_index == 6'(e);
+-    end
+-    for (int e = LEVEL4_EDGE_BASE; e < EDGES; e++) begin
+-      edge_read_next[e] = level_fire[LEVEL4] && pointer_q[LEVEL4].edge_index == 6'(e);
+-    end
+-  end
+-
+   always_ff @(posedge clk) begin
+     if (reset_q) begin
+       for (int i = 0; i < 16; i++) begin
+@@ -367,13 +216,13 @@ module chan_split_sched
+       end
+     end else begin
+       for (int i = 0; i < 16; i++) begin
+-        level3_read_q[i] <= edge_read_next[LEVEL3_EDGE_BASE + i];
++        level3_read_q[i] <= a_fire && a_upper && ({a_stream, a_path[1:0]} == 4'(i));
+       end
+       for (int i = 0; i < 8; i++) begin
+-        level2_read_q[i] <= edge_read_next[i];
++        level2_read_q[i] <= b_fire && !b_upper && ({b_stream, b_path[0]} == 3'(i));
+       end
+       for (int i = 0; i < 32; i++) begin
+-        level4_read_q[i] <= edge_read_next[LEVEL4_EDGE_BASE + i];
++        level4_read_q[i] <= b_fire && b_upper && ({b_stream, b_path} == 5'(i));
+       end
+     end
+   end
+@@ -411,6 +260,7 @@ module chan_split_sched
    logic [2:0]  write_pointer_q [PARENTS];
    logic [2:0]  read_pointer_q [EDGES];
    logic [19:0] entry [EDGES][ENTRIES];
@@ -239,14 +278,35 @@ index 0c438e3..fd19353 100644
  
    always_ff @(posedge clk) begin
      if (reset_q) begin
-@@ -465,7 +329,9 @@ module chan_split_sched
+@@ -479,27 +329,19 @@ module chan_split_sched
      end
    end
  
--  // Occupancy
+-  // Occupancy and readiness
+-  logic [1:0] occupancy_next [EDGES];
+-
+-  always_comb begin
+-    for (int e = 0; e < EDGES; e++) begin
+-      occupancy_next[e] = occupancy_q[e] + {1'b0, land[e / 2]} - {edge_read[e], 1'b0};
+-    end
+-  end
 +  // Occupancy, kept for the overflow and underflow checks
 +  logic [1:0] occupancy_q [EDGES];
-+
+ 
    always_ff @(posedge clk) begin
      if (reset_q) begin
        for (int e = 0; e < EDGES; e++) begin
+-        occupancy_q[e]  <= '0;
+-        edge_ready_q[e] <= 1'b0;
++        occupancy_q[e] <= '0;
+       end
+     end else begin
+       for (int e = 0; e < EDGES; e++) begin
+         assert (!edge_read[e] || occupancy_q[e] >= 2'd2);
+         assert (!land[e / 2] || edge_read[e] || occupancy_q[e] != 2'd3);
+-        occupancy_q[e]  <= occupancy_next[e];
+-        edge_ready_q[e] <= occupancy_next[e] >= 2'd2 && !edge_read_next[e];
++        occupancy_q[e] <= occupancy_q[e] + {1'b0, land[e / 2]} - {edge_read[e], 1'b0};
+       end
+     end
+   end

@@ -69,7 +69,9 @@ puts "Hold endpoints below $hold_margin ps before repair (fast, placement parasi
 # -----------------------------------------------------------------------------
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
+# Setup is repaired to 40 ps, so that routing and extraction leave the 26 ps
+# of the project's own target at SS.
+repair_timing -setup -setup_margin 40 -repair_tns 100
 detailed_placement
 
 # -----------------------------------------------------------------------------

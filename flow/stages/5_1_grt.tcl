@@ -80,7 +80,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 40 -repair_tns 100
 # Hold cells from the kit's HB delay cells, as after the tree: HB4xp67
 # gives the most delay per area of the kit's buffers and delay cells (about
 # 370 ps/um2 at FF against 230 for BUFx2), and up to release 1.2 this stage
