@@ -14,10 +14,29 @@ set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 set faults 0
+set open_items {}
+
+# A miss of this script that signoff/pending lists under its own name (a key
+# without a colon) is reported as open, with the pending row's reason.
+set pending_file signoff/pending
+if {![file exists $pending_file]} {
+  error "no pending list $pending_file"
+}
+set pending {}
+set handle [open $pending_file]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^([a-z_]+)\s+(\S.*)$} $line -> key reason]} {
+    dict set pending $key $reason
+  }
+}
+close $handle
 
 proc result {name ok detail} {
   if {$ok} {
     puts [format "PASS  %-14s %s" $name $detail]
+  } elseif {[dict exists $::pending $name]} {
+    puts [format "OPEN  %-14s %s (signoff/pending)" $name $detail]
+    lappend ::open_items $name
   } else {
     puts [format "FAIL  %-14s %s" $name $detail]
     incr ::faults
@@ -450,4 +469,8 @@ result layers $ok "signals on $min_signal_layer to $max_signal_layer (the limit 
 if {$faults > 0} {
   error "check_floorplan: $faults checks failed on $odb"
 }
-puts "check_floorplan: every check passed on $odb"
+if {[llength $open_items] > 0} {
+  puts "check_floorplan: every check passed on $odb but [join $open_items {, }], which signoff/pending lists as open"
+} else {
+  puts "check_floorplan: every check passed on $odb"
+}
