@@ -584,17 +584,25 @@ named as sign-off's mutant list names them.
      - ``make sim-check`` in CI (coverage and mutants on the patched copy);
        ``make signoff``. At 6cb2c72 ``make sim-check`` caught 26 of 30
        (86.7%), the edge_read and tick mutants among them (by the drain,
-       stop, gaps and rate run). land[24] stuck at 1 still survives there
-       and has no test yet.
+       stop, gaps and rate run), but not land[24] stuck at 1. The stop test
+       now plays pause trains in a third frame that leave the level-4
+       pointer waiting at that edge's visit, and a copy with land[24]
+       forced to 1 fails it ("frame 2 bin 3072: got ... re 7 im 5, expected
+       ... re 10 im 6"). Sign-off's sample at 49f3b61 no longer draws that
+       mutant; it caught 26 of 30 (86.7%) and 16 of 20 control (80%).
    * - LP-2
-     - A control mutant survives on the patched copy: pointer_move[0] stuck
-       at 1 in the logic of pointer_period_q.
+     - Two mutants survive on the patched copy: pointer_move[0] stuck at 1
+       in the logic of pointer_period_q (control), and 'level3_read_q[i] <=
+       edge_read_next[...]' stuck at 1 in the logic of level3_read_q (all).
      - not taken
-     - None, because no test can see it. The mutant differs from the design
-       only while the level-2 pointer waits at slot 63, which has no level-2
-       visit. The pointer waits there only in a restart cycle, which the
-       next cycle's reset overrides, or at the 127-slot limit, which it
-       never reaches.
+     - None, because no test can see them. The first differs from the
+       design only while the level-2 pointer waits at slot 63, which has no
+       level-2 visit. The pointer waits there only in a restart cycle, which
+       the next cycle's reset overrides, or at the 127-slot limit, which it
+       never reaches. The second loads the read flags in reset cycles too,
+       where no level fires: ticks are held off in reset, no pointer runs
+       while reset or restart is asserted, and the slot at which the
+       pointers restart holds no valid visit.
      - the reasoning, recorded here
    * - LP-3
      - In input gaps the corner-turn writer is no longer only slowed,

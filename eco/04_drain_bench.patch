@@ -3,10 +3,14 @@ of the rate run
 
 The last bin of every frame must leave at most 4,096 + 256 cycles after that
 frame's own last sample, whether the input stops or goes on. "stop" plays
-exactly the ticks of frame 0, pauses, then exactly those of frame 1. "rate"
-plays the workload input at full rate through frame 0, at half rate on
-random cycles through frame 1, in irregular bursts through frame 2 and at a
-quarter rate after it, with tests/cases/rate_gaps.hex from tests/gen_cases.py.
+exactly the ticks of each of frames 0 to 2 with a long pause after each.
+Frames 0 and 1 pause for 20 to 60 cycles every 33 ticks, so that the
+pauses fall after every slot phase in several windows, and after the first
+and last windows of each frame. Frame 2 plays trains of 28 to 30 cycle
+pauses after one phase of consecutive windows. "rate" plays the workload
+input at full rate through frame 0, at half rate on random cycles through
+frame 1, in irregular bursts through frame 2 and at a quarter rate after
+it, with tests/cases/rate_gaps.hex from tests/gen_cases.py.
 Both compare the bins with the model and forbid any bin after the last
 frame. They share the run of drain and gaps, so the bench keeps its twelve
 runs.
@@ -26,17 +30,38 @@ diff --git a/design.json b/design.json
 diff --git a/tb/chan_tb.sv b/tb/chan_tb.sv
 --- a/tb/chan_tb.sv
 +++ b/tb/chan_tb.sv
-@@ -671,6 +671,96 @@ module chan_tb;
+@@ -671,6 +671,136 @@ module chan_tb;
      core_cycles(2 * FRAME);
    endtask
  
 +  // ===========================================================================
-+  // stop: the input stops exactly after the last sample of frame 0, and again
-+  // after that of frame 1 following a long pause (DR-15)
++  // stop: the input stops exactly after the last sample of each of frames 0
++  // to 2, with pauses of 20 to 60 cycles after every slot phase in frames 0
++  // and 1 and pause trains in frame 2 (DR-1, DR-15)
 +  // ===========================================================================
 +  // The bound counts from the frame's own last sample, so no tick after it
 +  // is played.
-+  localparam int STOP_FRAMES = 2;
++  localparam int STOP_FRAMES = 3;
++  localparam int TRAIN_FRAME = 2;
++
++  // Pauses fall 33 ticks apart, so that the slot phase after which they
++  // fall steps through all 64 in every 64 pauses and each phase recurs in
++  // several windows with another length. A few more fall after the first
++  // and last windows of each frame.
++  localparam int PAUSE_STRIDE    = 33;
++  localparam int PAUSE_SHORTEST  = 20;
++  localparam int PAUSE_LENGTHS   = 41;
++  localparam int FRAME_PAUSES [4] = '{0, 63, 64, FRAME - 64};
++
++  // Pause trains that leave the level-4 pointer waiting at a visit: 28 to
++  // 30 cycles after the same phase (63 to 4) of 11 consecutive windows,
++  // with a longer pause 40 ticks before every fourth.
++  localparam int WINDOW          = 64;
++  localparam int TRAIN_WINDOWS   = 11;
++  localparam int TRAIN_SHORTEST  = 28;
++  localparam int TRAIN_LEAD      = 40;
++  localparam int LEAD_SHORTEST   = 34;
++  localparam int LEAD_LENGTHS    = 27;
 +
 +  function automatic void check_frame_drain(input int frame, input int sample_cycle, input string what);
 +    int latency;
@@ -56,6 +81,7 @@ diff --git a/tb/chan_tb.sv b/tb/chan_tb.sv
 +
 +  task automatic test_stop();
 +    int last_sample;
++    int tick;
 +
 +    power_on();
 +    u_source.gap_before.delete();
@@ -63,6 +89,21 @@ diff --git a/tb/chan_tb.sv b/tb/chan_tb.sv
 +    u_source.load(case_file("base_input.hex"), base_ticks);
 +    u_bins.load(0, bins_file, base_frames);
 +    u_bins.restart(STOP_FRAMES);
++
++    // Pauses after ticks
++    for (int pause = 0; PAUSE_STRIDE * pause + 1 < TRAIN_FRAME * FRAME; pause++)
++      u_source.gap_before[PAUSE_STRIDE * pause + 1] = PAUSE_SHORTEST + (17 * pause) % PAUSE_LENGTHS;
++    for (int frame = 0; frame < TRAIN_FRAME; frame++)
++      foreach (FRAME_PAUSES[i])
++        u_source.gap_before[frame * FRAME + FRAME_PAUSES[i] + 1] = PAUSE_SHORTEST + 10 * i;
++
++    // Pause trains
++    for (int window = 1; window < FRAME / WINDOW; window++) begin
++      tick = TRAIN_FRAME * FRAME + WINDOW * window + (WINDOW - 1 + window / TRAIN_WINDOWS) % WINDOW + 1;
++      u_source.gap_before[tick] = TRAIN_SHORTEST + window % 3;
++      if (window % 4 == 1)
++        u_source.gap_before[tick - TRAIN_LEAD] = LEAD_SHORTEST + (7 * window) % LEAD_LENGTHS;
++    end
 +
 +    // Each frame's own ticks, then a pause in which the whole frame must
 +    // leave and nothing after it
@@ -78,6 +119,9 @@ diff --git a/tb/chan_tb.sv b/tb/chan_tb.sv
 +    end
 +    expect_read(A_STATUS, 8'(base_status), 8'h07, `__LINE__);
 +    u_ring.sync();
++
++    // The gaps test that follows in the same run adds its own.
++    u_source.gap_before.delete();
 +  endtask
 +
 +  // ===========================================================================
@@ -123,7 +167,7 @@ diff --git a/tb/chan_tb.sv b/tb/chan_tb.sv
    // ===========================================================================
    // gaps: gaps of 1 to 16 cycles at every slot phase (DR-1), wrong tags and
    // lost samples (DR-4)
-@@ -1356,8 +1446,8 @@ module chan_tb;
+@@ -1356,8 +1486,8 @@ module chan_tb;
    // one simulation, each from its own power-on.
    function automatic bit known_test(input string name);
      return name == "regs" || name == "mbist" || name == "mbist_fault" || name == "workload" ||
@@ -134,7 +178,7 @@ diff --git a/tb/chan_tb.sv b/tb/chan_tb.sv
    endfunction
  
    task automatic run_test(input string name);
-@@ -1368,7 +1458,9 @@ module chan_tb;
+@@ -1368,7 +1498,9 @@ module chan_tb;
        "mbist_fault":  test_mbist_fault();
        "workload":     test_workload();
        "drain":        test_drain();
