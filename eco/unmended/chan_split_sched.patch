@@ -6,10 +6,10 @@ eco/make_source.py --unmended-schedule. The bench's stop and rate tests must
 fail on it.
 
 diff --git a/rtl/chan_split_sched.sv b/rtl/chan_split_sched.sv
-index e449d22..fd19353 100644
+index 9709c62..fd19353 100644
 --- a/rtl/chan_split_sched.sv
 +++ b/rtl/chan_split_sched.sv
-@@ -101,144 +101,7 @@ module chan_split_sched
+@@ -101,142 +101,7 @@ module chan_split_sched
    end
  
    // ---------------------------------------------------------------------------
@@ -87,9 +87,7 @@ index e449d22..fd19353 100644
 -  // with no read of its edge still pending, and a level that feeds another
 -  // stays behind that level's pointer, so that no FIFO takes a sample before
 -  // the slot in which the table has its oldest one read. Readiness is kept
--  // in flops, computed from the occupancy and reads of the cycle before. No
--  // pointer runs ahead while a reset or restart is asserted, so that no
--  // visit starts in the cycle before the engines drop their state.
+-  // in flops, computed from the occupancy and reads of the cycle before.
 -  logic edge_ready_q [EDGES];
 -  logic a_busy;
 -  logic b_busy;
@@ -106,11 +104,11 @@ index e449d22..fd19353 100644
 -    b_busy = tick && ((level_with_tick[LEVEL2] && pointer_q[LEVEL2].visit)
 -                   || (level_with_tick[LEVEL4] && pointer_q[LEVEL4].visit));
 -
--    pointer_run[LEVEL4] = rst_n && !restart && !(tick && level_with_tick[LEVEL4]) && pointer_ahead_q[LEVEL4] != '1
+-    pointer_run[LEVEL4] = !restart && !(tick && level_with_tick[LEVEL4]) && pointer_ahead_q[LEVEL4] != '1
 -                       && (!pointer_q[LEVEL4].visit || (pointer_ready[LEVEL4] && !b_busy));
--    pointer_run[LEVEL3] = rst_n && !restart && !(tick && level_with_tick[LEVEL3]) && pointer_ahead_q[LEVEL3] != '1
+-    pointer_run[LEVEL3] = !restart && !(tick && level_with_tick[LEVEL3]) && pointer_ahead_q[LEVEL3] != '1
 -                       && (!pointer_q[LEVEL3].visit || (pointer_ready[LEVEL3] && !a_busy));
--    pointer_run[LEVEL2] = rst_n && !restart && !(tick && level_with_tick[LEVEL2]) && pointer_ahead_q[LEVEL2] != '1
+-    pointer_run[LEVEL2] = !restart && !(tick && level_with_tick[LEVEL2]) && pointer_ahead_q[LEVEL2] != '1
 -                       && (!pointer_q[LEVEL2].visit || (pointer_ready[LEVEL2] && !b_busy
 -                                                        && !(pointer_run[LEVEL4] && pointer_q[LEVEL4].visit)));
 -
@@ -155,7 +153,7 @@ index e449d22..fd19353 100644
    // ---------------------------------------------------------------------------
    logic       a_upper;
    logic [1:0] a_stream;
-@@ -250,31 +113,33 @@ module chan_split_sched
+@@ -248,31 +113,33 @@ module chan_split_sched
    logic       b_fire;
  
    always_comb begin
@@ -201,7 +199,7 @@ index e449d22..fd19353 100644
        window_index_q <= window_index;
      end
    end
-@@ -298,8 +163,8 @@ module chan_split_sched
+@@ -296,8 +163,8 @@ module chan_split_sched
    always_ff @(posedge clk) begin
      if (reset_q) begin
        level1_pair_q <= '0;
@@ -212,7 +210,7 @@ index e449d22..fd19353 100644
      end
    end
  
-@@ -321,17 +186,15 @@ module chan_split_sched
+@@ -319,17 +186,15 @@ module chan_split_sched
      end else begin
        a_issue <= a_fire;
        b_issue <= b_fire;
@@ -232,7 +230,7 @@ index e449d22..fd19353 100644
          b_issue_tag.upper         <= b_upper;
          b_issue_tag.stream        <= b_stream;
          b_issue_tag.path          <= b_path;
-@@ -340,20 +203,6 @@ module chan_split_sched
+@@ -338,20 +203,6 @@ module chan_split_sched
      end
    end
  
@@ -253,7 +251,7 @@ index e449d22..fd19353 100644
    always_ff @(posedge clk) begin
      if (reset_q) begin
        for (int i = 0; i < 16; i++) begin
-@@ -367,13 +216,13 @@ module chan_split_sched
+@@ -365,13 +216,13 @@ module chan_split_sched
        end
      end else begin
        for (int i = 0; i < 16; i++) begin
@@ -270,7 +268,7 @@ index e449d22..fd19353 100644
        end
      end
    end
-@@ -411,6 +260,7 @@ module chan_split_sched
+@@ -409,6 +260,7 @@ module chan_split_sched
    logic [2:0]  write_pointer_q [PARENTS];
    logic [2:0]  read_pointer_q [EDGES];
    logic [19:0] entry [EDGES][ENTRIES];
@@ -278,7 +276,7 @@ index e449d22..fd19353 100644
  
    always_ff @(posedge clk) begin
      if (reset_q) begin
-@@ -479,27 +329,19 @@ module chan_split_sched
+@@ -477,27 +329,19 @@ module chan_split_sched
      end
    end
  
