@@ -347,11 +347,13 @@ Release    Commit and command                     Database
 1.2        6d0b1fe (tag v1.2), ``make signoff``   ``build/eco/flow/6_final.odb``
 1.3 base   db9b115, ``make signoff``              ``build/flow/6_final.odb``
 1.3        db9b115, ``make signoff``              ``build/eco/flow/6_final.odb``
-1.4        main, ``make signoff``                 ``build/flow/6_final.odb``
+1.4        b307df9 (run 14, not signed off)       ``build/flow/6_final.odb``
 =========  =====================================  ==========================================
 
 Releases 1.1 and 1.2 keep the figures of run 10 and release 1.3 those of
-run 12.
+run 12. Release 1.4 is not signed off: run 14 (runs/r13_release14.rst) failed
+sign-off's record item and the four-state reset run, and its views have not
+been written, so release 1.3 stays the hand-off.
 
 2 Outline and floorplan
 =======================

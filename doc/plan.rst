@@ -923,3 +923,12 @@ Run                                Requirement
 The tests stop and rate share one bench run with drain and gaps
 (``+test=drain,stop,gaps,rate``), because sign-off allows at most 12 runs.
 Coverage and mutants run on the patched copy in CI and in ``make signoff``.
+
+15.3 Status
+-----------
+
+Run 14 built release 1.4 from an empty folder at b307df9. Sign-off failed
+only its record item, which compared the figures with run 13's, and of the
+own checks only the four-state reset run failed (runs/r13_release14.rst).
+The starting utilization is 54.3% on the frozen outline against 54%. All
+three stand in the README's open items, and release 1.4 is not signed off.

@@ -26,6 +26,8 @@ Run    Commit       Stage         WNS (ps)   TNS (ps)  Hold    Overflow  DRC    
 10     6d0b1fe      ECO sign-off  +26.0      0         +10.5   0         0      15,400        r10_requant_eco.rst
 11     53f907b      ECO sign-off  +29.8      0         +5.3    0         0      14,753        r11_recovery.rst
 12     db9b115      ECO sign-off  +29.8      0         +10.3   0         0      14,754        r12_release13.rst
+13     49f3b61      sign-off      +76.3      0         +10.7   0         0      15,105        r13_release14.rst
+14     b307df9      sign-off      +99.0      0         +10.7   0         0      14,825        r13_release14.rst
 =====  ===========  ============  =========  ========  ======  ========  =====  ============  =============================
 
 Area is the placed cell and macro area with taps, from report_cell_usage;
@@ -44,4 +46,8 @@ base and the ECO on it; both failed on the hold goal at FF and the record
 that built and signed off the release 1.3 base and the ECO on it, both
 SIGNOFF PASS, with the post-route stage reading the routed parasitics before
 the constraints; its row gives the ECO's figures, and the release run on
-that database is in its record.
+that database is in its record. Runs 13 and 14 are one make each from an empty folder that
+built release 1.4 from ``rtl/`` and signed it off: run 13 failed the
+electrical check (core_rst_n met logic) and the record, run 14 the record
+alone (compared with run 13's figures) and, of the own checks, the
+four-state reset run; neither is signed off.
