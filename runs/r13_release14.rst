@@ -160,6 +160,11 @@ Wire                                   295,251 um              289,948 um
 Synthesized cells (sign-off)           44,600 (patched copy)   45,592
 =====================================  ======================  ======================
 
+After the record, ``signoff run signoff/chan.toml`` on run 14's database at
+2cf9611 printed ``SIGNOFF PASS chan: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``. It is a second sign-off of the same
+database, not a clean run.
+
 Not run: a clean make signoff at 2cf9611, ``signoff run --release`` (the
 pending rows keep it open), the hand-off views and the timing-model check
 of run 14's database.

@@ -10,33 +10,28 @@ holds gains, FFT scaling and the memory BIST, and the block has full scan.
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of release 1.3 (run 12, the ECO's database): macros by role, pin groups on their edges, signal routing in grey, supplies off](runs/chan_eco_routed.png)
+![Routed layout of run 14 (release 1.4 candidate, b307df9): macros by role, pin groups on their edges, signal routing in grey, supplies off](runs/chan_routed.png)
 
-Release 1.3 is **signed off** and is the release to hand off. It is commit
-`db9b115`, where run 12 ran: one `make signoff` from an empty build folder,
-in a clone with the shared lock beside it and an empty HOME, on an otherwise
-idle 15-core machine, printed SIGNOFF PASS for `signoff/chan.toml` (the
-release 1.3 base) and `signoff/chan_eco.toml` (the requantizer ECO on that
-base) in the func, mbist and shift modes, with every own check passing on
-both databases, and `signoff run signoff/chan_eco.toml --release` on the
-ECO's database printed SIGNOFF PASS chan_eco, 30 passed (section
-"Release 1.3" below). Release 1.3 keeps the RTL frozen at `ebc6386` and the requantizer
-ECO of release 1.2, and recovers hold cells and clock power in the flow:
-918 hold cells (release 1.2: 4,635), 7,586.5 um2 of cells (8,233.2) and
-23.85 mW of clock, sequential and combinational power (27.65).
-
-Releases 1.1 and 1.2 stay signed off; they are built from a checkout of
-commit `6d0b1fe`, whose flow main no longer has. At `db9b115`, release
-1.3's database is the requantizer ECO's, `build/eco/flow/6_final.odb`,
-made on the release 1.3 base `build/flow/6_final.odb`, which is signed off
-too. The only functional change since release 1.1 is the requantizer's
-symmetric range: its 8-bit I and Q never take -128, and a value that rounds
-to -128 or below leaves as -127 and sets STATUS[1].
+Release 1.3 (commit `db9b115`, tag `v1.3`, local) is **signed off** and
+stays the release to hand off; its figures are in the table of targets
+below. Main holds release 1.4, which is built but **not signed off**. It adds
+the level pointers of the split schedule, so that every frame leaves at most
+4,096 + 256 cycles after its own last sample whether the input stops or goes
+on (releases 1.1 to 1.3 keep a frame until about 100 further samples arrive,
+review row DR-15), and it is one design laid out anew from `rtl/`, which now
+holds the symmetric requantizer too. Run 14, one `make signoff` from an empty
+build folder at `b307df9`, passed every sign-off check but `record` (figures
+against run 13's), and every own check but the four-state reset run; both
+misses are in the section "Release 1.4" below, and signoff/pending lists the
+own checks' misses (the starting utilization, 54.3% on the frozen outline,
+and the four-state run).
 
 ## Targets
 
-Figures are release 1.3's, from `signoff run signoff/chan_eco.toml
---release` on run 12's ECO database (commit `db9b115`,
+Figures are release 1.3's, the release to hand off, which a checkout of
+`db9b115` rebuilds (main builds release 1.4, section "Release 1.4"). They
+come from `signoff run signoff/chan_eco.toml --release` on run 12's ECO
+database (commit `db9b115`,
 [runs/r12_release13.rst](runs/r12_release13.rst)); run 12's own sign-off of
 the same database gave the same figures. Hold cells and the SLVT share come
 from the project's own report and check on that database. Release 1.2's
@@ -72,6 +67,97 @@ table of runs is [runs/runs.rst](runs/runs.rst).
 | Setup at SS (own target) | at least release 1.2's +26.0 ps in every mode | +29.8 ps func and mbist, +130.2 ps shift | met |
 | Power | reported | 134.4 mW at TT on `test=workload`, of which the macros' 110.6 mW are the kit's fake Liberty figure plus the specified 28.0 mW ([doc/power.rst](doc/power.rst)) | estimate |
 | Sign-off | SIGNOFF PASS in func, mbist, shift | release 1.3: SIGNOFF PASS chan_eco, 30 passed (`--release`); run 12: SIGNOFF PASS chan_eco, 30 passed, and SIGNOFF PASS chan (base), 29 passed | met |
+
+## Release 1.4 (not signed off)
+
+Release 1.4 changes the RTL after the freeze, for a failing test
+(runs/r13_release14.rst): levels 2 to 4 of the split schedule each walk the
+slot table with a pointer that runs ahead of the input ticks, one slot a
+cycle, to visits whose operands have landed (plan section 3.4). The bench's
+tests stop and rate (`eco/04_drain_bench.patch`) hold every frame to the
+bound; on the tick-only schedule they fail (`make eco-bench-unmended-fail`,
+in CI). With the pointers in `rtl/` the locked bench of the old base
+configuration could not see the design (mutants 80%), so the requantizer
+change is applied in `rtl/` too and `signoff/chan.toml` signs off the
+patched source copy (review rows LP-1 to LP-3). CI now also builds the
+chains stage and runs `check-chains` and its forked-chain input.
+
+Run 14, `make signoff` from an empty build folder at `b307df9` in a clone
+with the shared lock beside it and an empty HOME (19:48 to 20:58 UTC),
+printed
+
+    SIGNOFF FAIL chan (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+    sign-off exit 1, own checks exit 2, recovery report exit 0
+
+The record item compared run 14 with run 13's figures, recorded before it:
+cell area 7,658.3 against 7,937.6 um2, setup +99.0 against +76.3 ps, wire
+289,950 against 302,820 um, each outside the tolerance (run 13 had another
+RTL, section 3 of the record). runs/signoff.csv now holds run 14's figures
+(commit `2cf9611`), and `signoff run signoff/chan.toml` on run 14's database
+at that commit printed `SIGNOFF PASS chan: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`. That is a second sign-off of the
+same database, not a clean run; a clean `make signoff` at a commit with run
+14's record has not been made. Of the own checks, the four-state reset
+run on run 14's synthesized netlist failed: bin_valid, bin_re, bin_im and
+bin_chan are unknown from cycle 223. Run 13's netlist passed that run. A
+monitor found the level-4 pointer's ahead counter still unknown in the clear
+pass; sign-off's equivalence proves the netlist equal to the RTL, whose
+reset clears it, so it reads as four-state pessimism of the synthesized
+logic, which is not shown. The floorplan check reports the starting
+utilization (54.3%) as open. Every other own check passed and each bad
+input failed as it must.
+
+The following table gives run 14's figures (its own sign-off's, power at TT
+on `test=workload`) against release 1.3's.
+
+| Figure | Release 1.3 (run 12) | Run 14 | Target |
+|---|---|---|---|
+| Setup at SS, func and mbist / shift | +29.8 / +130.2 ps | +99.0 / +144.5 ps | >= +26.0 (own) |
+| Setup at TT / FF | +301.7 / +340.7 ps | +297.7 / +336.7 ps | met |
+| Hold at SS / TT / FF, every mode | +27.1 / +16.9 / +10.3 ps | +30.7 / +17.5 / +10.7 ps | >= +10 at FF (own) |
+| Placed cells, cell area | 48,177, 7,586.5 um2 | 48,313, 7,658.3 um2 | area <= 8,000 (own) |
+| Hold cells | 918 | 655 (555 tree, 20 global route, 80 post-route) | <= 2,000 (own) |
+| Clock + sequential + combinational power | 23.85 mW | 5.24 + 11.73 + 7.13 = 24.09 mW | <= 25.0 (own) |
+| Power | 134.41 mW | 134.65 mW | estimate |
+| IR drop (sign-off) | 1.92% | 1.71% (12.0 mV) | <= 2.5% |
+| SLVT share | 0.3% | 0.3% (143 of 47,775) | <= 35% |
+| Wire | 295,251 um | 289,948 um | - |
+| Scan | 16 chains of 646 to 647, 10,337 flops | 16 chains of 660 to 661, 10,569 flops | within 10% |
+| Starting utilization | 53.9% | 54.3% (frozen outline) | 54%: open |
+| Mutants on the patched copy | 27 of 30, 17 of 20 | 26 of 30, 16 of 20 | 85%, 70% |
+| Stop and rate: last bin after the frame's last sample | frame never leaves / up to 4,595 cycles | 4,269 to 4,279 cycles | <= 4,352 |
+
+Not done for release 1.4: a clean `make signoff` that passes the record, the
+hand-off views (`make views`) and the timing-model check of the new layout,
+the integration notes' latency tables for it, and a tag. The ECO's scripts
+and patches of releases 1.2 and 1.3 are kept in `eco/requant/` and run at
+`6d0b1fe` and `db9b115`.
+
+Open items and known weaknesses (release 1.4 unless said):
+
+- No clean `make signoff` with run 14's record, no `signoff run --release`
+  (the pending rows keep it open), no views and no timing-model check of
+  the new layout; release 1.3 stays the hand-off.
+- The four-state reset run fails on run 14's synthesized netlist and passed
+  on run 13's; the cause is not shown (signoff/pending, row reset_x).
+- The starting utilization is 54.3% on the frozen outline against 54%
+  (signoff/pending, row utilization); the locked die-area limit leaves no
+  room for another rail pair.
+- The corner-turn margin with the level pointers rests on the schedule
+  model's cases and the bench, not on a proof (review row LP-3); the
+  pointers' guard of the FIFOs binds in the model but no case needed it.
+- Two surviving mutants in the scheduler are judged equivalent by reasoning
+  (review row LP-2).
+- Carried over: hold at FF is +10.7 ps, just over the 10 ps goal; the timing
+  models have not been used at a top and the typical models are not
+  checked; the router's first pass leaves about 10,000 markers (M2 pin
+  access); the lockup latches' hold margin is only what sign-off times; the
+  DRC deck ran on 65 of the die's 325 windows; LVS traces metal to pins
+  only; power and IR figures rest on the kit's fake macro views; the tags
+  are local.
+- A clean clone of `5d801bd` (CI's checks as they are now, before the
+  record and documents) with an empty HOME passed `.ci/run` in 10.2 minutes
+  at 4 threads a stage on a loaded machine.
 
 ## Earlier releases
 
