@@ -176,6 +176,9 @@ module chan_split_sched
   // stays behind that level's pointer, so that no FIFO takes a sample before
   // the slot in which the table has its oldest one read. Readiness is kept
   // in flops, computed from the occupancy and reads of the cycle before.
+  // The reset term changes no register, since each is reset in those
+  // cycles; it keeps the run decision known in a four-state run of the
+  // synthesized netlist.
   logic edge_ready_q [EDGES];
   logic a_busy;
   logic b_busy;
@@ -192,11 +195,11 @@ module chan_split_sched
     b_busy = tick && ((level_with_tick[LEVEL2] && pointer_q[LEVEL2].visit)
                    || (level_with_tick[LEVEL4] && pointer_q[LEVEL4].visit));
 
-    pointer_run[LEVEL4] = !restart && !(tick && level_with_tick[LEVEL4]) && pointer_ahead_q[LEVEL4] != '1
+    pointer_run[LEVEL4] = !reset_q && !restart && !(tick && level_with_tick[LEVEL4]) && pointer_ahead_q[LEVEL4] != '1
                        && (!pointer_q[LEVEL4].visit || (pointer_ready[LEVEL4] && !b_busy));
-    pointer_run[LEVEL3] = !restart && !(tick && level_with_tick[LEVEL3]) && pointer_ahead_q[LEVEL3] != '1
+    pointer_run[LEVEL3] = !reset_q && !restart && !(tick && level_with_tick[LEVEL3]) && pointer_ahead_q[LEVEL3] != '1
                        && (!pointer_q[LEVEL3].visit || (pointer_ready[LEVEL3] && !a_busy));
-    pointer_run[LEVEL2] = !restart && !(tick && level_with_tick[LEVEL2]) && pointer_ahead_q[LEVEL2] != '1
+    pointer_run[LEVEL2] = !reset_q && !restart && !(tick && level_with_tick[LEVEL2]) && pointer_ahead_q[LEVEL2] != '1
                        && (!pointer_q[LEVEL2].visit || (pointer_ready[LEVEL2] && !b_busy
                                                         && !(pointer_run[LEVEL4] && pointer_q[LEVEL4].visit)));
 

@@ -6,7 +6,7 @@ eco/make_source.py --unmended-schedule. The bench's stop and rate tests must
 fail on it.
 
 diff --git a/rtl/chan_split_sched.sv b/rtl/chan_split_sched.sv
-index 9709c62..fd19353 100644
+index efcea05..fd19353 100644
 --- a/rtl/chan_split_sched.sv
 +++ b/rtl/chan_split_sched.sv
 @@ -101,142 +101,7 @@ module chan_split_sched
@@ -104,11 +104,11 @@ index 9709c62..fd19353 100644
 -    b_busy = tick && ((level_with_tick[LEVEL2] && pointer_q[LEVEL2].visit)
 -                   || (level_with_tick[LEVEL4] && pointer_q[LEVEL4].visit));
 -
--    pointer_run[LEVEL4] = !restart && !(tick && level_with_tick[LEVEL4]) && pointer_ahead_q[LEVEL4] != '1
+-    pointer_run[LEVEL4] = !reset_q && !restart && !(tick && level_with_tick[LEVEL4]) && pointer_ahead_q[LEVEL4] != '1
 -                       && (!pointer_q[LEVEL4].visit || (pointer_ready[LEVEL4] && !b_busy));
--    pointer_run[LEVEL3] = !restart && !(tick && level_with_tick[LEVEL3]) && pointer_ahead_q[LEVEL3] != '1
+-    pointer_run[LEVEL3] = !reset_q && !restart && !(tick && level_with_tick[LEVEL3]) && pointer_ahead_q[LEVEL3] != '1
 -                       && (!pointer_q[LEVEL3].visit || (pointer_ready[LEVEL3] && !a_busy));
--    pointer_run[LEVEL2] = !restart && !(tick && level_with_tick[LEVEL2]) && pointer_ahead_q[LEVEL2] != '1
+-    pointer_run[LEVEL2] = !reset_q && !restart && !(tick && level_with_tick[LEVEL2]) && pointer_ahead_q[LEVEL2] != '1
 -                       && (!pointer_q[LEVEL2].visit || (pointer_ready[LEVEL2] && !b_busy
 -                                                        && !(pointer_run[LEVEL4] && pointer_q[LEVEL4].visit)));
 -
