@@ -141,8 +141,13 @@ unknown at cycle 64, inside the clear pass, and the first unknown engine-B
 issue at cycle 169, when the samples start. The counter's flops have no
 reset cell; synthesis folded the reset into their D and enable logic. The
 equivalence check proves the netlist equal to the RTL, whose reset clears
-the counter, so the miss reads as four-state pessimism of that logic, but
-this is not shown, and signoff/pending lists it.
+the counter, so the miss reads as four-state pessimism of that logic. The
+next commit adds the unit's own reset register to the pointers' run
+condition (a term that changes no register, since every one is reset in
+those cycles); its synthesized netlist passes the four-state run ("every
+output known from the 4th edge after reset, through 4341 samples, 65 bins
+and 3 ring packets") and the bad flop still fails it. That RTL has not been
+laid out.
 
 The following table gives run 14 against release 1.3 (sign-off's figures).
 

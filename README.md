@@ -22,9 +22,10 @@ review row DR-15), and it is one design laid out anew from `rtl/`, which now
 holds the symmetric requantizer too. Run 14, one `make signoff` from an empty
 build folder at `b307df9`, passed every sign-off check but `record` (figures
 against run 13's), and every own check but the four-state reset run; both
-misses are in the section "Release 1.4" below, and signoff/pending lists the
-own checks' misses (the starting utilization, 54.3% on the frozen outline,
-and the four-state run).
+misses are in the section "Release 1.4" below. Main's RTL adds one term
+after run 14 that makes the four-state run pass, and has not been laid out
+since. signoff/pending lists the starting utilization (54.3% on the frozen
+outline) as open.
 
 ## Targets
 
@@ -103,8 +104,12 @@ bin_chan are unknown from cycle 223. Run 13's netlist passed that run. A
 monitor found the level-4 pointer's ahead counter still unknown in the clear
 pass; sign-off's equivalence proves the netlist equal to the RTL, whose
 reset clears it, so it reads as four-state pessimism of the synthesized
-logic, which is not shown. The floorplan check reports the starting
-utilization (54.3%) as open. Every other own check passed and each bad
+logic. Commit `b299c67` holds the pointers while the unit's own reset
+register is set, a term that changes no register (every one is reset in
+those cycles); the synthesized netlist of that RTL passes the four-state run
+("every output known from the 4th edge after reset"), as CI checks, but it
+has not been laid out. The floorplan check reports the starting utilization
+(54.3%) as open. Every other own check passed and each bad
 input failed as it must.
 
 The following table gives run 14's figures (its own sign-off's, power at TT
@@ -129,17 +134,19 @@ on `test=workload`) against release 1.3's.
 
 Not done for release 1.4: a clean `make signoff` that passes the record, the
 hand-off views (`make views`) and the timing-model check of the new layout,
-the integration notes' latency tables for it, and a tag. The ECO's scripts
+the integration notes' latency tables for it, a layout of main's RTL, and a
+tag. The ECO's scripts
 and patches of releases 1.2 and 1.3 are kept in `eco/requant/` and run at
 `6d0b1fe` and `db9b115`.
 
 Open items and known weaknesses (release 1.4 unless said):
 
-- No clean `make signoff` with run 14's record, no `signoff run --release`
-  (the pending rows keep it open), no views and no timing-model check of
+- No clean `make signoff` of main's RTL with a matching record, no `signoff
+  run --release` (the pending row keeps it open), no views and no timing-model check of
   the new layout; release 1.3 stays the hand-off.
-- The four-state reset run fails on run 14's synthesized netlist and passed
-  on run 13's; the cause is not shown (signoff/pending, row reset_x).
+- Main's RTL differs from run 14's by the reset term of the pointers' run
+  condition, which makes the four-state reset run pass on its synthesized
+  netlist (it failed on run 14's); the layout of main's RTL is not built.
 - The starting utilization is 54.3% on the frozen outline against 54%
   (signoff/pending, row utilization); the locked die-area limit leaves no
   room for another rail pair.
