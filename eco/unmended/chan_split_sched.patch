@@ -6,10 +6,10 @@ eco/make_source.py --unmended-schedule. The bench's stop and rate tests must
 fail on it.
 
 diff --git a/rtl/chan_split_sched.sv b/rtl/chan_split_sched.sv
-index efcea05..fd19353 100644
+index 9a03cb0..fd19353 100644
 --- a/rtl/chan_split_sched.sv
 +++ b/rtl/chan_split_sched.sv
-@@ -101,142 +101,7 @@ module chan_split_sched
+@@ -101,145 +101,7 @@ module chan_split_sched
    end
  
    // ---------------------------------------------------------------------------
@@ -88,6 +88,9 @@ index efcea05..fd19353 100644
 -  // stays behind that level's pointer, so that no FIFO takes a sample before
 -  // the slot in which the table has its oldest one read. Readiness is kept
 -  // in flops, computed from the occupancy and reads of the cycle before.
+-  // The reset term changes no register, since each is reset in those
+-  // cycles; it keeps the run decision known in a four-state run of the
+-  // synthesized netlist.
 -  logic edge_ready_q [EDGES];
 -  logic a_busy;
 -  logic b_busy;
@@ -153,7 +156,7 @@ index efcea05..fd19353 100644
    // ---------------------------------------------------------------------------
    logic       a_upper;
    logic [1:0] a_stream;
-@@ -248,31 +113,33 @@ module chan_split_sched
+@@ -251,31 +113,33 @@ module chan_split_sched
    logic       b_fire;
  
    always_comb begin
@@ -199,7 +202,7 @@ index efcea05..fd19353 100644
        window_index_q <= window_index;
      end
    end
-@@ -296,8 +163,8 @@ module chan_split_sched
+@@ -299,8 +163,8 @@ module chan_split_sched
    always_ff @(posedge clk) begin
      if (reset_q) begin
        level1_pair_q <= '0;
@@ -210,7 +213,7 @@ index efcea05..fd19353 100644
      end
    end
  
-@@ -319,17 +186,15 @@ module chan_split_sched
+@@ -322,17 +186,15 @@ module chan_split_sched
      end else begin
        a_issue <= a_fire;
        b_issue <= b_fire;
@@ -230,7 +233,7 @@ index efcea05..fd19353 100644
          b_issue_tag.upper         <= b_upper;
          b_issue_tag.stream        <= b_stream;
          b_issue_tag.path          <= b_path;
-@@ -338,20 +203,6 @@ module chan_split_sched
+@@ -341,20 +203,6 @@ module chan_split_sched
      end
    end
  
@@ -251,7 +254,7 @@ index efcea05..fd19353 100644
    always_ff @(posedge clk) begin
      if (reset_q) begin
        for (int i = 0; i < 16; i++) begin
-@@ -365,13 +216,13 @@ module chan_split_sched
+@@ -368,13 +216,13 @@ module chan_split_sched
        end
      end else begin
        for (int i = 0; i < 16; i++) begin
@@ -268,7 +271,7 @@ index efcea05..fd19353 100644
        end
      end
    end
-@@ -409,6 +260,7 @@ module chan_split_sched
+@@ -412,6 +260,7 @@ module chan_split_sched
    logic [2:0]  write_pointer_q [PARENTS];
    logic [2:0]  read_pointer_q [EDGES];
    logic [19:0] entry [EDGES][ENTRIES];
@@ -276,7 +279,7 @@ index efcea05..fd19353 100644
  
    always_ff @(posedge clk) begin
      if (reset_q) begin
-@@ -477,27 +329,19 @@ module chan_split_sched
+@@ -480,27 +329,19 @@ module chan_split_sched
      end
    end
  
