@@ -162,9 +162,11 @@ Open items and known weaknesses (release 1.4 unless said):
   DRC deck ran on 65 of the die's 325 windows; LVS traces metal to pins
   only; power and IR figures rest on the kit's fake macro views; the tags
   are local.
-- A clean clone of `5d801bd` (CI's checks as they are now, before the
-  record and documents) with an empty HOME passed `.ci/run` in 10.2 minutes
-  at 4 threads a stage on a loaded machine.
+- A clean clone of `d6804d7` with an empty HOME passed `.ci/run` in 7.5
+  minutes (earlier clean runs of `0e8fef3`, `49f3b61`, `5e6e008` and
+  `e4c075d` failed, each on a check that a later commit mended:
+  the latency check's drain, the utilization row, the four-state run and
+  the unmended patch).
 
 ## Earlier releases
 
