@@ -185,7 +185,10 @@ views``, 13.5 minutes on 8 threads, on a machine shared with the sign-off
 runs), and ``make check-timing-model`` found every group of every mode within
 1 ps at SS and FF (4.5 minutes with its bad case, which failed as it must).
 The SPEF of the views is extracted with sign-off's cut resistances since
-release 1.1; release 1.0's left the vias without resistance. No view has been used at a top level.
+release 1.1; release 1.0's left the vias without resistance. Release
+1.4's views come from run 16's database: chan.v holds 49,614 instances,
+chan.lef 116 signal pins, and the check found every group within 1 ps at
+SS and FF. No view has been used at a top level.
 OpenROAD's placers take a macro as its bounding box, so a top that puts the
 neighbouring logic into the notch must allow for that. The kit's technology
 LEF defines no OVERLAP layer that could carry the L.
@@ -200,42 +203,41 @@ models, because that mode holds them at 0. Each arc counts from the block's
 clock pin and holds the block's own clock tree. The tree itself stands in
 the models as clock tree paths.
 
-The figures of this section are release 1.3's, from the views and sign-off
-of run 12's ECO database at db9b115. Release 1.4 is a new layout (section
-1.5), whose tree paths, port latencies and hold margin are not yet
-recorded, and a top must not take release 1.3's figures for it. The
-following table gives the tree paths' range in release 1.3's func models
-(nominal, as that release's timing-model check reports them), rising and
-falling edges together. Release 1.1's models (run 09) read 206.5 to
-290.2 ps slow and 130.7 to 186.1 ps fast at core_clk.
+The figures of this section are release 1.4's, from the views and the
+release run of run 16's database at f25b19d. Release 1.4 is a new layout
+(section 1.5), so a top must not take an earlier release's figures for it.
+The following table gives the tree paths' range in release 1.4's func
+models (nominal, as its timing-model check reports them), rising and
+falling edges together. Release 1.3's models (run 12) read 195.2 to 278.2
+ps slow and 124.2 to 178.5 ps fast at core_clk.
 
 =========  ======  ====================
 Clock      Model   Tree path (ps)
 =========  ======  ====================
-core_clk   slow    195.2 to 278.2
-core_clk   fast    124.2 to 178.5
-ring_clk   slow    56.0 to 62.4
-ring_clk   fast    34.7 to 39.1
+core_clk   slow    189.8 to 278.0
+core_clk   fast    118.0 to 178.0
+ring_clk   slow    55.7 to 62.6
+ring_clk   fast    34.6 to 39.5
 =========  ======  ====================
 
 The specification's port budgets (smp\_ input delay 360 ps, bin\_ output
 delay 470 ps, ring ports 3.6 ns each way) count from the clock edge at the
 block's port registers, not at its clock pin. The following table gives the
-mean latency of the port registers from run 12's sign-off of release 1.3's
-ECO database (its clocks check), with extracted parasitics and 5% OCV. The
-skew is the largest distance of a port register from that mean, and
-sign-off's limit for it is 47.05 ps at core_clk. Release 1.1 and 1.2 (run
-08's sign-off) read 300.7, 221.2 and 177.2 ps at core_clk.
+mean latency of the port registers from the release run of release 1.4
+(its clocks check), with extracted parasitics and 5% OCV. The skew is the
+largest distance of a port register from that mean, and sign-off's limit
+for it is 47.05 ps at core_clk. Release 1.3 (run 12) read 286.8, 209.0 and
+166.2 ps at core_clk.
 
 =========  ======  ==============  ===========  ==============
 Clock      Corner  Latency (ps)    Skew (ps)    Port registers
 =========  ======  ==============  ===========  ==============
-core_clk   SS      286.8           31.9         92
-core_clk   TT      209.0           27.3         92
-core_clk   FF      166.2           24.9         92
-ring_clk   SS      80.5            0.7          18
-ring_clk   TT      58.1            0.6          18
-ring_clk   FF      45.5            0.6          18
+core_clk   SS      293.0           27.8         92
+core_clk   TT      212.7           22.3         92
+core_clk   FF      168.3           19.5         92
+ring_clk   SS      79.6            1.1          18
+ring_clk   TT      57.6            1.0          18
+ring_clk   FF      45.2            0.9          18
 =========  ======  ==============  ===========  ==============
 
 The core_clk port registers are those of the samples, the bins and the scan
@@ -251,9 +253,9 @@ At power-up both clocks run with both resets low, and ring_clk gives at least
 four edges with ring_rst_n low before core_rst_n rises. Section 4.5 of the
 document "Livingstonite-CHAN interface" gives the other reset rules.
 
-Release 1.3's hold margin is +10.3 ps at FF in every mode (run 12, a
-requantizer tag register; release 1.1 and 1.2: +10.5 ps), after the
-post-route stage repaired hold on the extracted database to the flow's
+Release 1.4's hold margin is +11.0 ps at FF in every mode (run 16, the
+scan input of a scheduler table register; release 1.3: +10.3 ps), after
+the post-route stage repaired hold on the extracted database to the flow's
 10 ps. That margin is meant to cover the
 4 to 6 ps that a block loses in flat timing at the chip level. Hold inside
 the block should still be checked flat, with chan.v and its SPEF read under
@@ -347,13 +349,18 @@ Release    Commit and command                     Database
 1.2        6d0b1fe (tag v1.2), ``make signoff``   ``build/eco/flow/6_final.odb``
 1.3 base   db9b115, ``make signoff``              ``build/flow/6_final.odb``
 1.3        db9b115, ``make signoff``              ``build/eco/flow/6_final.odb``
-1.4        b307df9 (run 14, not signed off)       ``build/flow/6_final.odb``
+1.4        f25b19d (tag v1.4), ``make signoff``   ``build/flow/6_final.odb``
 =========  =====================================  ==========================================
 
-Releases 1.1 and 1.2 keep the figures of run 10 and release 1.3 those of
-run 12. Release 1.4 is not signed off: run 14 (runs/r13_release14.rst) failed
-sign-off's record item and the four-state reset run, and its views have not
-been written, so release 1.3 stays the hand-off.
+Releases 1.1 and 1.2 keep the figures of run 10, release 1.3 those of run
+12 and release 1.4 those of run 16 (runs/r13_release14.rst). Release 1.4
+is the hand-off. ``signoff run signoff/chan.toml --release`` on run 16's
+database passed, ``make views`` wrote its views, and ``make
+check-timing-model`` held every group of the func, mbist and shift models
+within 1 ps of the block's timing at SS and FF (``make
+check-timing-model-fail`` failed on its changed arc, as it must). One own
+target is open, the starting utilization of 54.4% on the frozen outline
+against 54%.
 
 2 Outline and floorplan
 =======================

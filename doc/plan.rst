@@ -927,10 +927,8 @@ Coverage and mutants run on the patched copy in CI and in ``make signoff``.
 15.3 Status
 -----------
 
-Run 14 built release 1.4 from an empty folder at b307df9. Sign-off failed
-only its record item, which compared the figures with run 13's, and of the
-own checks only the four-state reset run failed (runs/r13_release14.rst).
-The RTL after run 14 adds the unit's reset register to the pointers' run
-condition, which makes that run pass, and has not been laid out. The
-starting utilization is 54.3% on the frozen outline against 54%. These stand
-in the README's open items, and release 1.4 is not signed off.
+Release 1.4 is built by run 16, ``make signoff`` from an empty folder at
+f25b19d, and ``signoff run signoff/chan.toml --release`` on its database
+passed in func, mbist and shift (runs/r13_release14.rst). Every own check
+passed but the starting utilization, 54.4% on the frozen outline against
+54%, which stays open in signoff/pending.

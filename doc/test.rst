@@ -40,49 +40,48 @@ checked on the final database by the own checks of ``make signoff``
 1.1 Chains
 ----------
 
-The following table gives the chains of run 08, as the scan shift run traced
-them on its final netlist. The 10,337 scan flops give lengths of 646 and 647,
-within 0.2% of each other against the limit of 10%. Release 1.3's chain
-listing (the views of run 12's ECO database at db9b115, in the order after
-the tree) gives the same scan pins, lengths, lockup latches and inversion for
-every chain; it also counts the buffers on each chain's links, 9 to 88 a
-chain and 764 in all.
+The following table gives the chains of release 1.4, as the views of run
+16's database list them in the order after the tree
+(``build/flow/views/chan_scan_chains.txt``). The 10,569 scan flops give
+lengths of 660 and 661, within 0.2% of each other against the limit of
+10%. The chain links hold 5 to 78 buffers a chain and 588 in all. The scan
+shift run of ``make signoff`` traced the same chains on run 16's final
+netlist and shifted a 1,386-cycle pattern through each unchanged.
 
 =====  ============  =============  ==============  ==================  ==============
 Chain  Scan input    Scan output    Length (flops)  Clock domains       Lockup latches
 =====  ============  =============  ==============  ==================  ==============
-0      scan_in[0]    scan_out[0]    647             core_clk            0
-1      scan_in[1]    scan_out[1]    646             core_clk            0
-2      scan_in[2]    scan_out[2]    646             core_clk            0
-3      scan_in[3]    scan_out[3]    646             core_clk            0
-4      scan_in[4]    scan_out[4]    646             core_clk            0
-5      scan_in[5]    scan_out[5]    646             core_clk            0
-6      scan_in[6]    scan_out[6]    646             core_clk, ring_clk  2
-7      scan_in[7]    scan_out[7]    646             core_clk            0
-8      scan_in[8]    scan_out[8]    646             core_clk            0
-9      scan_in[9]    scan_out[9]    646             core_clk            0
-10     scan_in[10]   scan_out[10]   646             core_clk            0
-11     scan_in[11]   scan_out[11]   646             core_clk            0
-12     scan_in[12]   scan_out[12]   646             core_clk            0
-13     scan_in[13]   scan_out[13]   646             core_clk            0
-14     scan_in[14]   scan_out[14]   646             core_clk            0
-15     scan_in[15]   scan_out[15]   646             core_clk            0
+0      scan_in[0]    scan_out[0]    661             core_clk            0
+1      scan_in[1]    scan_out[1]    661             core_clk            0
+2      scan_in[2]    scan_out[2]    661             core_clk            0
+3      scan_in[3]    scan_out[3]    661             core_clk            0
+4      scan_in[4]    scan_out[4]    661             core_clk            0
+5      scan_in[5]    scan_out[5]    661             core_clk            0
+6      scan_in[6]    scan_out[6]    661             core_clk, ring_clk  2
+7      scan_in[7]    scan_out[7]    661             core_clk            0
+8      scan_in[8]    scan_out[8]    661             core_clk            0
+9      scan_in[9]    scan_out[9]    660             core_clk            0
+10     scan_in[10]   scan_out[10]   660             core_clk            0
+11     scan_in[11]   scan_out[11]   660             core_clk            0
+12     scan_in[12]   scan_out[12]   660             core_clk            0
+13     scan_in[13]   scan_out[13]   660             core_clk            0
+14     scan_in[14]   scan_out[14]   660             core_clk            0
+15     scan_in[15]   scan_out[15]   660             core_clk            0
 =====  ============  =============  ==============  ==================  ==============
 
 The 94 ring_clk flops form one section inside the chain whose strip holds
-their centroid, chain 6 in run 08. The section is entered through lockup
+their centroid, chain 6 in release 1.4. The section is entered through lockup
 latch scan_lockup_6_0, clocked by the core_clk flop ahead of it, and left
 through scan_lockup_6_1, clocked by ring_clk. Each latch (DLLx1) is open
 while its clock is low, so the next tree samples the bit half a period
 later. Every chain therefore starts and ends on a core_clk flop.
 
 Every flop inverts and a latch does not, so a chain of odd length delivers
-its data inverted. In run 08 that is chain 0. The lengths follow from the
-flop count, which the RTL fixes. The membership of every chain, and
-the chain that carries the ring_clk section, follow the placement and were
-stitched again in run 08 on the new outline; from release 1.3 the order
-within a chain follows the clock tree as well. The ring_clk section keeps
-its location order.
+its data inverted. In release 1.4 those are chains 0 to 8. The lengths
+follow from the flop count, which the RTL fixes. The membership of every
+chain, and the chain that carries the ring_clk section, follow the
+placement, and the order within a chain follows the clock tree. The
+ring_clk section keeps its location order.
 
 1.2 Shift procedure
 -------------------

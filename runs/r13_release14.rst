@@ -3,7 +3,7 @@
 .. =============================================================================
 
 =====================================================
-Runs 13 and 14: level pointers and release 1.4
+Runs 13 to 16: level pointers and release 1.4
 =====================================================
 
 Releases 1.1 to 1.3 keep a frame in the block when the input stops, and let
@@ -170,6 +170,111 @@ After the record, ``signoff run signoff/chan.toml`` on run 14's database at
 antenna, rebuilt, levels, faults``. It is a second sign-off of the same
 database, not a clean run.
 
-Not run: a clean make signoff at 2cf9611, ``signoff run --release`` (the
-pending rows keep it open), the hand-off views and the timing-model check
-of run 14's database.
+Run 14's database was not released: main's RTL changed after it (commit
+b299c67, below), so no views were written from it.
+
+5 Run 15
+========
+
+Run 15 is ``make signoff`` from an empty build folder at d945b0b (the RTL of
+b299c67), in a clean clone with the shared lock beside it and an empty HOME,
+from 22:02 to 23:05 UTC, with the thread counts of run 14. Its post-route
+stage read:
+
+.. code-block:: text
+
+   Corner    Setup before   Setup after   Hold before    Hold after
+   slow              54.4          54.5          20.6          23.0
+   typical          314.2         314.2          13.7          15.6
+   fast             348.4         348.4           3.6          11.0
+
+Global routing left no overflow (M2 46.1%, M3 43.6% used) and detailed
+routing 0 violations after 9,600 markers in its first pass. Sign-off ended:
+
+.. code-block:: text
+
+   FAIL  record       15 of 18 items passed, 0 s
+           fail cell_area_um2: 7887.3, recorded as 7658.3 (within 153)
+           fail setup_slack_ns: 0.054477, recorded as 0.099035 (within 0.0188)
+           fail wire_length_um: 2.9593e+05, recorded as 2.8995e+05 (within 5.8e+03)
+   SIGNOFF FAIL chan (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   sign-off exit 1, own checks exit 0, recovery report exit 0
+
+The record compared run 15 with run 14's figures. The reset term moved
+synthesis (46,098 cells against 45,592) and with it placement and routing:
+229 um2 more cell area, 6,000 um more wire and 44.5 ps less setup at SS,
+whose worst path is now an engine-A butterfly register
+(``u_engine_a.read_data_q[100]`` to ``difference_im_q[2][9]``), against the
+own goal of +26.0 ps. Every own check passed, the four-state reset run on
+run 15's synthesized netlist among them ("every output known from the 4th
+edge after reset, through 4341 samples, 65 bins and 3 ring packets"), and
+each bad input failed as it must. The floorplan check reported the starting
+utilization as open:
+
+.. code-block:: text
+
+   OPEN  utilization    synthesized cells and macros 13692.1 um2 over the L's 25171.3 um2: 54.4%, one rail pair lower 54.8% (target 54%) (signoff/pending)
+
+``signoff run signoff/chan.toml --record`` on run 15's database wrote its
+figures into runs/signoff.csv (``SIGNOFF PASS chan: 28 passed``), committed
+as f25b19d.
+
+6 Run 16 and release 1.4
+========================
+
+Run 16 is ``make signoff`` from an empty build folder at f25b19d, in a
+clean clone with an empty HOME, from 23:16 to 00:16 UTC. Its synthesized
+netlist, routed database and 6_final.odb equal run 15's byte for byte, and
+its post-route stage read the same figures. It ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   OPEN  utilization    synthesized cells and macros 13692.1 um2 over the L's 25171.3 um2: 54.4%, one rail pair lower 54.8% (target 54%) (signoff/pending)
+   sign-off exit 0, own checks exit 0, recovery report exit 0
+
+``signoff run signoff/chan.toml --release --out <folder of its own>`` on
+run 16's database, in the same clone, printed the same verdict with 18 of
+18 record items. ``make views`` then wrote the hand-off views (chan.lef with
+116 signal pins, chan.v with 49,614 instances, one extraction as three SPEF
+files, the SDC and model SDC of each mode, the models with their early
+twins, and the chain listing of 16 chains, 10,569 scan flops and 2 lockup
+latches). ``make check-timing-model`` printed 49 PASS lines and no FAIL,
+ending ``every group within 1.0 ps at func_slow, func_fast, mbist_slow,
+mbist_fast, shift_slow, shift_fast``, and ``make check-timing-model-fail``
+failed as it must:
+
+.. code-block:: text
+
+   FAIL  timing_model  func   fast  smp_*                23 ports  setup 92 arcs -31.1 (+0.00), hold 92 arcs 120.4 (-10.00)
+   check_timing_model failed on the changed arc, as it must
+
+The following table gives release 1.4 against release 1.3 (sign-off's
+figures; hold cells from the recovery report, SLVT, scan and the own IR
+figures from the own checks).
+
+=====================================  ======================  ======================
+Figure                                 Release 1.3 (run 12)    Release 1.4 (run 16)
+=====================================  ======================  ======================
+Setup at SS, func / shift              +29.8 / +130.2 ps       +54.5 / +101.5 ps
+Setup at TT / FF, func                 +301.7 / +340.7 ps      +314.0 / +348.0 ps
+Hold at SS / TT / FF, every mode       +27.1 / +16.9 / +10.3   +23.0 / +15.6 / +11.0
+Placed cells, cell area                48,177, 7,586.5 um2     49,596, 7,887.3 um2
+Hold cells (recovery report)           918                     671
+Clock + sequential + combinational     23.85 mW                24.09 mW
+Power                                  134.41 mW               134.64 mW
+IR drop, sign-off / own VDD, VSS       1.92% / 1.47%, 1.69%    1.71% / 1.03%, 1.11%
+SLVT (own check)                       0.3% (166)              0.3% (160)
+Wire                                   295,251 um              295,933 um
+Synthesized cells (sign-off)           44,600 (patched copy)   46,098
+Scan                                   16 x 646 to 647         16 x 660 to 661
+Mutants, all / control                 27 of 30, 17 of 20      26 of 30, 16 of 20
+=====================================  ======================  ======================
+
+The models' clock tree paths (nominal, rising and falling together):
+core_clk 189.8 to 278.0 ps slow and 118.0 to 178.0 ps fast, ring_clk 55.7
+to 62.6 ps slow and 34.6 to 39.5 ps fast. Release 1.4 is declared at
+f25b19d. Its routed picture is ``runs/chan_routed.png``.
+
+Not done: the timing models were not used at a top, and the typical models
+are not checked. The starting utilization stays open (signoff/pending).

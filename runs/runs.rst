@@ -28,6 +28,8 @@ Run    Commit       Stage         WNS (ps)   TNS (ps)  Hold    Overflow  DRC    
 12     db9b115      ECO sign-off  +29.8      0         +10.3   0         0      14,754        r12_release13.rst
 13     49f3b61      sign-off      +76.3      0         +10.7   0         0      15,105        r13_release14.rst
 14     b307df9      sign-off      +99.0      0         +10.7   0         0      14,825        r13_release14.rst
+15     d945b0b      sign-off      +54.5      0         +11.0   0         0      15,054        r13_release14.rst
+16     f25b19d      sign-off      +54.5      0         +11.0   0         0      15,054        r13_release14.rst
 =====  ===========  ============  =========  ========  ======  ========  =====  ============  =============================
 
 Area is the placed cell and macro area with taps, from report_cell_usage;
@@ -50,4 +52,9 @@ that database is in its record. Runs 13 and 14 are one make each from an empty f
 built release 1.4 from ``rtl/`` and signed it off: run 13 failed the
 electrical check (core_rst_n met logic) and the record, run 14 the record
 alone (compared with run 13's figures) and, of the own checks, the
-four-state reset run; neither is signed off.
+four-state reset run; neither is signed off. Run 15 is one make from an
+empty folder at d945b0b that built main's RTL and failed only the record
+(compared with run 14's figures). Run 16 is one make from an empty folder
+at f25b19d, where run 15's figures are recorded; its 6_final.odb equals run
+15's byte for byte, it passed, and it is release 1.4 with the release run
+on it.

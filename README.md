@@ -10,163 +10,120 @@ holds gains, FFT scaling and the memory BIST, and the block has full scan.
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of run 14 (release 1.4 candidate, b307df9): macros by role, pin groups on their edges, signal routing in grey, supplies off](runs/chan_routed.png)
+![Routed layout of run 16 (release 1.4, f25b19d): macros by role, pin groups on their edges, signal routing in grey, supplies off](runs/chan_routed.png)
 
-Release 1.3 (commit `db9b115`, tag `v1.3`, local) is **signed off** and
-stays the release to hand off; its figures are in the table of targets
-below. Main holds release 1.4, which is built but **not signed off**. It adds
-the level pointers of the split schedule, so that every frame leaves at most
-4,096 + 256 cycles after its own last sample whether the input stops or goes
-on (releases 1.1 to 1.3 keep a frame until about 100 further samples arrive,
-review row DR-15), and it is one design laid out anew from `rtl/`, which now
-holds the symmetric requantizer too. Run 14, one `make signoff` from an empty
-build folder at `b307df9`, passed every sign-off check but `record` (figures
-against run 13's), and every own check but the four-state reset run; both
-misses are in the section "Release 1.4" below. Main's RTL adds one term
-after run 14 that makes the four-state run pass, and has not been laid out
-since. signoff/pending lists the starting utilization (54.3% on the frozen
-outline) as open.
+Release 1.4 (commit `f25b19d`, tag `v1.4`, local) is the release to hand
+off. `signoff run signoff/chan.toml --release` on run 16's database, a
+`make signoff` from an empty build folder at that commit, printed SIGNOFF
+PASS in func, mbist and shift, and every own check passed but one target,
+which stays open: the starting utilization is 54.4% on the frozen outline
+against 54% (signoff/pending). The specification counts a block as signed
+off when the sign-off command passes and the own checks pass too, so
+release 1.4 is handed off with that item open. Release 1.4 adds the level
+pointers of the split schedule, so that every frame leaves at most 4,096 +
+256 cycles after its own last sample whether the input stops or goes on;
+releases 1.1 to 1.3 keep a frame in the block until about 100 further
+samples arrive (review row DR-15). It is one design laid out anew from
+`rtl/`, which holds the symmetric requantizer of releases 1.2 and 1.3 too.
 
 ## Targets
 
-Figures are release 1.3's, the release to hand off, which a checkout of
-`db9b115` rebuilds (main builds release 1.4, section "Release 1.4"). They
-come from `signoff run signoff/chan_eco.toml --release` on run 12's ECO
-database (commit `db9b115`,
-[runs/r12_release13.rst](runs/r12_release13.rst)); run 12's own sign-off of
-the same database gave the same figures. Hold cells and the SLVT share come
-from the project's own report and check on that database. Release 1.2's
-figures are in [runs/r10_requant_eco.rst](runs/r10_requant_eco.rst), and the
+Figures are release 1.4's, from `signoff run signoff/chan.toml --release`
+on run 16's database (commit `f25b19d`,
+[runs/r13_release14.rst](runs/r13_release14.rst)); run 16's own sign-off and
+run 15's, a clean run of the same RTL, gave the same figures. Hold cells, the
+SLVT share, scan, the four-state run, the branch-state latency and the own
+IR check come from the own checks of `make signoff` in run 16. Release 1.3's
+figures are in [runs/r12_release13.rst](runs/r12_release13.rst), and the
 table of runs is [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, func and mbist | 941 ps at SS, 5% OCV, extracted | setup WNS +29.8 ps at SS (the requantizer's status flop), +301.7 TT, +340.7 FF; hold +27.1 SS, +16.9 TT, +10.3 FF; TNS 0 | met |
-| Shift mode | 100 MHz | setup +130.2 ps at SS, hold +10.3 ps at FF, TNS 0 | met |
-| Hold margin after routing | the flow's 10 ps, for flat timing at the chip level | +10.3 ps at FF in every mode (a requantizer tag register) | met |
-| Outline | L, W = 2H, notch 30% of W by 45% of H, at 54% | die 245.16 x 122.58 um (W = 2H, 30,051.7 um2, goal at most 30,060), notch 73.548 x 55.62 um (30.0% x 45.4%), unchanged | met |
-| Starting utilization | 54% | 53.9% of the L core (54.4% one rail pair lower) | met |
-| Size | about 50,000 cells placed | 48,177 placed (sign-off's count; release 1.2: 52,741), 44,600 at synthesis of the patched RTL | met |
+| Core clock, func and mbist | 941 ps at SS, 5% OCV, extracted | setup WNS +54.5 ps at SS (an engine-A butterfly register), +314.0 TT, +348.0 FF; hold +23.0 SS, +15.6 TT, +11.0 FF; TNS 0 | met |
+| Shift mode | 100 MHz | setup +101.5 ps at SS, hold +11.0 ps at FF, TNS 0 | met |
+| Hold margin after routing | the flow's 10 ps, for flat timing at the chip level | +11.0 ps at FF in every mode (a scheduler table register's scan input) | met |
+| Outline | L, W = 2H, notch 30% of W by 45% of H, at 54% | die 245.16 x 122.58 um (W = 2H, 30,051.7 um2, goal at most 30,060), notch 73.548 x 55.62 um (30.0% x 45.4%), unchanged since the freeze | met |
+| Starting utilization | 54% | 54.4% of the frozen L core (54.8% one rail pair lower); 53.9% at the freeze, where it fixed the outline | open |
+| Size | about 50,000 cells placed | 49,596 placed (sign-off's count), 46,098 at synthesis | met |
 | Macros | 16 to 22 (18 at 15 taps) | 18 | met |
-| SLVT share | at most 35% of cells | 0.3% (166 of 47,639, own check) | met |
-| Static IR drop | at most 2.5% per rail | signoff (kit Liberty plus 2.0 mW a 256x64, 1.2 mW a 1R1W): 1.92% (13.5 mV) on the worst rail; own check at the specified powers alone: VDD 1.47%, VSS 1.69% | met |
+| SLVT share | at most 35% of cells | 0.3% (160 of 49,058, own check) | met |
+| Static IR drop | at most 2.5% per rail | signoff (kit Liberty plus 2.0 mW a 256x64, 1.2 mW a 1R1W): 1.71% (12.0 mV) on the worst rail; own check at the specified powers alone: VDD 1.03%, VSS 1.11% | met |
 | Throughput | one bin per cycle (goal 0.999) | 1.0000 bins per cycle (`test=workload`) | met |
+| Frame latency | the last bin of every frame at most 4,096 + 256 cycles after that frame's last sample | 4,269 to 4,279 cycles with the input stopped after frames 0 to 2 or going on at lower rates (`test=stop`, `test=rate`); both fail on the schedule without level pointers (`make eco-bench-unmended-fail`, in CI) | met |
 | MBIST | every macro, at most 12,000 cycles, on the final netlist | 5,365 cycles; every MBIST run passes on the final netlist | met |
-| Branch state read to write-back | at most 7 cycles | 2 cycles over 4 seeds of the patched RTL, with a core reset and a BIST run in mid-traffic | met |
-| Scan | at most 16 chains within 10%, every flop but synchronizers | 16 chains of 646 to 647 flops, ordered by clock group, 10,337 of 10,337 scan flops, a 1,358-cycle pattern shifts through all (own checks on the final database) | met |
+| Branch state read to write-back | at most 7 cycles | 2 cycles over 4 seeds, with a core reset and a BIST run in mid-traffic | met |
+| Scan | at most 16 chains within 10%, every flop but synchronizers | 16 chains of 660 to 661 flops, ordered by clock group, 10,569 of 10,569 scan flops, a 1,386-cycle pattern shifts through all (own checks on the final database) | met |
 | Scan-out ports | a buffer on every port | a buffer beside each of the 16 ports; sign-off finds 0 ports without a buffer | met |
-| Known outputs after reset | no output unknown after reset (Icarus, four-state) | every output known from the 4th edge after reset on the patched copy's synthesized netlist | met |
+| Known outputs after reset | no output unknown after reset (Icarus, four-state) | every output known from the 4th edge after reset on run 16's synthesized netlist | met |
 | Routing, DRC, LVS | M1 to M7, no violation | 0 router violations, 0 DRC on 65 of 325 windows, 0 opens or shorts | met |
-| Bench, coverage, mutants | all runs pass; 90%; 85% and 70% | 12 of 12 runs on the patched copy; 100% lines, 99.7% branches; mutants 90% (27 of 30) and 85% (17 of 20) | met |
+| Bench, coverage, mutants | all runs pass; 90%; 85% and 70% | 12 of 12 runs on the patched copy; 100% lines, 99.8% branches; mutants 86.7% (26 of 30) and 80% (16 of 20) | met |
 | Gate simulation | every run on the synthesized and final netlists | 24 of 24 | met |
-| Symmetric requantizer | -128 never leaves the requantizer, a clip to -127 sets STATUS[1] | `test=symmetric` passes on the patched RTL and the ECO's netlist; it fails on release 1.1's RTL (`make eco-bench-frozen-fail`, in CI) | met |
-| ECO size (own targets) | cells added at most 20, removed 0, moved 0, resized at most 20, nets rerouted at most 100 | 20 added, 0 removed, 0 moved, 0 resized, 66 nets rerouted | met |
-| Frozen start | ports, pins, pin order, outline, clock tree and placement of the release 1.3 base | unchanged (sign-off's frozen check) | met |
-| Hold cells (own target) | at most 2,000 in all stages | 918 (746 tree, 33 global route, 139 post-route; 746 scan SI, 88 macro input, 57 flop D, 27 mixed), all HB4xp67 (release 1.2: 4,635) | met |
-| Cell area (own target) | at most 8,000 um2 | 7,586.5 um2 (release 1.2: 8,233.2) | met |
-| Logic and clock power (own target) | clock + sequential + combinational at most 25.0 mW at TT on `test=workload` | 5.07 + 11.40 + 7.37 = 23.85 mW (release 1.2: 27.65) | met |
-| Setup at SS (own target) | at least release 1.2's +26.0 ps in every mode | +29.8 ps func and mbist, +130.2 ps shift | met |
-| Power | reported | 134.4 mW at TT on `test=workload`, of which the macros' 110.6 mW are the kit's fake Liberty figure plus the specified 28.0 mW ([doc/power.rst](doc/power.rst)) | estimate |
-| Sign-off | SIGNOFF PASS in func, mbist, shift | release 1.3: SIGNOFF PASS chan_eco, 30 passed (`--release`); run 12: SIGNOFF PASS chan_eco, 30 passed, and SIGNOFF PASS chan (base), 29 passed | met |
+| Symmetric requantizer | -128 never leaves the requantizer, a clip to -127 sets STATUS[1] | `test=symmetric` passes; it fails on release 1.1's requantizer RTL (`make eco-bench-frozen-fail`, in CI) | met |
+| Hold cells (own target) | at most 2,000 in all stages | 671 (566 tree, 10 global route, 95 post-route; 563 scan SI, 40 macro input, 52 flop D, 16 mixed), all HB4xp67 but one BUFx2 | met |
+| Cell area (own target) | at most 8,000 um2 | 7,887.3 um2 | met |
+| Logic and clock power (own target) | clock + sequential + combinational at most 25.0 mW at TT on `test=workload` | 5.17 + 11.74 + 7.19 = 24.09 mW | met |
+| Setup at SS (own target) | at least release 1.2's +26.0 ps in every mode | +54.5 ps func and mbist, +101.5 ps shift | met |
+| Power | reported | 134.6 mW at TT on `test=workload`, of which the macros' 110.5 mW are the kit's fake Liberty figure plus the specified 28.0 mW ([doc/power.rst](doc/power.rst)) | estimate |
+| Sign-off | SIGNOFF PASS in func, mbist, shift | release 1.4: SIGNOFF PASS chan, 29 passed (`--release`); run 16: the same | met |
 
-## Release 1.4 (not signed off)
+## Release 1.4
 
-Release 1.4 changes the RTL after the freeze, for a failing test
-(runs/r13_release14.rst): levels 2 to 4 of the split schedule each walk the
-slot table with a pointer that runs ahead of the input ticks, one slot a
-cycle, to visits whose operands have landed (plan section 3.4). The bench's
-tests stop and rate (`eco/04_drain_bench.patch`) hold every frame to the
-bound; on the tick-only schedule they fail (`make eco-bench-unmended-fail`,
-in CI). With the pointers in `rtl/` the locked bench of the old base
-configuration could not see the design (mutants 80%), so the requantizer
-change is applied in `rtl/` too and `signoff/chan.toml` signs off the
-patched source copy (review rows LP-1 to LP-3). CI now also builds the
-chains stage and runs `check-chains` and its forked-chain input.
+Release 1.4 changes the RTL after the freeze, for a failing test: levels 2
+to 4 of the split schedule each walk the slot table with a pointer that
+runs ahead of the input ticks, one slot a cycle, to visits whose operands
+have landed (plan section 3.4). The bench's tests stop and rate
+(`eco/04_drain_bench.patch`) hold every frame to the bound; on the
+tick-only schedule they fail (`make eco-bench-unmended-fail`, in CI). With
+the pointers in `rtl/` the locked bench of the old base configuration
+could not see the design (mutants 80%), so the requantizer change is
+applied in `rtl/` too and `signoff/chan.toml` signs off the patched source
+copy (review rows LP-1 to LP-3). CI also builds the chains stage and runs
+`check-chains` and its forked-chain input.
 
-Run 14, `make signoff` from an empty build folder at `b307df9` in a clone
-with the shared lock beside it and an empty HOME (19:48 to 20:58 UTC),
-printed
+Runs 13 to 16 are in [runs/r13_release14.rst](runs/r13_release14.rst).
+Run 15, `make signoff` from an empty build folder at `d945b0b`, passed
+every check but the record, which held run 14's figures (run 14 had the RTL
+before the pointers' reset term, `b299c67`); its figures were recorded at
+`f25b19d`. Run 16, `make signoff` from an empty build folder at `f25b19d`
+in a clean clone with an empty HOME (23:16 to 00:16 UTC), built the same
+6_final.odb byte for byte and printed
 
-    SIGNOFF FAIL chan (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
-    sign-off exit 1, own checks exit 2, recovery report exit 0
+    SIGNOFF PASS chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    sign-off exit 0, own checks exit 0, recovery report exit 0
 
-The record item compared run 14 with run 13's figures, recorded before it:
-cell area 7,658.3 against 7,937.6 um2, setup +99.0 against +76.3 ps, wire
-289,950 against 302,820 um, each outside the tolerance (run 13 had another
-RTL, section 3 of the record). runs/signoff.csv now holds run 14's figures
-(commit `2cf9611`), and `signoff run signoff/chan.toml` on run 14's database
-at that commit printed `SIGNOFF PASS chan: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults`. That is a second sign-off of the
-same database, not a clean run; a clean `make signoff` at a commit with run
-14's record has not been made. Of the own checks, the four-state reset
-run on run 14's synthesized netlist failed: bin_valid, bin_re, bin_im and
-bin_chan are unknown from cycle 223. Run 13's netlist passed that run. A
-monitor found the level-4 pointer's ahead counter still unknown in the clear
-pass; sign-off's equivalence proves the netlist equal to the RTL, whose
-reset clears it, so it reads as four-state pessimism of the synthesized
-logic. Commit `b299c67` holds the pointers while the unit's own reset
-register is set, a term that changes no register (every one is reset in
-those cycles); the synthesized netlist of that RTL passes the four-state run
-("every output known from the 4th edge after reset"), as CI checks, but it
-has not been laid out. The floorplan check reports the starting utilization
-(54.3%) as open. Every other own check passed and each bad
-input failed as it must.
+and `signoff run signoff/chan.toml --release` on it printed the same
+SIGNOFF PASS line. `make views` wrote the hand-off views from run 16's
+database, `make check-timing-model` found every group of the func, mbist
+and shift models within 1 ps of the block's timing at SS and FF, and `make
+check-timing-model-fail` failed on its changed arc, as it must. The
+integration notes give the views, the models' tree paths and the port
+registers' latency (doc/integration.rst, sections 1.1, 1.2 and 1.5).
 
-The following table gives run 14's figures (its own sign-off's, power at TT
-on `test=workload`) against release 1.3's.
+Open items and known weaknesses:
 
-| Figure | Release 1.3 (run 12) | Run 14 | Target |
-|---|---|---|---|
-| Setup at SS, func and mbist / shift | +29.8 / +130.2 ps | +99.0 / +144.5 ps | >= +26.0 (own) |
-| Setup at TT / FF | +301.7 / +340.7 ps | +297.7 / +336.7 ps | met |
-| Hold at SS / TT / FF, every mode | +27.1 / +16.9 / +10.3 ps | +30.7 / +17.5 / +10.7 ps | >= +10 at FF (own) |
-| Placed cells, cell area | 48,177, 7,586.5 um2 | 48,313, 7,658.3 um2 | area <= 8,000 (own) |
-| Hold cells | 918 | 655 (555 tree, 20 global route, 80 post-route) | <= 2,000 (own) |
-| Clock + sequential + combinational power | 23.85 mW | 5.24 + 11.73 + 7.13 = 24.09 mW | <= 25.0 (own) |
-| Power | 134.41 mW | 134.65 mW | estimate |
-| IR drop (sign-off) | 1.92% | 1.71% (12.0 mV) | <= 2.5% |
-| SLVT share | 0.3% | 0.3% (143 of 47,775) | <= 35% |
-| Wire | 295,251 um | 289,948 um | - |
-| Scan | 16 chains of 646 to 647, 10,337 flops | 16 chains of 660 to 661, 10,569 flops | within 10% |
-| Starting utilization | 53.9% | 54.3% (frozen outline) | 54%: open |
-| Mutants on the patched copy | 27 of 30, 17 of 20 | 26 of 30, 16 of 20 | 85%, 70% |
-| Stop and rate: last bin after the frame's last sample | frame never leaves / up to 4,595 cycles | 4,269 to 4,279 cycles | <= 4,352 |
-
-Not done for release 1.4: a clean `make signoff` that passes the record, the
-hand-off views (`make views`) and the timing-model check of the new layout,
-the integration notes' latency tables for it, a layout of main's RTL, and a
-tag. The ECO's scripts
-and patches of releases 1.2 and 1.3 are kept in `eco/requant/` and run at
-`6d0b1fe` and `db9b115`.
-
-Open items and known weaknesses (release 1.4 unless said):
-
-- No clean `make signoff` of main's RTL with a matching record, no `signoff
-  run --release` (the pending row keeps it open), no views and no timing-model check of
-  the new layout; release 1.3 stays the hand-off.
-- Main's RTL differs from run 14's by the reset term of the pointers' run
-  condition, which makes the four-state reset run pass on its synthesized
-  netlist (it failed on run 14's); the layout of main's RTL is not built.
-- The starting utilization is 54.3% on the frozen outline against 54%
-  (signoff/pending, row utilization); the locked die-area limit leaves no
-  room for another rail pair.
+- The starting utilization is 54.4% on the frozen outline against 54%
+  (signoff/pending, row utilization). The pointers and the requantizer
+  change added 119 um2 to the 13,573.2 um2 that fixed the outline at the
+  freeze, and another rail pair would take the die over the locked limit of
+  30,060 um2.
 - The corner-turn margin with the level pointers rests on the schedule
   model's cases and the bench, not on a proof (review row LP-3); the
   pointers' guard of the FIFOs binds in the model but no case needed it.
-- Two surviving mutants in the scheduler are judged equivalent by reasoning
-  (review row LP-2).
-- Carried over: hold at FF is +10.7 ps, just over the 10 ps goal; the timing
-  models have not been used at a top and the typical models are not
-  checked; the router's first pass leaves about 10,000 markers (M2 pin
-  access); the lockup latches' hold margin is only what sign-off times; the
-  DRC deck ran on 65 of the die's 325 windows; LVS traces metal to pins
-  only; power and IR figures rest on the kit's fake macro views; the tags
-  are local.
-- A clean clone of `d6804d7` with an empty HOME passed `.ci/run` in 7.5
-  minutes (earlier clean runs of `0e8fef3`, `49f3b61`, `5e6e008` and
-  `e4c075d` failed, each on a check that a later commit mended:
-  the latency check's drain, the utilization row, the four-state run and
-  the unmended patch).
+- Mutant survivors: two in the scheduler are judged equivalent by reasoning
+  (review row LP-2); the other six (an abort that no longer clears the
+  solid-background flag, read enables stuck at 1 in three forms, the order
+  of an array's reset writes, the corner turn's fill counter during its
+  reset) are of the kinds that run 03's record judged invisible at the
+  ports, by reasoning, not by proof.
+- Hold at FF is +11.0 ps, just over the 10 ps goal; the timing models have
+  not been used at a top and the typical models are not checked; the
+  router's first pass leaves about 10,000 markers (9,600 in run 16); the
+  lockup latches' hold margin is only what sign-off times; the DRC deck ran
+  on 65 of the die's 325 windows; LVS traces metal to pins only; power and
+  IR figures rest on the kit's fake macro views; the tags are local.
+- CI: a clean clone of `d6804d7` with an empty HOME passed `.ci/run` in 7.5
+  minutes; the commits after it change only runs/, doc/, signoff/pending and
+  this file.
 
 ## Earlier releases
 
@@ -202,8 +159,8 @@ um and a notch of 73.548 x 55.62 um (53.9% at the freeze). The derivation is
 in doc/plan.rst 12.2 and 12.3, and the outline stays the frozen one. A later
 RTL change needs a reason from a report, a review or a failing test, named
 in its commit. Release 1.4 changes `rtl/` twice: the level pointers of the
-split schedule (commits `9b6e86c`, `404dfec`, `a7205be`, `49f3b61`, after the
-failing tests stop and rate) and the symmetric requantizer of release 1.2
+split schedule (commits `9b6e86c`, `404dfec`, `a7205be`, `49f3b61`,
+`b307df9` and `b299c67`, after the failing tests stop and rate) and the symmetric requantizer of release 1.2
 applied in place (`6cb2c72`).
 
 ## Building and testing
