@@ -556,7 +556,7 @@ for none, and the test or run that covers it.
 
 Sign-off's mutant runs on the level pointers of release 1.4 (plan section
 3.4), and a reading of plan sections 5 and 12.4 against the pointers, gave
-three findings. The following table gives each with its severity, the fix or
+four findings. The following table gives each with its severity, the fix or
 the reason for none, and the test or run that covers it. The mutants are
 named as sign-off's mutant list names them.
 
@@ -616,3 +616,58 @@ named as sign-off's mutant list names them.
      - ``test=gaps``, ``test=stop`` and ``test=rate`` in the drain and gaps
        run of the patched bench; the corner turn's RTL assertion that a
        frame never lands in a half that is still full
+   * - LP-4
+     - Six more mutants survive on the patched copy (run 16): 99, reset_q
+       stuck at 0 as the condition of 'if (reset_q)' in the logic of
+       u_corner.fill_count_q (control); 7, abort_now stuck at 0 in the
+       logic of u_mbist.solid_q (all); 19, the collar's mem_read stuck at 1
+       at pin ren_in of u_engine_b.g_state[3] (all); 27, bit 0 of a
+       constant inverted in a write address of u_engine_b.difference_im_q
+       (all); 98, u_fft.read_enable_q stuck at 1 (control); 104,
+       '~bist_bus.hold' stuck at 1 in the read line of corner bank 6
+       (control).
+     - not taken
+     - None, because no test can see them.
+
+       99: Yosys reads fill_count_q as a two-word array, so the mutant does
+       not lose the reset. It lets half 1's increment win over the reset's
+       write when a result lands in a reset cycle. The requantizer's reset
+       register takes the same terms as the corner turn's, so rq_valid is
+       low from the second cycle of every corner-turn reset, and that cycle
+       clears the count. A reset of one cycle (the core reset pin low for
+       one edge) is followed after one idle cycle by the restart of the
+       clean start, which clears it the same way. The count reaches nothing
+       in between, because the full flags move only when a result lands.
+
+       7: solid_q differs only after an abort in the cycle that ends the
+       checkerboard background. It then reaches only the checkerboard line
+       of the BIST bus, which the collars use only under select, and the
+       next start clears solid_q 16 settle cycles before the first march
+       operation.
+
+       19: A read changes no stored word. The read data is registered every
+       cycle but reaches the scheduler and the corner turn only behind
+       valid, and the collar compares only its own march reads, which raise
+       the read enable anyway.
+
+       27: The reset write of word 3 goes to word 2, so word 3 keeps its
+       value through a reset. Every word is loaded again in the first cycle
+       after it, and the stale product travels down the engine with valid
+       low, which neither the scheduler, the corner turn nor the engine's
+       saturation flag takes.
+
+       98: The enable differs only in reset cycles, and reads change no
+       word. The words read then reach stage 1 during the reset and in the
+       next two cycles, while primed_q still clears their valid and start
+       bits and the butterfly is in its fill half, so they leave with valid
+       low and never reach the output register.
+
+       104: hold is high only in the settle state after a core reset, a
+       BIST start, an abort or the end of a march. The corner turn is then
+       in reset (core reset or restart), so its bank enables are low, and
+       the march issues no operation, so the term never changes the chip
+       enable.
+     - the reasoning, recorded here. A copy of the patched sources with
+       mutant 99 as Yosys reads it passes all twelve runs, and a monitor in
+       it saw one result land in a reset (the second reset of
+       ``test=core_reset``, count 515), cleared in the next cycle.
