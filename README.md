@@ -109,21 +109,23 @@ Open items and known weaknesses:
 - The corner-turn margin with the level pointers rests on the schedule
   model's cases and the bench, not on a proof (review row LP-3); the
   pointers' guard of the FIFOs binds in the model but no case needed it.
-- Mutant survivors: two in the scheduler are judged equivalent by reasoning
-  (review row LP-2); the other six (an abort that no longer clears the
-  solid-background flag, read enables stuck at 1 in three forms, the order
-  of an array's reset writes, the corner turn's fill counter during its
-  reset) are of the kinds that run 03's record judged invisible at the
-  ports, by reasoning, not by proof.
+- Eight mutants survive sign-off's sample (26 of 30 and 16 of 20 caught).
+  Each is judged invisible at the ports by reasoning from the RTL and the
+  mutated netlist, not by proof: two in the scheduler (review row LP-2) and
+  six in the corner turn's fill counter, the BIST controller, read enables
+  and an engine's reset writes (review row LP-4). A copy with the fill
+  counter mutant passed all twelve bench runs. A weakness of the locked
+  bench: after a core reset it forbids bins for 512 cycles only, so a fill
+  counter that kept a stale count would be caught only when that count is
+  about 256 or more.
 - Hold at FF is +11.0 ps, just over the 10 ps goal; the timing models have
   not been used at a top and the typical models are not checked; the
   router's first pass leaves about 10,000 markers (9,600 in run 16); the
   lockup latches' hold margin is only what sign-off times; the DRC deck ran
   on 65 of the die's 325 windows; LVS traces metal to pins only; power and
   IR figures rest on the kit's fake macro views; the tags are local.
-- CI: a clean clone of `d6804d7` with an empty HOME passed `.ci/run` in 7.5
-  minutes; the commits after it change only runs/, doc/, signoff/pending and
-  this file.
+- CI: a clean clone of `cf82a09` with an empty HOME passed `.ci/run` in 6.9
+  minutes (CI EXIT 0); the commits after it change only doc/ and this file.
 
 ## Earlier releases
 
